@@ -1,0 +1,240 @@
+import random
+import sys
+from pathlib import Path
+
+import numpy as np
+
+import dbe_model as model
+from dbe_model import Params
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+DECOMPOSE = 0
+RECONSTRUCT = 1
+UNITY = 256
+
+
+class Case:
+    """Strip parameters and the beats of every stream of one bench case."""
+
+    def __init__(self, name, summary):
+        self.name = name
+        self.summary = summary
+        self.strips = []
+        self.streams = {"in0": [], "in1": [], "out0": [], "out1": []}
+
+    def decompose(self, X, eps, gain, coring):
+        rows, columns = X.shape
+        params = Params(DECOMPOSE, columns, rows, eps, gain, coring)
+        assert model.legal(params), params
+        B, C = model.decompose(X, params)
+        self.strips.append(params)
+        self.streams["in0"] += model.pack_beats(X)
+        self.streams["out0"] += model.pack_beats(B)
+        self.streams["out1"] += model.pack_beats(C)
+        return B, C
+
+    def reconstruct(self, B, C, eps, gain, coring):
+        rows, columns = B.shape
+        params = Params(RECONSTRUCT, columns, rows, eps, gain, coring)
+        assert model.legal(params), params
+        out = model.reconstruct(B, C)
+        self.strips.append(params)
+        self.streams["in0"] += model.pack_beats(B)
+        self.streams["in1"] += model.pack_beats(C)
+        self.streams["out0"] += model.pack_beats(out)
+        return out
+
+    def write(self):
+        folder = CASES / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        header = [len(self.strips)]
+        for params in self.strips:
+            header += list(params)
+        write_hex(folder / "strips.hex", header)
+        for stream, words in self.streams.items():
+            write_hex(folder / f"{stream}.hex", words or [0])
+
+
+def write_hex(path, words):
+    path.write_text("".join(f"{word:08x}\n" for word in words))
+
+
+# images
+
+def random_pixels(rng, rows, columns):
+    return np.array([[int(rng.random() * 4096) for _ in range(columns)] for _ in range(rows)],
+                    dtype=np.int64)
+
+
+def ramps_and_edges(rows, columns):
+    X = np.zeros((rows, columns), dtype=np.int64)
+    for y in range(rows):
+        for x in range(columns):
+            if x < 24:
+                X[y, x] = 170 * x
+            elif x < 44:
+                X[y, x] = 100 + 250 * y
+            elif x - 44 > y:
+                X[y, x] = 4095
+            else:
+                X[y, x] = 0 if y % 8 < 4 else 900
+    return X
+
+
+def smooth_texture(rng, rows, columns):
+    """Random knots every 32 columns and 4 rows, interpolated linearly, with a little noise."""
+    knots = [[int(rng.random() * 3600) + 240 for _ in range(columns // 32 + 1)]
+             for _ in range(rows // 4 + 1)]
+    X = np.zeros((rows, columns), dtype=np.int64)
+    for y in range(rows):
+        ky, fy = divmod(y, 4)
+        for x in range(columns):
+            kx, fx = divmod(x, 32)
+            top = knots[ky][kx] * (32 - fx) + knots[ky][min(kx + 1, columns // 32)] * fx
+            bottom = knots[min(ky + 1, rows // 4)][kx] * (32 - fx) + knots[min(ky + 1, rows // 4)][min(kx + 1, columns // 32)] * fx
+            value = (top * (4 - fy) + bottom * fy) // 128
+            value += int(rng.random() * 97) - 48
+            X[y, x] = min(4095, max(0, value))
+    return X
+
+
+def flat(rows, columns, value):
+    return np.full((rows, columns), value, dtype=np.int64)
+
+
+def checkerboard(rows, columns):
+    y, x = np.mgrid[0:rows, 0:columns]
+    return 4095 * ((x + y) % 2)
+
+
+def left_half(rows, columns):
+    y, x = np.mgrid[0:rows, 0:columns]
+    return 4095 * (x < columns // 2)
+
+
+def top_half(rows, columns):
+    y, x = np.mgrid[0:rows, 0:columns]
+    return 4095 * (y < rows // 2)
+
+
+# cases
+
+def dec_small():
+    rng = random.Random(11)
+    case = Case("dec_small", "two decompose strips, W 16, R 8, random pixels, gain 384, coring 6, eps 400 then 50")
+    outputs = []
+    for eps in (400, 50):
+        X = random_pixels(rng, 8, 16)
+        outputs.append(case.decompose(X, eps, 384, 6) + (eps,))
+    return case, outputs
+
+
+def rec_small(dec_outputs):
+    case = Case("rec_small", "reconstruct of the outputs of dec_small with the same parameters")
+    for B, C, eps in dec_outputs:
+        case.reconstruct(B, C, eps, 384, 6)
+    return case
+
+
+def roundtrip():
+    case = Case("roundtrip", "levels 0 to 2 of a 64 x 16 image of ramps and edges at unity gain, "
+                "decomposed and then reconstructed")
+    eps = 400
+    levels = [ramps_and_edges(16, 64)]
+    decomposed = []
+    for _ in range(3):
+        B, C = case.decompose(levels[-1], eps, UNITY, 0)
+        decomposed.append((B, C))
+        levels.append(C)
+    coarse = levels[3]
+    for level in (2, 1, 0):
+        B, C = decomposed[level]
+        assert np.array_equal(C, coarse)
+        coarse = case.reconstruct(B, coarse, eps, UNITY, 0)
+        assert np.array_equal(coarse, levels[level]), f"roundtrip: level {level} is not returned exactly"
+    return case
+
+
+def eps_limits():
+    case = Case("eps_limits", "decompose of flat, checkerboard and half-plane strips at eps 1 and "
+                "1048575, W 16, R 8, gain 4095")
+    pictures = [flat(8, 16, 0), flat(8, 16, 4095), checkerboard(8, 16), left_half(8, 16), top_half(8, 16)]
+    for eps in (1, 1048575):
+        for X in pictures:
+            case.decompose(X, eps, 4095, 0)
+    return case
+
+
+def stress():
+    rng = random.Random(23)
+    case = Case("stress", "decompose then reconstruct, W 32, R 12, random pixels, for backpressure "
+                "and starvation runs")
+    X = random_pixels(rng, 12, 32)
+    B, C = case.decompose(X, 300, 448, 10)
+    case.reconstruct(B, C, 300, 448, 10)
+    return case
+
+
+def swap():
+    rng = random.Random(37)
+    case = Case("swap", "three decompose strips, W 16, heights 8, 12 and 4, each with its own "
+                "eps, gain and coring")
+    for rows, eps, gain, coring in ((8, 100, 256, 0), (12, 900, 640, 3), (4, 25, 96, 12)):
+        case.decompose(random_pixels(rng, rows, 16), eps, gain, coring)
+    return case
+
+
+def workload():
+    rng = random.Random(53)
+    case = Case("workload", "decompose of a smooth random texture, W 1024, R 8, unity gain, then "
+                "reconstruct of its outputs")
+    eps = 400
+    X = smooth_texture(rng, 8, 1024)
+    B, C = case.decompose(X, eps, UNITY, 0)
+    out = case.reconstruct(B, C, eps, UNITY, 0)
+    assert np.array_equal(out, X), "workload: round trip differs"
+    return case
+
+
+def write_readme(cases):
+    lines = [
+        "Test cases",
+        "==========",
+        "",
+        "The files in this folder are generated by ``python3 model/make_cases.py`` from the",
+        "bit-exact model in ``model/dbe_model.py``. They are not edited by hand.",
+        "",
+        "Each case folder holds ``$readmemh`` files with one 32-bit word of eight hex digits per",
+        "line. ``strips.hex`` holds the number of strips followed by six words per strip (mode,",
+        "width, height, eps, gain, coring), the parameter set committed before that strip.",
+        "``in0.hex`` and ``in1.hex`` hold the input beats of every strip in stream order, and",
+        "``out0.hex`` and ``out1.hex`` the expected output beats. A stream without beats holds",
+        "the single word 00000000, and the beat counts follow from ``strips.hex``.",
+        "",
+    ]
+    name_width = max(len(case.name) for case in cases)
+    summary_width = max(len(case.summary) for case in cases)
+    rule = "=" * name_width + "  " + "=" * summary_width
+    lines += [rule, "Case".ljust(name_width) + "  Content", rule]
+    for case in cases:
+        lines.append(case.name.ljust(name_width) + "  " + case.summary)
+    lines += [rule, ""]
+    (CASES / "README.rst").write_text("\n".join(lines))
+
+
+def main():
+    dec_case, dec_outputs = dec_small()
+    cases = [dec_case, rec_small(dec_outputs), roundtrip(), eps_limits(), stress(), swap(), workload()]
+
+    for case in cases:
+        case.write()
+    write_readme(cases)
+    for case in cases:
+        counts = ", ".join(f"{stream} {len(words)}" for stream, words in case.streams.items())
+        print(f"{case.name}: {len(case.strips)} strips, beats {counts}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
