@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan of the engine was reviewed before design work, from the requirements and the plan alone.
+The review worked concrete cases through the plan step by step, recomputed its budgets, and
+reported only faults that it could show with a failing case. The plan was then fixed as listed
+below. Rows R2-1 to R2-4 are four further cases in the swap and reset protocol, settled when the
+specification was written, and held to the same standard.
+
+Every row names what covers it. A bench run is named by its plusarg (``+test=NAME``) and passes
+when it prints ``BENCH PASS``. The floorplan check is ``scripts/check_floorplan.tcl``, which CI
+runs on the placed design. The placed timing report and the sign-off power and IR run are part of
+every full run, and their figures are kept in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - serious
+     - In any decompose strip of 4 rows or more, reduced row j+1 averages base rows 2j+2 and
+       2j+3, but base row 2j+2 was kept nowhere. The band delay holds partial bands, and the
+       stacks have no spare access slot.
+     - The pair sums of the even base row (2 x 15 bits) are written into the reduced-row memory
+       of the older reduced row, after each word's last read, and added to the odd row's pair
+       sums.
+     - ``+test=dec_small``, ``+test=swap``, ``+test=roundtrip``
+   * - DR-2
+     - serious
+     - At every strip end, input 0 was empty after the last input row while the next strip
+       waited, so the stall was set and the 6 flush rows never ran. Reconstruct did the same on
+       input 1 after the last coarse row. The engine deadlocked.
+     - An input counts as starved only in a cycle in which the control takes a beat from it, and
+       the strip height marks the last row.
+     - ``+test=last_strip``
+   * - DR-3
+     - serious
+     - On a vertical ramp at unity gain, band row R-1 was formed with a reduced row R/2 built
+       from replicated base rows, which output 1 never carries, so reconstruct missed the input
+       by about 3 codes in the last row.
+     - Reduce and expand replicate at the reduced level in both passes, and output 1 carries
+       exactly R/2 rows.
+     - ``+test=roundtrip``
+   * - DR-4
+     - serious
+     - With a stall starting in the cycle after a read, the capture register, enabled by the
+       previous cycle's ``ce_in``, loaded the data of the following write-back, and a wrong stack
+       word entered the pipeline.
+     - The capture is enabled by the previous cycle's read (``ce_in`` and not ``we_in``) and runs
+       outside the stall.
+     - ``+test=stress``
+   * - DR-5
+     - serious
+     - A reset of one domain alone cleared its toggle flop, which the other domain took as a done
+       event or as a swap request that swapped in reset values.
+     - Each domain's reset reaches the other through two stages, ahead of the toggles' three,
+       and a receiver takes no event while either side is in reset.
+     - ``+test=resets``
+   * - DR-6
+     - serious
+     - After a commit the fabric side was never told that the swap had been taken, so a shadow
+       write could land in the swapped set, or change the set while it was captured.
+     - The core captures the shadow into a pending set and acknowledges. SWAP_PENDING shows the
+       swap until then, and a shadow write meanwhile gets an ERROR response.
+     - ``+test=swap``, ``+test=ahb``
+   * - DR-7
+     - serious
+     - An AHB write in the first cycle after ``hresetn`` was lost. A two-stage synchronizer held
+       the slave in reset while ``hreadyout`` was 1 and ``hresp`` OKAY.
+     - ``hresetn`` is used directly as the synchronous reset of the fabric domain, because AHB
+       releases it synchronously.
+     - ``+test=ahb``, ``+test=resets``
+   * - DR-8
+     - serious
+     - The kit's SRAM models OR the write data into the old word and start unknown, so every
+       read-modify-write corrupted the running sums.
+     - The RTL and netlist simulations use the project's own behavioural model of each macro,
+       with a plain overwrite.
+     - every bench run, on the RTL and on the netlists
+   * - DR-9
+     - serious
+     - A 650 ps stage ending at an SRAM input missed by 8 to 58 ps at SS, once the clock-to-output,
+       the derated macro setup and about five hold buffers an input at FF were counted.
+     - Address, write data, write enable and request come from registers in the wrapper next to
+       the macro pins, and ``ce_in`` is that request gated by the stall.
+     - placed timing report, macro input paths at SS
+   * - DR-10
+     - serious
+     - Sign-off added the macro Liberty's placeholder clock power, about 3 mW a macro, so IR saw
+       38 mW of macro power in place of the specified 14 mW (1.64 W/mm² over the pixel stack).
+     - Power and IR read a build-time copy of each macro view without internal power. If sign-off
+       cannot take it, the larger sum stands and the run record says so.
+     - sign-off power and IR run
+   * - DR-11
+     - serious
+     - The coefficient-stack pair fits east of the keep-out only while 0.34 W is at least 82.5 um.
+       At 4,500 um² of standard cells, ``u_ab_even`` overlaps the keep-out.
+     - ``u_ab_even`` is placed from the keep-out's edge plus one halo, the width is checked at the
+       first synthesis and at freeze, and a smaller outline puts the pair astride the keep-out at
+       the south edge.
+     - floorplan check
+   * - DR-12
+     - serious
+     - The row figure, taken between TLAST beats within a strip, never sees the 6 flush rows and
+       the drain at each strip boundary, about 529 cycles a row over a 3,000-row strip and 545
+       over 188 rows.
+     - No change to the row budget, which is what the requirement bounds. The specification
+       states the strip overhead, and the workload run prints it beside the row figures.
+     - ``+test=workload``
+   * - DR-13
+     - minor
+     - ``s*_axis_tready`` was a register with a synchronous reset, so a beat was accepted at the
+       first ``clk`` edge after ``rst_n`` fell.
+     - The stream ready and valid outputs are gated by the asynchronously asserted core reset.
+     - ``+test=resets``
+   * - DR-14
+     - minor
+     - With eps at 0, a flat window gives a divisor without a leading one, and any variance gives
+       a = 1.0, which 0.12 cannot hold.
+     - The variance term is clamped at 0, EPS stores at least 1, and a saturates at 4095.
+     - ``+test=eps_limits``, ``+test=ahb``
+   * - DR-15
+     - minor
+     - The plan claimed that the decompose halo fits the 8-pixel strip overlap. Split between two
+       strips it does not, and at level 1 the overlap is 4 pixels.
+     - Claim removed. The integration notes state where seams differ from a full-frame result.
+       No test applies, since the stitching is the SoC's.
+     - doc/integration.rst
+   * - DR-16
+     - minor
+     - The platform's 10 um macro halos would fill the 14 um and 10 um channels that hold the box
+       logic, capture registers and hold buffers, about 300 um² for each 256x256 pair.
+     - Halos of 2 um on pin edges and none on macro backs, set by the floorplan script.
+     - floorplan check
+   * - R2-1
+     - serious
+     - A commit, a shadow write and a second commit before the next strip start. With the
+       acknowledge sent at capture, SWAP_PENDING cleared at once, and the second capture
+       overwrote a pending set that no strip had used.
+     - The core acknowledges only when the pending set becomes active at a strip start, so a
+       second commit gets an ERROR response until then.
+     - ``+test=swap``
+   * - R2-2
+     - serious
+     - A core reset pulse shorter than an ``hclk`` period can fall between two samples of the
+       fabric side's two-stage copy. The fabric then kept SWAP_PENDING and BUSY for a swap and a
+       strip that the core had dropped.
+     - The internal core reset is stretched to at least 32 ``clk`` cycles.
+     - ``+test=resets``
+   * - R2-3
+     - serious
+     - A commit written while the core was in reset sent its request while the core's receiver
+       took no events. The request was lost, and after the reset no strip could start although a
+       set had been committed.
+     - The fabric holds a commit written while CORE_RESET is 1 and sends it when the core reset
+       ends.
+     - ``+test=resets``
+   * - R2-4
+     - serious
+     - After a core reset in mid-strip, the source's remaining beats reached an engine whose
+       sets held reset values, and a strip could start on them with the reset WIDTH and HEIGHT.
+     - A core reset clears the pending and active sets, no strip starts until a new commit, and
+       the idle inputs discard beats until a TUSER beat.
+     - ``+test=resets``
