@@ -231,23 +231,25 @@ module dbe_regs
     end
   end
 
-  // read data
+  // read data, zero outside the data phase of a read
   always_comb begin
     hrdata = '0;
-    case (data_word)
-      ID_WORD: hrdata = ID_VALUE;
-      STATUS_WORD: hrdata[2:0] = {core_in_reset, core_busy & ~core_in_reset, swap_pending};
-      IRQ_STATUS_WORD: hrdata[0] = done;
-      IRQ_ENABLE_WORD: hrdata[0] = done_enable;
-      STRIP_COUNT_WORD: hrdata[15:0] = strip_count;
-      MODE_WORD: hrdata[0] = shadow_params.mode;
-      WIDTH_WORD: hrdata[10:0] = shadow_params.width;
-      HEIGHT_WORD: hrdata[12:0] = shadow_params.height;
-      EPS_WORD: hrdata[19:0] = shadow_params.eps;
-      GAIN_WORD: hrdata[11:0] = shadow_params.gain;
-      CORING_WORD: hrdata[11:0] = shadow_params.coring;
-      default: ;
-    endcase
+    if (data_valid && !data_write) begin
+      case (data_word)
+        ID_WORD: hrdata = ID_VALUE;
+        STATUS_WORD: hrdata[2:0] = {core_in_reset, core_busy & ~core_in_reset, swap_pending};
+        IRQ_STATUS_WORD: hrdata[0] = done;
+        IRQ_ENABLE_WORD: hrdata[0] = done_enable;
+        STRIP_COUNT_WORD: hrdata[15:0] = strip_count;
+        MODE_WORD: hrdata[0] = shadow_params.mode;
+        WIDTH_WORD: hrdata[10:0] = shadow_params.width;
+        HEIGHT_WORD: hrdata[12:0] = shadow_params.height;
+        EPS_WORD: hrdata[19:0] = shadow_params.eps;
+        GAIN_WORD: hrdata[11:0] = shadow_params.gain;
+        CORING_WORD: hrdata[11:0] = shadow_params.coring;
+        default: ;
+      endcase
+    end
   end
 
 endmodule
