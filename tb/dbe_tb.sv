@@ -1230,6 +1230,23 @@ module dbe_tb;
     reset_gating_check("at the fall of rst_n");
   endtask
 
+  // a 1 ns pulse, shorter than an hclk period; input 0 marks its first beat after the fall
+  longint core_reset_fall_cycle = 0;
+
+  task automatic core_reset_pulse();
+    @(posedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b0;
+    core_reset_fall_hclk = hclk_cycle;
+    core_reset_fall_cycle = clk_cycle;
+    source_mark[0] = 1'b1;
+    abort_outputs();
+    #0.001;
+    reset_gating_check("at the fall of a 1 ns rst_n pulse");
+    #0.999;
+    rst_n = 1'b1;
+  endtask
+
   // CORE_RESET follows the core within three hclk cycles, and polled reads see it two cycles later at most
   task automatic wait_core_reset_shown();
     wait_status(STATUS_CORE_RESET, STATUS_CORE_RESET, 20, "CORE_RESET");
@@ -1289,7 +1306,22 @@ module dbe_tb;
         if (found < 0) begin
           fail($sformatf("reconstruct strip %0d has no decompose strip of its level", k));
         end else begin
+          // the reconstruct inputs are the decompose outputs of the level
           pairs = strip_width[k] / 2 * strip_height[k];
+          for (int n = 0; n < pairs; n++) begin
+            if (in0_mem[strip_in0_first[k] + n] !== capture0[strip_out0_first[found] + n]) begin
+              fail($sformatf("round trip, level %0d x %0d, beat %0d: the band fed back differs from output 0",
+                             strip_width[k], strip_height[k], n));
+              break;
+            end
+          end
+          for (int n = 0; n < pairs / 4; n++) begin
+            if (in1_mem[strip_in1_first[k] + n] !== out1_mem[strip_out1_first[found] + n]) begin
+              fail($sformatf("round trip, level %0d x %0d, beat %0d: the coarse row fed back differs from output 1",
+                             strip_width[k], strip_height[k], n));
+              break;
+            end
+          end
           for (int n = 0; n < pairs; n++) begin
             if (capture0[strip_out0_first[k] + n] !== in0_mem[strip_in0_first[found] + n]) begin
               fail($sformatf("round trip, level %0d x %0d, beat %0d: reconstruct gave %h, decompose input was %h",
@@ -1399,7 +1431,7 @@ module dbe_tb;
       fail("the swap was taken before the strip's first beat");
     end
     if (run_complete[r0]) begin
-      fail("strip 0 ended before the next set could be committed; the strip is too short for this run");
+      fail("strip 0 ended before the next set could be committed, too soon for this run");
     end
 
     enter_stage("commit while a strip runs");
@@ -1770,7 +1802,9 @@ module dbe_tb;
     wait_swap_clear();
     wait_done(r);
 
-    enter_stage("1 ns pulse on rst_n");
+    // a pulse shorter than an hclk period, with a sent swap pending and input 0 discarding
+    enter_stage("1 ns pulse on rst_n with a swap pending");
+    program_set(0);
     post_item(0, 0, 400, 8, 1'b0, -1);
     hclk_idle(10);
     op_clear();
@@ -1782,30 +1816,23 @@ module dbe_tb;
       ahb_run();
       begin
         hclk_idle(4);
-        @(posedge clk);
-        #(period_ns * 0.2);
-        rst_n = 1'b0;
-        fall_cycle = clk_cycle;
-        source_mark[0] = 1'b1;
-        #0.001;
-        reset_gating_check("at the fall of a 1 ns rst_n pulse");
-        #0.999;
-        rst_n = 1'b1;
+        core_reset_pulse();
+        fall_cycle = core_reset_fall_cycle;
       end
     join
     core_reset_seen = 1'b0;
     status_dirty = 1'b0;
     for (int i = 0; i < 30; i++) begin
       core_reset_seen |= op_rdata[i][2];
-      status_dirty |= op_rdata[i][1] | op_rdata[i][0];
+      status_dirty |= op_rdata[i][1];
     end
     if (!core_reset_seen) begin
       fail("the 1 ns rst_n pulse never showed as STATUS.CORE_RESET");
     end
     if (status_dirty) begin
-      fail("STATUS showed BUSY or SWAP_PENDING around the rst_n pulse");
+      fail("STATUS showed BUSY around the rst_n pulse with no strip");
     end
-    wait_status(32'h7, 32'h0, 40, "idle after the pulse");
+    wait_status(32'h7, 32'h0, 40, "idle after the pulse, with the pending swap dropped");
     hclk_idle(100);
     op_clear();
     op_check(REG_IRQ_STATUS, 32'h0);
@@ -1816,6 +1843,25 @@ module dbe_tb;
       fail($sformatf("after the 1 ns rst_n pulse, input 0 took a beat after only %0d cycles",
                      source_mark_cycle[0] - fall_cycle - 1));
     end
+
+    // the same pulse inside a strip ends it without a done event and clears BUSY
+    enter_stage("1 ns pulse on rst_n during a strip");
+    program_set(0);
+    source_limit[0] = source_transfers[0] + strip_width[0] / 2 * strip_height[0] / 2;
+    r = post_strip(0);
+    wait_swap_clear();
+    wait_input_beats(r, strip_width[0] / 2 * strip_height[0] / 2);
+    ahb_expect(REG_STATUS, STATUS_BUSY);
+    core_reset_pulse();
+    source_limit[0] = 32'h7FFF_FFFF;
+    wait_core_reset_shown();
+    wait_status(32'h7, 32'h0, 40, "idle after the pulse, with BUSY cleared");
+    wait_sources_empty("leftover beats after the pulse");
+    hclk_idle(40);
+    op_clear();
+    op_check(REG_IRQ_STATUS, 32'h0);
+    op_check(REG_STRIP_COUNT, 32'(strips_counted));
+    ahb_run();
 
     // held outputs keep the strip in flight over the fabric reset
     enter_stage("fabric reset in the middle of a strip");
@@ -1987,7 +2033,10 @@ module dbe_tb;
     end
     if (errors > 0) begin
       $display("BENCH FAIL: case files unusable");
+
+      // $finish ends the run only once this process waits
       $finish;
+      #1;
     end
 
     // both resets, then the core leaves its reset
