@@ -62,12 +62,14 @@ module dbe
 
   // core reset
   logic core_reset_n;
+  logic core_reset_copy_n;
 
   dbe_reset_sync u_reset_sync (
-    .clk         (clk),
-    .reset_in_n  (rst_n),
-    .test_mode   (test_mode),
-    .reset_out_n (core_reset_n)
+    .clk          (clk),
+    .reset_in_n   (rst_n),
+    .test_mode    (test_mode),
+    .reset_out_n  (core_reset_n),
+    .reset_copy_n (core_reset_copy_n)
   );
 
   // registers and crossings
@@ -107,22 +109,23 @@ module dbe
   );
 
   dbe_cdc u_cdc (
-    .hclk             (hclk),
-    .hresetn          (hresetn),
-    .swap_request     (swap_request),
-    .shadow_params    (shadow_params),
-    .swap_acknowledge (swap_acknowledge),
-    .done_event       (done_event),
-    .core_busy        (core_busy),
-    .core_in_reset    (core_in_reset),
-    .clk              (clk),
-    .core_reset_n     (core_reset_n),
-    .pending_valid    (pending_valid),
-    .pending_params   (pending_params),
-    .activate         (activate),
-    .strip_done       (strip_done),
-    .busy             (busy),
-    .fabric_in_reset  (fabric_in_reset)
+    .hclk              (hclk),
+    .hresetn           (hresetn),
+    .swap_request      (swap_request),
+    .shadow_params     (shadow_params),
+    .swap_acknowledge  (swap_acknowledge),
+    .done_event        (done_event),
+    .core_busy         (core_busy),
+    .core_in_reset     (core_in_reset),
+    .clk               (clk),
+    .core_reset_n      (core_reset_n),
+    .core_reset_copy_n (core_reset_copy_n),
+    .pending_valid     (pending_valid),
+    .pending_params    (pending_params),
+    .activate          (activate),
+    .strip_done        (strip_done),
+    .busy              (busy),
+    .fabric_in_reset   (fabric_in_reset)
   );
 
   // stall, one copy per region

@@ -12,6 +12,7 @@ module dbe_cdc
 
   input  logic        clk,
   input  logic        core_reset_n,
+  input  logic        core_reset_copy_n,
   output logic        pending_valid,
   output dbe_params_t pending_params,
   input  logic        activate,
@@ -58,7 +59,7 @@ module dbe_cdc
   ) u_core_reset_sync (
     .clk      (hclk),
     .reset_n  (1'b1),
-    .data_in  (core_reset_n),
+    .data_in  (core_reset_copy_n),
     .data_out (core_reset_seen_n)
   );
 

@@ -2,7 +2,8 @@ module dbe_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
   input  logic test_mode,
-  output logic reset_out_n
+  output logic reset_out_n,
+  output logic reset_copy_n
 );
 
   logic stage_0;
@@ -21,26 +22,30 @@ module dbe_reset_sync (
     end
   end
 
-  // The count restarts on every assertion, so a reset pulse shorter than a
-  // clk cycle still holds the core in reset for 34 edges after it ends. The
-  // fabric side needs that long to see it.
-  always_ff @(posedge clk or negedge reset_in_n) begin
-    if (!reset_in_n) begin
+  // Only the two stages take rst_n asynchronously. The stretch count and the
+  // release flop clear from the synchronized stage, so a reset pulse shorter
+  // than a clk cycle still holds the core in reset for 34 edges after it ends,
+  // long enough for the fabric side to see it.
+  always_ff @(posedge clk) begin
+    if (!stage_1) begin
       stretch_count <= '0;
-    end else if (stage_1 && !(&stretch_count)) begin
+    end else if (!(&stretch_count)) begin
       stretch_count <= stretch_count + 5'd1;
     end
   end
 
-  always_ff @(posedge clk or negedge reset_in_n) begin
-    if (!reset_in_n) begin
+  always_ff @(posedge clk) begin
+    if (!stage_1) begin
       release_q <= 1'b0;
     end else begin
       release_q <= &stretch_count;
     end
   end
 
-  // scan bypass
-  assign reset_out_n = test_mode ? reset_in_n : release_q;
+  // The core reset asserts with the cleared stage at once. The copy for the
+  // fabric side comes from the release flop alone, so its synchronizer sees
+  // one flop and no logic.
+  assign reset_out_n = test_mode ? reset_in_n : (release_q & stage_1);
+  assign reset_copy_n = test_mode ? reset_in_n : release_q;
 
 endmodule
