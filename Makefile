@@ -1,0 +1,136 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must name the OpenROAD-flow-scripts flow folder)
+endif
+
+THREADS ?= 4
+FLOW_VARIANT ?= base
+WORK_HOME := $(CURDIR)/build/flow
+RESULTS := $(WORK_HOME)/results/asap7/dbe/$(FLOW_VARIANT)
+LOGS := $(WORK_HOME)/logs/asap7/dbe/$(FLOW_VARIANT)
+REPORTS := $(WORK_HOME)/reports/asap7/dbe/$(FLOW_VARIANT)
+STAMPS := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export THREADS FLOW_HOME
+export PROJECT_DIR := $(CURDIR)
+export FLOW_DIR := $(CURDIR)/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export RESULTS_DIR := $(RESULTS)
+export REPORTS_DIR := $(REPORTS)
+export TMPDIR ?= /tmp
+
+# Yosys maps plain flops to DFFHQx4, which has no scan twin. The platform overwrites
+# DONT_USE_CELLS from a design's settings, so it is given on the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place timing congestion check check-bad ci clean FORCE
+all: place timing check
+
+# Each stage reruns when the hash of its scripts, settings and input files changes, so a
+# new date alone rebuilds nothing.
+# stage_key NAME, FILES, and a command whose output counts too
+define stage_key
+$(STAMPS)/$(1).key: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ cat $(2); $(if $(3),$(3),true); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# openroad_stage SCRIPT, LOG, then the stage's environment
+# A constraint that names nothing draws only a warning from the timer, so the log fails it.
+define openroad_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(3) $(OPENROAD) $(1) 2>&1 | tee $(LOGS)/$(2).log
+	@! grep -E "WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(LOGS)/$(2).log
+endef
+
+COMMON := flow/libraries.tcl
+SDC := constraints/dbe_func.sdc constraints/dbe_shift.sdc
+
+# synthesis, which takes only the clock's period from the constraints
+$(eval $(call stage_key,synth,flow/config.mk $(RTL),grep -h create_clock constraints/dbe_func.sdc))
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.key
+	$(ORFS) clean_synth
+	$(ORFS) $(RESULTS)/1_2_yosys.v
+synth: $(RESULTS)/1_2_yosys.v
+
+# floorplan: outline, keep-out, macros, pins, rows and taps
+$(eval $(call stage_key,floorplan,$(COMMON) flow/floorplan.tcl $(SDC) $(RESULTS)/1_2_yosys.v))
+$(RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan.key
+	$(call openroad_stage,flow/floorplan.tcl,2_1_floorplan)
+floorplan: $(RESULTS)/2_1_floorplan.odb
+
+# scan flops in place of plain flops
+$(eval $(call stage_key,scan_swap,$(COMMON) flow/scan.tcl $(RESULTS)/2_1_floorplan.odb))
+$(RESULTS)/2_2_scan_swap.odb: $(STAMPS)/scan_swap.key
+	$(call openroad_stage,flow/scan.tcl,2_2_scan_swap,SCAN_STEP=swap)
+scan_swap: $(RESULTS)/2_2_scan_swap.odb
+
+# power grid
+$(eval $(call stage_key,pdn,$(COMMON) flow/pdn.tcl $(RESULTS)/2_2_scan_swap.odb))
+$(RESULTS)/2_3_pdn.odb: $(STAMPS)/pdn.key
+	$(call openroad_stage,flow/pdn.tcl,2_3_pdn)
+pdn: $(RESULTS)/2_3_pdn.odb
+
+# global placement
+$(eval $(call stage_key,global_place,$(COMMON) flow/place.tcl $(SDC) $(RESULTS)/2_3_pdn.odb))
+$(RESULTS)/3_1_global_place.odb: $(STAMPS)/global_place.key
+	$(call openroad_stage,flow/place.tcl,3_1_global_place,PLACE_STEP=global)
+global_place: $(RESULTS)/3_1_global_place.odb
+
+# scan chains by location
+$(eval $(call stage_key,scan_stitch,$(COMMON) flow/scan.tcl $(RESULTS)/3_1_global_place.odb))
+$(RESULTS)/3_2_scan_stitch.odb: $(STAMPS)/scan_stitch.key
+	$(call openroad_stage,flow/scan.tcl,3_2_scan_stitch,SCAN_STEP=stitch)
+scan_stitch: $(RESULTS)/3_2_scan_stitch.odb
+
+# repair and detailed placement
+$(eval $(call stage_key,place,$(COMMON) flow/place.tcl $(SDC) $(RESULTS)/3_2_scan_stitch.odb))
+$(RESULTS)/3_3_place.odb: $(STAMPS)/place.key
+	$(call openroad_stage,flow/place.tcl,3_3_place,PLACE_STEP=detail)
+place: $(RESULTS)/3_3_place.odb
+
+# timing at SS with OCV, stall endpoints included
+$(eval $(call stage_key,timing,$(COMMON) flow/timing.tcl $(SDC) $(RESULTS)/3_3_place.odb))
+$(REPORTS)/3_3_place_timing.rpt: $(STAMPS)/timing.key
+	$(call openroad_stage,flow/timing.tcl,3_3_place_timing,TIMING_DB=3_3_place.odb)
+timing: $(REPORTS)/3_3_place_timing.rpt
+
+# trial global route of the placed block, for its congestion
+$(eval $(call stage_key,congestion,$(COMMON) flow/congestion.tcl $(RESULTS)/3_3_place.odb))
+$(LOGS)/3_3_place_congestion.log: $(STAMPS)/congestion.key
+	$(call openroad_stage,flow/congestion.tcl,3_3_place_congestion)
+congestion: $(LOGS)/3_3_place_congestion.log
+
+# floorplan and scan targets on the placed database
+check: $(RESULTS)/3_3_place.odb
+	$(OPENROAD) -db $(RESULTS)/3_3_place.odb scripts/check_floorplan.tcl
+
+# The check must fail on a database with a macro moved into the keep-out.
+check-bad: $(RESULTS)/3_3_place.odb
+	@mkdir -p $(WORK_HOME)/bad
+	MISPLACED_DB=$(WORK_HOME)/bad/macro_in_keepout.odb $(OPENROAD) -db $(RESULTS)/3_3_place.odb scripts/misplace_macro.tcl
+	@if $(OPENROAD) -db $(WORK_HOME)/bad/macro_in_keepout.odb scripts/check_floorplan.tcl; then \
+		echo "check_floorplan passed a macro in the keep-out"; exit 1; \
+	else \
+		echo "check_floorplan rejected the macro in the keep-out, as it must"; \
+	fi
+
+# continuous integration: the sources' sign-off checks, the flow through placement, early
+# sign-off on the placed database, and the floorplan check
+ci:
+	signoff run signoff/dbe.toml -j $(THREADS) --only lock,design,bench,mutants --out $(WORK_HOME)/signoff_sources
+	$(MAKE) place timing
+	signoff run signoff/dbe.toml -j $(THREADS) --early $(RESULTS)/3_3_place.odb --out $(WORK_HOME)/signoff_early
+	$(MAKE) check check-bad
+
+clean:
+	rm -rf $(WORK_HOME)/results/asap7/dbe/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/dbe/$(FLOW_VARIANT) \
+		$(WORK_HOME)/reports/asap7/dbe/$(FLOW_VARIANT) $(WORK_HOME)/objects/asap7/dbe/$(FLOW_VARIANT) $(STAMPS)

@@ -1,0 +1,152 @@
+include = "signoff/dbe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/dbe/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/dbe/base/6_final.odb"
+gds = "build/flow/results/asap7/dbe/base/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/dbe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dbe_shift.sdc"]
+
+# ports beyond the specification's budgets, as the constraints give them
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3
+
+[[timing.port]]
+name = ["hresetn"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_out"]
+output_ns = [0.0, 0.356]
+
+# scan shift mode, with the functional budgets
+[[timing.port]]
+name = ["s0_axis_tdata", "s0_axis_tvalid", "s0_axis_tlast", "s0_axis_tuser", "s1_axis_tdata", "s1_axis_tvalid", "s1_axis_tlast", "s1_axis_tuser"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["m0_axis_tready", "m1_axis_tready"]
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["m0_axis_tdata", "m0_axis_tvalid", "m0_axis_tlast", "m0_axis_tuser", "m1_axis_tdata", "m1_axis_tvalid", "m1_axis_tlast", "m1_axis_tuser", "s0_axis_tready", "s1_axis_tready"]
+modes = ["shift"]
+output_ns = [0.0, 0.356]
+
+[[timing.port]]
+name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["hrdata", "hreadyout", "hresp", "irq_done"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+# SRAMs, simulated by the project's models because the kit's OR each write into the old word
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain flops after synthesis and are stitched into chains after global placement, so the RTL ties scan_out low"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync*release_q*"]
+to = ["u_cdc*u_core_reset_sync*"]
+stages = 2
+modes = ["func"]
+reason = "the synchronized core reset is copied into the hclk domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode passes rst_n straight to the core reset, and the tester drives it in step with clk during scan"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn"]
+to = ["u_cdc*u_fabric_reset_sync*"]
+stages = 2
+reason = "the fabric reset is copied into the clk domain"
+
+# toggles and levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc*request_toggle*"]
+stages = 3
+reason = "the swap request toggle, hclk to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc*acknowledge_toggle*"]
+stages = 3
+reason = "the swap acknowledge toggle, clk to hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc*done_toggle*"]
+stages = 3
+reason = "the strip done toggle, clk to hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc*busy_q*"]
+stages = 2
+reason = "the busy level, clk to hclk"
+
+# parameter set
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs*shadow_params*"]
+reason = "the shadow set is held still while its swap request is out and is captured only on the synchronized request"
+
+[power]
+workload = "test=workload"
+# The SoC grid lands on the block at both ends of each M9 strap, 1 um inside the south and
+# north edges of the 259.2 x 162.0 um outline. The points move with the outline.
+sources.VDD = [
+  ["M9", 10.16, 1.0], ["M9", 31.76, 1.0], ["M9", 53.36, 1.0], ["M9", 74.96, 1.0], ["M9", 96.56, 1.0], ["M9", 118.16, 1.0], ["M9", 139.76, 1.0], ["M9", 161.36, 1.0], ["M9", 182.96, 1.0], ["M9", 204.56, 1.0], ["M9", 226.16, 1.0], ["M9", 247.76, 1.0],
+  ["M9", 10.16, 161.0], ["M9", 31.76, 161.0], ["M9", 53.36, 161.0], ["M9", 74.96, 161.0], ["M9", 96.56, 161.0], ["M9", 118.16, 161.0], ["M9", 139.76, 161.0], ["M9", 161.36, 161.0], ["M9", 182.96, 161.0], ["M9", 204.56, 161.0], ["M9", 226.16, 161.0], ["M9", 247.76, 161.0],
+]
+sources.VSS = [
+  ["M9", 8.16, 1.0], ["M9", 29.76, 1.0], ["M9", 51.36, 1.0], ["M9", 72.96, 1.0], ["M9", 94.56, 1.0], ["M9", 116.16, 1.0], ["M9", 137.76, 1.0], ["M9", 159.36, 1.0], ["M9", 180.96, 1.0], ["M9", 202.56, 1.0], ["M9", 224.16, 1.0], ["M9", 245.76, 1.0],
+  ["M9", 8.16, 161.0], ["M9", 29.76, 161.0], ["M9", 51.36, 161.0], ["M9", 72.96, 161.0], ["M9", 94.56, 161.0], ["M9", 116.16, 161.0], ["M9", 137.76, 161.0], ["M9", 159.36, 161.0], ["M9", 180.96, 161.0], ["M9", 202.56, 161.0], ["M9", 224.16, 161.0], ["M9", 245.76, 161.0],
+]
