@@ -2,7 +2,7 @@
 
 module dbe_tb;
 
-  localparam int MAX_BEATS = 16384;
+  localparam int MAX_BEATS = 65536;
   localparam int MAX_STRIPS = 32;
   localparam int MAX_RUNS = 64;
   localparam int MAX_ITEMS = 64;
@@ -445,6 +445,8 @@ module dbe_tb;
   int          segment_got [2];
   bit          sink_random [2];
   longint      sink_hold_until [2];
+  int          sink_transfers [2];
+  int          sink_limit [2];
   bit          output_pending [2];
   logic [33:0] output_held [2];
   bit          reset_fell [2];
@@ -632,7 +634,7 @@ module dbe_tb;
   task automatic sink_step(int o);
     bit ready;
     ready = sink_random[o] ? burst_next(2 + o) : 1'b1;
-    if (clk_cycle < sink_hold_until[o]) begin
+    if (clk_cycle < sink_hold_until[o] || sink_transfers[o] >= sink_limit[o]) begin
       ready = 1'b0;
     end
     output_ready[o] <= ready;
@@ -698,6 +700,7 @@ module dbe_tb;
   task automatic output_step(int o);
     bit taken;
     taken = output_valid[o] && output_ready[o];
+    sink_transfers[o] += taken ? 1 : 0;
     if (stream_checks_on) begin
       if (output_pending[o] && !reset_fell[o] && rst_n
           && (!output_valid[o] || {output_last[o], output_user[o], output_data[o]} !== output_held[o])) begin
@@ -712,9 +715,39 @@ module dbe_tb;
     reset_fell[o] = 1'b0;
   endtask
 
+  // The internal core reset ends at the 34th clk edge that samples rst_n high, so every stream
+  // handshake output stays low at each of those 34 edges, also after a pulse that no edge sees.
+  localparam int RELEASE_EDGE = 34;
+  int edges_since_release = 0;
+  bit release_reported = 1'b0;
+
   always @(negedge rst_n) begin
     reset_fell[0] = 1'b1;
     reset_fell[1] = 1'b1;
+    edges_since_release = 0;
+    release_reported = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      edges_since_release = 0;
+      release_reported = 1'b0;
+    end else if (edges_since_release < 1000) begin
+      edges_since_release++;
+    end
+    if (stream_checks_on && rst_n && edges_since_release > 0 && !release_reported) begin
+      if (s0_axis_tready || s1_axis_tready || m0_axis_tvalid || m1_axis_tvalid) begin
+        release_reported = 1'b1;
+        if (edges_since_release <= RELEASE_EDGE) begin
+          fail($sformatf("a stream port offers or accepts a transfer at clk edge %0d after rst_n rose, while the core reset lasts to edge %0d (tready %b %b, tvalid %b %b)",
+                         edges_since_release, RELEASE_EDGE, s0_axis_tready, s1_axis_tready, m0_axis_tvalid,
+                         m1_axis_tvalid));
+        end else begin
+          $display("%0.3f ns: first stream handshake output high at clk edge %0d after rst_n rose", $realtime,
+                   edges_since_release);
+        end
+      end
+    end
   end
 
   // stream side, once per clk cycle on the values that the design samples
@@ -1036,6 +1069,21 @@ module dbe_tb;
 
   // register helpers
 
+  // writes to every word that the register map leaves unmapped, with each value of haddr[1:0]
+  task automatic unmapped_writes(logic [31:0] data);
+    for (int word = 0; word < 1024; word++) begin
+      if (word % 64 == 0) begin
+        op_clear();
+      end
+      if (readable_bits({word[9:0], 2'b00}) == 32'h0 && word != int'(REG_CONTROL >> 2)) begin
+        op_write({word[9:0], 2'(word)}, data);
+      end
+      if (word % 64 == 63) begin
+        ahb_run();
+      end
+    end
+  endtask
+
   function automatic logic [31:0] width_stored(logic [31:0] value);
     int v;
     v = int'(value[10:0]);
@@ -1244,6 +1292,19 @@ module dbe_tb;
     #0.001;
     reset_gating_check("at the fall of a 1 ns rst_n pulse");
     #0.999;
+    rst_n = 1'b1;
+  endtask
+
+  // a pulse of half a clk period that falls and rises between two rising edges
+  task automatic core_reset_pulse_between_edges();
+    @(posedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b0;
+    core_reset_fall_hclk = hclk_cycle;
+    abort_outputs();
+    #0.001;
+    reset_gating_check("at the fall of an rst_n pulse between clk edges");
+    #(period_ns * 0.5 - 0.001);
     rst_n = 1'b1;
   endtask
 
@@ -1671,6 +1732,54 @@ module dbe_tb;
     end
     wait_done_polled(r);
 
+    // every unmapped word, written with all ones and then all zeros, while DONE is set
+    enter_stage("writes to every unmapped word");
+    unmapped_writes(32'hFFFF_FFFF);
+    op_clear();
+    op_check(REG_IRQ_STATUS, 32'h1);
+    op_check(REG_IRQ_ENABLE, 32'h0);
+    op_check(REG_STATUS, 32'h0);
+    op_check(REG_STRIP_COUNT, 32'h1);
+    op_shadow_checks(0);
+    op_write(REG_IRQ_ENABLE, 32'h1);
+    op_write(REG_MODE, 32'h1);
+    op_write(REG_WIDTH, 32'd512);
+    op_write(REG_HEIGHT, 32'd100);
+    op_write(REG_EPS, 32'h1_2345);
+    op_write(REG_GAIN, 32'h0AB);
+    op_write(REG_CORING, 32'hABC);
+    ahb_run();
+    unmapped_writes(32'h0);
+    if (!irq_done) begin
+      fail("irq_done fell during writes to unmapped words");
+    end
+    op_clear();
+    op_check(REG_IRQ_STATUS, 32'h1);
+    op_check(REG_IRQ_ENABLE, 32'h1);
+    op_check(REG_STATUS, 32'h0);
+    op_check(REG_STRIP_COUNT, 32'h1);
+    op_check(REG_MODE, 32'h1);
+    op_check(REG_WIDTH, 32'd512);
+    op_check(REG_HEIGHT, 32'd100);
+    op_check(REG_EPS, 32'h1_2345);
+    op_check(REG_GAIN, 32'h0AB);
+    op_check(REG_CORING, 32'hABC);
+    op_write(REG_IRQ_ENABLE, 32'h0);
+    ahb_run();
+
+    enter_stage("reads of every unmapped word");
+    for (int word = 0; word < 1024; word++) begin
+      if (word % 64 == 0) begin
+        op_clear();
+      end
+      if (readable_bits({word[9:0], 2'b00}) == 32'h0 && word != int'(REG_CONTROL >> 2)) begin
+        op_check({word[9:0], 2'(word)}, 32'h0);
+      end
+      if (word % 64 == 63) begin
+        ahb_run();
+      end
+    end
+
     enter_stage("IRQ_STATUS write-one-to-clear");
     op_clear();
     op_check(REG_STRIP_COUNT, 32'h1);
@@ -1790,8 +1899,13 @@ module dbe_tb;
     op_check(REG_STATUS, STATUS_SWAP_PENDING | STATUS_CORE_RESET);
     ahb_run();
     r = post_strip(1);
-    hclk_idle(20);
-    ahb_expect(REG_STATUS, STATUS_SWAP_PENDING | STATUS_CORE_RESET);
+
+    // the held commit reads as pending in every cycle until the core reset ends
+    op_clear();
+    for (int i = 0; i < 20; i++) begin
+      op_check(REG_STATUS, STATUS_SWAP_PENDING | STATUS_CORE_RESET);
+    end
+    ahb_run();
     core_reset_release();
     release_cycle = clk_cycle;
     wait_input_beats(r, 1);
@@ -1862,6 +1976,54 @@ module dbe_tb;
     op_check(REG_IRQ_STATUS, 32'h0);
     op_check(REG_STRIP_COUNT, 32'(strips_counted));
     ahb_run();
+
+    // a pulse that no clk edge samples still holds the core in reset up to the 34th edge after it
+    enter_stage("rst_n pulse between two clk edges");
+    post_item(0, 0, 200, 8, 1'b0, -1);
+    hclk_idle(10);
+    core_reset_pulse_between_edges();
+    wait_core_reset_shown();
+    wait_status(32'h7, 32'h0, 40, "idle after the pulse between edges");
+    wait_sources_empty("beats without TUSER after the pulse between edges");
+
+    // Output 0 keeps the last one, two or three beats of the strip when rst_n falls, and output 1
+    // has ended. The strip ends without a done event, and the next strip ends with exactly one.
+    for (int held = 1; held <= 3; held++) begin
+      enter_stage($sformatf("core reset while output 0 holds the last %0d beats of a strip", held));
+      program_set(0);
+      sink_limit[0] = sink_transfers[0] + strip_width[0] / 2 * strip_height[0] - held;
+      r = post_strip(0);
+      wait_swap_clear();
+      wait_sources_empty("before the strip's last beats are held");
+      waiting = "output 1 to end and output 0 to hold the strip's last beats";
+      while (!(run_out_done[r][1] && sink_transfers[0] >= sink_limit[0])) begin
+        hclk_idle(1);
+      end
+      hclk_idle(20);
+      if (!m0_axis_tvalid) begin
+        fail("output 0 offers no beat while it owes the last beats of the strip");
+      end
+      ahb_expect(REG_STATUS, STATUS_BUSY);
+      core_reset_assert();
+      sink_limit[0] = 32'h7FFF_FFFF;
+      wait_core_reset_shown();
+      hclk_idle(2);
+      core_reset_release();
+      wait_status(32'h7, 32'h0, 40, "idle after the core reset");
+      hclk_idle(40);
+      op_clear();
+      op_check(REG_IRQ_STATUS, 32'h0);
+      op_check(REG_STRIP_COUNT, 32'(strips_counted));
+      ahb_run();
+      if (irq_done) begin
+        fail("irq_done set by a strip that a core reset ended");
+      end
+
+      program_set(0);
+      r = post_strip(0);
+      wait_done(r);
+      wait_status(32'h7, 32'h0, 20, "idle after the strip");
+    end
 
     // held outputs keep the strip in flight over the fabric reset
     enter_stage("fabric reset in the middle of a strip");
@@ -1985,6 +2147,8 @@ module dbe_tb;
       segment_got[i] = 0;
       sink_random[i] = 1'b0;
       sink_hold_until[i] = 0;
+      sink_transfers[i] = 0;
+      sink_limit[i] = 32'h7FFF_FFFF;
       output_pending[i] = 1'b0;
       output_held[i] = 34'h0;
       reset_fell[i] = 1'b0;
@@ -2046,8 +2210,7 @@ module dbe_tb;
     hresetn = 1'b1;
     hclk_idle(1);
     bus_checks_on = 1'b1;
-    #0.7;
-    rst_n = 1'b1;
+    core_reset_release();
     wait_status(32'h7, 32'h0, 40, "idle after reset");
 
     if (test_name == "stress") begin
@@ -2056,7 +2219,8 @@ module dbe_tb;
         $display("random pattern %0d", pattern);
         run_case_flow();
       end
-    end else if (test_name == "dec_small" || test_name == "rec_small" || test_name == "eps_limits") begin
+    end else if (test_name == "dec_small" || test_name == "rec_small" || test_name == "eps_limits"
+                 || test_name == "corners") begin
       run_case_flow();
     end else if (test_name == "roundtrip") begin
       run_case_flow();
