@@ -46,6 +46,7 @@
       "+test=last_strip",
       "+test=resets",
       "+test=ahb",
+      "+test=corners",
       "+test=workload"
     ]
   },

@@ -197,6 +197,69 @@ def workload():
     return case
 
 
+def faint_dots(rng, rows, columns, level, height, share):
+    """A flat level with sparse dots a few codes above it, where D is small beside 625*eps."""
+    return level + height * (rng.random((rows, columns)) < share).astype(np.int64)
+
+
+def newton_corners():
+    """Mantissas mt at which R0*Tt lies within 64 below a multiple of 2^16, where R1 is truncated."""
+    mt = np.arange(1 << 15, 1 << 16, dtype=np.int64)
+    R0 = model.SEED[(mt >> 9) & 63]
+    Tt = model.newton_correction(model.newton_product(mt, R0))
+    return mt[(R0 * Tt) % 65536 >= 65536 - 64]
+
+
+def corner_patterns(rng, eps):
+    """Five pixel values per Newton corner whose repeated window meets that corner at this eps,
+    with Dt*R1 + 2^18 less than Dt below a multiple of 2^19, so that R1 one higher moves a12."""
+    corners = set(int(c) for c in newton_corners())
+    found = {}
+    for _ in range(100):
+        v = rng.integers(0, 4096, (200000, 5))
+        S = 5 * v.sum(axis=1)
+        SS = 5 * (v * v).sum(axis=1)
+        D = model.variance_term(S, SS)
+        _, Yn, Dn = model.normalise(D + model.eps_term(eps), D)
+        mt = model.mantissa(Yn)
+        for i in np.flatnonzero(np.isin(mt, list(corners))):
+            c = int(mt[i])
+            R0 = int(model.SEED[(c >> 9) & 63])
+            R1 = int(model.newton_step(R0, model.newton_correction(model.newton_product(c, R0))))
+            Dt = int(Dn[i]) >> 16
+            numerator = Dt * R1 + 2**18
+            if c not in found and numerator % 2**19 >= 2**19 - Dt and numerator >> 19 < 4094:
+                found[c] = [int(x) for x in v[i]]
+        if len(found) == len(corners):
+            break
+    return [found[c] for c in sorted(found)]
+
+
+def corner_stripes(patterns, rows, columns):
+    """Regions of 20 columns, each repeating one pattern of five columns down every row, so that
+    the windows inside a region share one divisor."""
+    X = np.zeros((rows, columns), dtype=np.int64)
+    for region, x0 in enumerate(range(0, columns, 20)):
+        values = patterns[region % len(patterns)]
+        for x in range(x0, min(x0 + 20, columns)):
+            X[:, x] = values[(x - x0) % 5]
+    return X
+
+
+def corners():
+    rng = np.random.default_rng(61)
+    case = Case("corners", "decompose of faint dots on flat levels at eps 1, 2 and 5, W 32, R 8, of "
+                "stripe regions whose divisors meet the truncation of R1, W 1024, R 4, and of 4098 "
+                "rows, W 16, past bit 12 of the row counters")
+    for level, height, share, eps, gain in ((2048, 1, 0.1, 1, 4095), (2047, 2, 0.1, 2, 4095),
+                                            (600, 3, 0.2, 5, 1024)):
+        case.decompose(faint_dots(rng, 8, 32, level, height, share), eps, gain, 0)
+    for eps, gain, coring in ((3000, 640, 3), (30000, 256, 0)):
+        case.decompose(corner_stripes(corner_patterns(rng, eps), 4, 1024), eps, gain, coring)
+    case.decompose(rng.integers(0, 4096, (4098, 16)), 200, 320, 4)
+    return case
+
+
 def write_readme(cases):
     lines = [
         "Test cases",
@@ -225,7 +288,7 @@ def write_readme(cases):
 
 def main():
     dec_case, dec_outputs = dec_small()
-    cases = [dec_case, rec_small(dec_outputs), roundtrip(), eps_limits(), stress(), swap(), workload()]
+    cases = [dec_case, rec_small(dec_outputs), roundtrip(), eps_limits(), stress(), swap(), workload(), corners()]
 
     for case in cases:
         case.write()
