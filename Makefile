@@ -30,7 +30,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place timing congestion check check-bad ci clean FORCE
+.PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place timing congestion cts global_route route eco final checks checks-bad signoff check check-bad ci clean FORCE
 all: place timing check
 
 # Each stage reruns when the hash of its scripts, settings and input files changes, so a
@@ -109,6 +109,58 @@ $(LOGS)/3_3_place_congestion.log: $(STAMPS)/congestion.key
 	$(call openroad_stage,flow/congestion.tcl,3_3_place_congestion)
 congestion: $(LOGS)/3_3_place_congestion.log
 
+# clock tree, with timing repair at SS and FF
+BACKEND := $(COMMON) flow/backend.tcl $(SDC)
+$(eval $(call stage_key,cts,$(BACKEND) flow/cts.tcl $(RESULTS)/3_3_place.odb))
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.key
+	$(call openroad_stage,flow/cts.tcl,4_cts)
+cts: $(RESULTS)/4_cts.odb
+
+# global route, which stops on overflow or on timing too far from met
+$(eval $(call stage_key,global_route,$(BACKEND) flow/route.tcl $(RESULTS)/4_cts.odb))
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.key
+	$(call openroad_stage,flow/route.tcl,5_1_grt,ROUTE_STEP=global)
+global_route: $(RESULTS)/5_1_grt.odb
+
+# detailed route and antennas
+$(eval $(call stage_key,route,$(BACKEND) flow/route.tcl $(RESULTS)/5_1_grt.odb))
+$(RESULTS)/5_2_route.odb: $(STAMPS)/route.key
+	$(call openroad_stage,flow/route.tcl,5_2_route,ROUTE_STEP=detail)
+route: $(RESULTS)/5_2_route.odb
+
+# timing ECO on the routed database
+$(eval $(call stage_key,eco,$(BACKEND) flow/eco.tcl $(RESULTS)/5_2_route.odb))
+$(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.key
+	$(call openroad_stage,flow/eco.tcl,5_3_eco,ECO_SOURCE=5_2_route.odb)
+eco: $(RESULTS)/5_3_eco.odb
+
+# fill, final database, DEF, netlist, GDS, parasitics and picture
+$(eval $(call stage_key,final,$(BACKEND) flow/final.tcl $(RESULTS)/5_3_eco.odb))
+$(RESULTS)/6_final.odb: $(STAMPS)/final.key
+	$(call openroad_stage,flow/final.tcl,6_final,FINAL_SOURCE=5_3_eco.odb)
+final: $(RESULTS)/6_final.odb
+
+# own checks on the final database, each also shown to fail on a bad input
+CHECK_DB ?= $(RESULTS)/6_final.odb
+checks: $(CHECK_DB)
+	$(OPENROAD) -db $(CHECK_DB) scripts/check_floorplan.tcl
+	scripts/check_slvt $(CHECK_DB)
+	scripts/four_state --db $(CHECK_DB)
+	scripts/scan_shift --db $(CHECK_DB) --chains $(REPORTS)/scan_chains.txt
+
+checks-bad: $(CHECK_DB)
+	! scripts/check_slvt $(CHECK_DB) --limit 15
+	! scripts/four_state --db $(CHECK_DB) --without-reset 'u_out/count_0[0]$$_SDFF_PN0_'
+	! scripts/scan_shift --db $(CHECK_DB) --chains $(REPORTS)/scan_chains.txt --cut 3
+
+# the whole sign-off: every check of the sign-off tool, then the project's own
+# The own checks run even when the sign-off tool fails, and the target fails if either did.
+signoff: final
+	status=0; \
+	signoff run signoff/dbe.toml -j $(THREADS) --out build/signoff/dbe || status=1; \
+	$(MAKE) checks checks-bad check-bad || status=1; \
+	exit $$status
+
 # floorplan and scan targets on the placed database
 check: $(RESULTS)/3_3_place.odb
 	$(OPENROAD) -db $(RESULTS)/3_3_place.odb scripts/check_floorplan.tcl
@@ -126,7 +178,7 @@ check-bad: $(RESULTS)/3_3_place.odb
 # continuous integration: the sources' sign-off checks, the flow through placement, early
 # sign-off on the placed database, and the floorplan check
 ci:
-	signoff run signoff/dbe.toml -j $(THREADS) --only lock,design,bench,mutants --out $(WORK_HOME)/signoff_sources
+	signoff run signoff/dbe.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(WORK_HOME)/signoff_sources
 	$(MAKE) place timing
 	signoff run signoff/dbe.toml -j $(THREADS) --early $(RESULTS)/3_3_place.odb --out $(WORK_HOME)/signoff_early
 	$(MAKE) check check-bad

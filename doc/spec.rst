@@ -318,7 +318,7 @@ Units and pipeline
    * - Instance
      - Module
      - Function
-     - Stages (estimate)
+     - Stages at LANES = 2
    * - ``u_in``
      - ``dbe_stream_in``
      - two-entry input buffers, unpacking of beats
@@ -335,11 +335,11 @@ Units and pipeline
    * - ``u_box_pixel``
      - ``dbe_box_pixel``
      - running column sums of p and p² in the pixel stack, five-pair horizontal window, S and SS
-     - 5
+     - 9, with the stack read
    * - ``u_solver``
      - ``dbe_solver``
      - D, Y, normalisation, seed, Newton step, a12 and b16
-     - 16 to 18
+     - 16
    * - ``u_box_coef``
      - ``dbe_box_coef``
      - five-row column sums of a12 and b16 from the coefficient stack, horizontal window, Sa and Sb
@@ -365,7 +365,10 @@ Units and pipeline
      - clock-domain crossings and the pending set
      -
 
-The solver's latency is the package constant ``SOLVER_LATENCY`` (16 to 18 unstalled cycles).
+The solver's latency is the package constant ``SOLVER_LATENCY`` (16 unstalled cycles). Counted
+from the stage that takes an input beat, S and SS are ready at stage 10, a12 and b16 at 26, Sa and
+Sb at 31, the base at 35 and the band at 40, and the output register holds the beat at stage 41.
+The package functions ``stage_sums`` to ``stage_band`` give these numbers for either lane count.
 The multiplies in the solver and the boost take two stages each, and no stage is planned with
 more than about 650 ps of logic at SS after placement. The centre pixel X(t-4, x) is read from
 the pixel stack with the new row and delayed through the pipeline to the boost.
