@@ -1,0 +1,272 @@
+source $::env(FLOW_DIR)/backend.tcl
+read_db $::env(RESULTS_DIR)/3_3_place.odb
+set_parasitic_models
+read_constraints
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SRAM clock pins off the tree
+# The tree builder would give the SRAMs a macro tree of their own, clocked well apart from
+# their pin and capture registers. They are hung on the register tree once it is built.
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+foreach inst $macros {
+  [$inst findITerm clk] disconnect
+}
+
+# clock tree
+# BUFx12 throughout, with LVT for every buffer that the tree or its wire repair inserts. The
+# builder balances each clock-gate branch against the free registers with delay buffers.
+set other_flavours {*_ASAP7_75t_R *_ASAP7_75t_SL}
+set_dont_use $other_flavours
+clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+unset_dont_use $other_flavours
+set_dont_use $dont_use
+
+# constraints again, with port budgets from the built tree's mean arrival
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints
+estimate_parasitics -placement
+
+# registers by branch
+# A branch is the free registers of a clock, or the registers behind one clock gate.
+proc branch_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc registers_by_branch {} {
+  set branches {}
+  foreach pin [all_registers -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      dict lappend branches [branch_of $pin] $pin
+    }
+  }
+  return $branches
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# clock-gate branches
+# The builder balances the branches with its own delay model, which leaves some of them a
+# buffer or two early or late against the timer, and legal placement moves them again. In
+# each round, a branch more than half a buffer stage from the mean late arrival at SS of
+# all core registers is moved: a late one up to the input of the buffer that drives its
+# gate, an early one behind a new buffer ahead of its gate. Tree buffers left without load
+# are removed.
+proc balance_branches {} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 3} {incr round} {
+    set branches [registers_by_branch]
+    set core_pins [concat {*}[dict values [dict remove $branches hclk]]]
+    set target [mean [lmap pin $core_pins {get_property $pin arrival_max_rise}]]
+    set moved 0
+    dict for {branch pins} $branches {
+      set gate [$block findInst $branch]
+      if {$gate eq "NULL"} {
+        continue
+      }
+      set offset [expr {[mean [lmap pin $pins {get_property $pin arrival_max_rise}]] - $target}]
+      set clock_pin [$gate findITerm CLK]
+      set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+      set above [[$driver findITerm A] getNet]
+      set stage [expr {[get_property [get_pins $branch/CLK] arrival_max_rise] - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+      if {$offset > $stage / 2 && [$above getFirstOutput] ne "NULL"} {
+        $clock_pin disconnect
+        $clock_pin connect $above
+      } elseif {$offset < -$stage / 2} {
+        set index 0
+        while {[$block findInst [file dirname $branch]/clock_delay_$index] ne "NULL"} {
+          incr index
+        }
+        set name [file dirname $branch]/clock_delay_$index
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $branch/CLK] -buffer_name $name -net_name $name
+        [$clock_pin getNet] setSigType CLOCK
+      } else {
+        continue
+      }
+      puts [format "round %d: %s %+.1f ps from the mean, stage %.1f ps" $round $branch $offset $stage]
+      incr moved
+    }
+
+    set removed 1
+    while {$removed} {
+      set removed 0
+      foreach inst [$block getInsts] {
+        if {![regexp {^(.*/)?(clkbuf|delaybuf|clock_delay)} [$inst getName]]} {
+          continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {[llength [$output getITerms]] == 1} {
+          set net_name [$output getName]
+          delete_instance [get_cells [$inst getName]]
+          delete_net [get_nets $net_name]
+          incr removed
+        }
+      }
+    }
+    estimate_parasitics -placement
+    if {!$moved} {
+      break
+    }
+  }
+}
+
+balance_branches
+
+# SRAM clocks on the register tree
+# Each macro gets a clock buffer of its own. Its tap is found by walking up the register
+# tree from the clock input of the macro's pin gate, one buffer at a time, and the buffer
+# stands beside the tap's driver, so that the long wire to the macro loads the new buffer
+# and not the tree. The fakeram inputs need 50 ps of hold, so a macro clocked with its pin
+# registers takes about five hold buffers on every input, while one clocked too early loses
+# hold from its read data to the capture registers. The level with the larger of the two
+# smaller hold slacks is kept.
+proc worst_pin_slack {inst direction side} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == $direction"] {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    set slack [get_property $pin slack_$side]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc tap_macro {buffer net} {
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  $buffer setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+}
+
+set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set taps {}
+foreach inst $macros {
+  set bank [file dirname [$inst getName]]
+  set buffer [odb::dbInst_create $block $buffer_master $bank/macro_clock_buffer]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $bank/macro_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+
+  # candidate taps, from the pin gate's clock net up the tree's buffers
+  set gate [$block findInst $bank/u_pin_gate/u_cell]
+  set tap [[$gate findITerm CLK] getNet]
+  set chain [list $tap]
+  while {1} {
+    set driver [[$tap getFirstOutput] getInst]
+    set above [[$driver findITerm A] getNet]
+    if {![string match BUF* [[$driver getMaster] getName]] || [$above getFirstOutput] eq "NULL"} {
+      break
+    }
+    set tap $above
+    lappend chain $tap
+  }
+  dict set taps $inst [list $buffer $chain]
+}
+
+set best {}
+set deepest [tcl::mathfunc::max {*}[lmap {inst entry} $taps {llength [lindex $entry 1]}]]
+for {set level 0} {$level < min($deepest, 6)} {incr level} {
+  dict for {inst entry} $taps {
+    lassign $entry buffer chain
+    tap_macro $buffer [lindex $chain [expr {min($level, [llength $chain] - 1)}]]
+  }
+  estimate_parasitics -placement
+  dict for {inst entry} $taps {
+    set hold [expr {min([worst_pin_slack $inst input min], [worst_pin_slack $inst output min])}]
+    set setup [expr {min([worst_pin_slack $inst input max], [worst_pin_slack $inst output max])}]
+    puts [format "%s tap level %d: worst hold %.1f ps, worst setup %.1f ps" [$inst getName] $level $hold $setup]
+    if {$setup > 100 && (![dict exists $best $inst] || $hold > [lindex [dict get $best $inst] 1])} {
+      dict set best $inst [list $level $hold]
+    }
+  }
+}
+
+dict for {inst entry} $taps {
+  lassign $entry buffer chain
+  set level [expr {[dict exists $best $inst] ? [lindex [dict get $best $inst] 0] : 0}]
+  set tap [lindex $chain [expr {min($level, [llength $chain] - 1)}]]
+  tap_macro $buffer $tap
+  puts "[$inst getName] clocked from [$tap getName], $level levels above its pin gate"
+}
+estimate_parasitics -placement
+
+# legal placement of the tree, and the branches once more
+detailed_placement
+estimate_parasitics -placement
+balance_branches
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# timing repair at SS and FF
+# Setup is repaired to a small margin, since global routing moves it by a few ps either way.
+# Hold keeps a margin at every corner, for the parasitics that the router adds and for the
+# few ps that flat timing at the top level loses against the block alone.
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_stage 4_cts
+
+# clock tree reports
+# Arrivals are the derated late ones at SS and early ones at FF.
+proc arrival_summary {pins} {
+  set late [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set early [lmap pin $pins {get_property $pin arrival_min_rise}]
+  return [format "%6.1f %6.1f %6.1f   %6.1f %6.1f %6.1f" \
+    [tcl::mathfunc::min {*}$late] [mean $late] [tcl::mathfunc::max {*}$late] \
+    [tcl::mathfunc::min {*}$early] [mean $early] [tcl::mathfunc::max {*}$early]]
+}
+
+set report [open $::env(REPORTS_DIR)/4_cts_clock.rpt w]
+puts $report "clock arrival in ps: late at SS (min mean max), early at FF (min mean max)\n"
+set branches [registers_by_branch]
+foreach branch [lsort [dict keys $branches]] {
+  set pins [dict get $branches $branch]
+  puts $report [format "%-36s %5d  %s" $branch [llength $pins] [arrival_summary $pins]]
+}
+set core_pins [concat {*}[dict values [dict remove $branches hclk]]]
+puts $report [format "\n%-36s %5d  %s" "clk registers" [llength $core_pins] [arrival_summary $core_pins]]
+
+puts $report "\nSRAMs against their pin and capture registers, and the worst slack at their pins"
+foreach inst $macros {
+  set bank [file dirname [$inst getName]]
+  puts $report [format "%-10s clock      %s" $bank [arrival_summary [get_pins [$inst getName]/clk]]]
+  puts $report [format "%-10s pin regs   %s" $bank [arrival_summary [dict get $branches $bank/u_pin_gate/u_cell]]]
+  puts $report [format "%-10s capture    %s" $bank [arrival_summary [dict get $branches $bank/u_capture_gate/u_cell]]]
+  puts $report [format "%-10s inputs hold %.1f setup %.1f, read data hold %.1f setup %.1f" $bank \
+    [worst_pin_slack $inst input min] [worst_pin_slack $inst input max] \
+    [worst_pin_slack $inst output min] [worst_pin_slack $inst output max]]
+}
+close $report
+report_cts -out_file $::env(REPORTS_DIR)/4_cts_tree.rpt
+report_clock_skew -scenes slow > $::env(REPORTS_DIR)/4_cts_skew.rpt
+report_clock_skew -scenes fast >> $::env(REPORTS_DIR)/4_cts_skew.rpt
+report_clock_latency -scenes slow >> $::env(REPORTS_DIR)/4_cts_skew.rpt
+report_clock_latency -scenes fast >> $::env(REPORTS_DIR)/4_cts_skew.rpt
+
+write_db $::env(RESULTS_DIR)/4_cts.odb

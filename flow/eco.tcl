@@ -1,0 +1,128 @@
+source $::env(FLOW_DIR)/backend.tcl
+
+# A timing ECO round on a routed database, 5_2_route.odb unless ECO_SOURCE names another.
+# Its result, 5_3_eco.odb, goes to final.tcl for fill, GDS and netlist.
+set source 5_2_route.odb
+if {[info exists ::env(ECO_SOURCE)]} {
+  set source $::env(ECO_SOURCE)
+}
+read_db $::env(RESULTS_DIR)/$source
+set_parasitic_models
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+
+# extracted parasitics
+# Sign-off's SPEF of a corner where ECO_SPEF_SLOW or ECO_SPEF_FAST names it, else the one
+# that the routing or final stage wrote beside the source database.
+foreach {corner variable} {slow ECO_SPEF_SLOW fast ECO_SPEF_FAST} {
+  set spef $::env(RESULTS_DIR)/[file rootname $source].spef
+  if {[info exists ::env($variable)]} {
+    set spef $::env($variable)
+  }
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# cells and connections as routed
+# Any net whose pins change, or whose cells are resized or moved, loses its wires and is
+# routed again. The rest keep theirs.
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
+
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set connections [$net getName] [net_pins $net]
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# repairs
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10
+
+# Hold repair can leave a few endpoints in each round. Each gets a buffer of its own.
+set index 0
+foreach pin [all_registers -data_pins] {
+  set slack [get_property $pin slack_min]
+  if {$slack ne "INF" && $slack < 0} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name eco_hold_buffer_$index -net_name eco_hold_$index
+    incr index
+  }
+}
+puts "hold buffers inserted by endpoint: $index"
+
+# legal placement, moving only new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets to route again
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set changed [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {POWER GROUND} && (![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net])} {
+    dict set changed $name 1
+  }
+}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "nets routed again: [dict size $changed]"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
+
+# detailed route of the changed nets, and antennas
+# With nothing changed, the routed database stands as it is.
+if {[dict size $changed]} {
+  set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+  detailed_route -output_drc $drc_report -verbose 1
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas -iterations 5
+    detailed_route -output_drc $drc_report -verbose 1
+    incr rounds
+  }
+  puts "detailed route violations: [drt::detailed_route_num_drvs]"
+}
+write_db $::env(RESULTS_DIR)/5_3_eco.odb
+
+# extracted timing, after the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/5_3_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco.spef
+}
+report_stage 5_3_eco

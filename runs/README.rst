@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is one run of the flow, named by its record in this folder. Slack is
+in ps at SS with 5% OCV for setup and at FF for hold, with estimated
+parasitics before routing. Area is the design area that the stage reports
+(standard cells, taps included) less the 13,279 um2 of SRAM macros; for
+synthesis it is the Liberty area less the macros. A dash marks a figure that the
+run did not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - trial-synthesis
+     - f59ab8e
+     - synthesis, LANES = 1 and 2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7,444 (LANES = 2)
+   * - place-1
+     - before f59ab8e
+     - detailed placement
+     - -41.5
+     - -160
+     - -
+     - -
+     - -
+     - -
+   * - place-2
+     - a5e1dc4
+     - detailed placement, trial global route
+     - +25.6
+     - 0
+     - -
+     - 0
+     - -
+     - 8,567
+   * - place-3
+     - b51254b
+     - detailed placement
+     - +19.1
+     - 0
+     - -
+     - -
+     - -
+     - 8,595
+   * - route-1
+     - b51254b
+     - global route; detailed route in progress
+     - +3.2
+     - 0
+     - +7.2
+     - 0
+     - 14,035 after the first iteration
+     - 9,234
