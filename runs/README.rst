@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow, named by its record in this folder. Slack is
 in ps at SS with 5% OCV for setup and at FF for hold, with estimated
-parasitics before routing. Area is the design area that the stage reports
+parasitics (route-1 after detailed routing and before its ECO). Area is the design area that the stage reports
 (standard cells, taps included) less the 13,279 um2 of SRAM macros; for
 synthesis it is the Liberty area less the macros. A dash marks a figure that the
 run did not reach.
@@ -58,10 +58,10 @@ run did not reach.
      - 8,595
    * - route-1
      - b51254b
-     - global route; detailed route in progress
-     - +3.2
+     - detailed route, ECO
+     - +47.4
      - 0
-     - +7.2
+     - -6.4
      - 0
-     - 14,035 after the first iteration
+     - 0
      - 9,234

@@ -1,5 +1,5 @@
-Route 1: first clock tree and global route
-==========================================
+Route 1: first clock tree and routing
+====================================
 
 The placed database of place-3 (RTL b51254b) went through the project's clock
 tree and routing stages at 8 threads. The clock tree stage ran with the
@@ -55,11 +55,18 @@ The first iteration of the detailed router ended with 14,035 violations
    Short                0   1519     46    246      4     55
    eolKeepOut           0   3954      0    373      0    147
 
-The second iteration had brought them to 3,748 at 80% of the die. M2 carried
-98 mm of the 331 mm of wire and 350,000 of the 596,000 vias. The cause is the
-pin access of the dense logic under a global route that let M2 fill to the
-same 75% as the upper layers; a larger M2 adjustment in the global route is
-the fix to try next.
+The violations fell to 1,353, 733, 5 and 0 in the next four iterations, and
+detailed routing ended clean after 61 minutes at 8 threads (peak 24 GB), with
+329 mm of wire and 579,123 vias. The antenna check found no violations (the
+kit's LEF states no antenna rules). M2 carried most of the early violations,
+from the pin access of the dense logic under a global route that let M2 fill
+as far as the upper layers; a larger M2 adjustment in the global route would
+shorten the router's first iterations.
 
-Not reached in this run: the routed database, the final GDS and the full
-sign-off run.
+After detailed routing the stage reported setup +47.4 ps at SS and one hold
+endpoint at -6.4 ps at FF, both with the router's estimated parasitics. The
+ECO stage (flow/eco.tcl) then repaired timing and routed 554 changed nets
+again.
+
+Not reached in this session: the final database and GDS of this run, and the
+full sign-off run with extracted parasitics.

@@ -19,17 +19,17 @@ the monitor keep-out (red) off center. Dark blue marks flops, light blue logic.
 
 ## Targets and results
 
-**The design is not signed off.** No full `signoff run` has been made yet,
-because detailed routing of the first full pass (run route-1) was still in its
-optimisation iterations when these figures were taken. Every figure below names
+**The design is not signed off.** No full `signoff run` has been made yet.
+The first full pass (run route-1) has been routed with no violations, but its
+final database, GDS and sign-off run were not reached in this session. Every figure below names
 its run, whose record is in `runs/`, and comes from the RTL of commit b51254b
 (the bench, coverage and mutant figures from commit 8112891, which adds only
 bench cases). RTL freeze is not declared yet.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup met by 19.1 ps placed, 19.4 ps after the clock tree, 3.2 ps at global route | place-3, route-1 |
-| hold at FF | met | +7.4 ps after the clock tree, +7.2 ps at global route | route-1 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup met by 19.1 ps placed, 19.4 ps after the clock tree, 3.2 ps at global route, 47.4 ps after detailed route (estimated parasitics) | place-3, route-1 |
+| hold at FF | met | +7.4 ps after the clock tree, +7.2 ps at global route, -6.4 ps on one endpoint after detailed route, before the ECO | route-1 |
 | stall endpoints (clock-gate enables, SRAM `ce_in`, register enables) | setup met at SS | worst +101.1 ps placed | place-3 |
 | decompose row, 1,024 pixels | at most 528 cycles | 512 cycles | bench workload |
 | reconstruct row, 1,024 pixels | at most 528 cycles | 512 cycles | bench workload |
@@ -41,7 +41,7 @@ bench cases). RTL freeze is not declared yet.
 | outline | 1.6 : 1 | die 259.2 x 162.0 um, core 254.88 x 157.68 um | place-2 |
 | routing overflow | none | 0 at global route | route-1 |
 | static IR drop per rail | 2.5% | not run yet | |
-| DRC, LVS, antennas | clean | not run yet | |
+| DRC, LVS, antennas | clean | router: 0 violations, 0 antenna violations; sign-off decks not run yet | route-1 |
 
 ## Closed and open
 
@@ -53,17 +53,17 @@ Closed:
   over all modules, 20 of 20 in control logic).
 - The four cases of the second plan review (doc/design_review.rst, R2-1 to
   R2-4), each fixed in the RTL and covered by the `swap` and `resets` runs.
-- Placement on the designed floorplan with setup met at SS, and the clock tree
-  and global route with setup and hold met (run route-1).
+- Placement on the designed floorplan with setup met at SS, the clock tree and
+  global route with setup and hold met, and a detailed route with no
+  violations (run route-1).
 - The project's own checks on the placed database: floorplan and scan targets,
   SLVT share, scan shift through all eight chains, and the four-state reset
   simulation. Each was seen to fail on a bad input.
 
 Open:
 
-- Detailed routing, the final database and GDS, and the full `signoff run`
-  (issue of the first full pass). Detailed routing of route-1 began with 14,035
-  violations after its first iteration, mostly on M2.
+- The final database and GDS of route-1, the extraction-based timing and the
+  full `signoff run` with every miss listed, and the RTL freeze that follows.
 - The macro power view of DR-10 (each SRAM at the specification's figure
   alone) is not built, so the power and IR runs would count the Liberty's
   placeholder clock energy as well.
@@ -73,6 +73,9 @@ Open:
   listed in signoff/pending.
 - CI takes about 36 minutes, over its 20-minute aim, mostly in timing-driven
   global placement.
+- flow/eco.tcl reads the final stage's SPEF, which does not exist yet when the
+  Makefile runs it straight after routing, so that first ECO round repairs on
+  estimated parasitics. It should extract its own first.
 - The clock tree script (flow/cts.tcl) is being reworked to balance the
   clock-gate branches, and route-1's tree came from an earlier revision of it.
 
