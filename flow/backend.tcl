@@ -18,9 +18,11 @@ proc set_parasitic_models {} {
 }
 
 # functional constraints, with scan shift timed too
-# Sign-off holds scan_en in each mode, but the flow frees it so that the shift paths, which
-# run from each scan flop's QN to the next one's SI, get hold repair. scan_en changes only
-# between shift and capture, several tester cycles apart, so its own paths get 5 ns.
+# They are read once parasitics are in place, as sign-off reads them, because the port
+# budgets count from the register nearest the mean clock arrival. Sign-off holds scan_en in
+# each mode, but the flow frees it so that the shift paths, which run from each scan flop's
+# QN to the next one's SI, get hold repair. scan_en changes only between shift and capture,
+# several tester cycles apart, so its own paths get 5 ns.
 proc read_constraints {} {
   read_sdc $::env(PROJECT_DIR)/constraints/dbe_func.sdc
   unset_case_analysis [get_ports scan_en]
@@ -28,15 +30,20 @@ proc read_constraints {} {
   set_max_delay 5000 -from [get_ports scan_en]
 }
 
-# setup at SS, hold at FF and the electrical limits
+# setup and hold at SS and FF, and the electrical limits
 proc report_stage {name} {
   set report $::env(REPORTS_DIR)/${name}_timing.rpt
   report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} > $report
   report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew capacitance fanout} >> $report
+  report_checks -path_delay min -scenes slow -group_path_count 5 -fields {slew capacitance fanout} >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-  report_worst_slack -max
+  foreach scene {slow fast} {
+    foreach side {max min} {
+      puts [format "%s worst %s slack %.2f ps" $scene [dict get {max setup min hold} $side] \
+        [sta::time_sta_ui [sta::worst_slack_scene [get_scenes $scene] $side]]]
+    }
+  }
   report_tns -max
-  report_worst_slack -min
   report_tns -min
   report_design_area
 }

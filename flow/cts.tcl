@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/backend.tcl
 read_db $::env(RESULTS_DIR)/3_3_place.odb
 set_parasitic_models
+set_dont_use $dont_use
+estimate_parasitics -placement
 read_constraints
 set block [ord::get_db_block]
 set db [ord::get_db]

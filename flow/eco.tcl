@@ -8,8 +8,8 @@ if {[info exists ::env(ECO_SOURCE)]} {
 }
 read_db $::env(RESULTS_DIR)/$source
 set_parasitic_models
+set_dont_use $dont_use
 set ::clock_tree_built 1
-read_constraints
 set block [ord::get_db_block]
 
 # extracted parasitics
@@ -22,6 +22,7 @@ foreach {corner variable} {slow ECO_SPEF_SLOW fast ECO_SPEF_FAST} {
   }
   read_spef -corner $corner $spef
 }
+read_constraints
 report_worst_slack -max
 report_worst_slack -min
 
@@ -47,8 +48,9 @@ remove_fillers
 global_route -start_incremental
 
 # repairs
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
+# Only violations are repaired, with hold kept a few ps clear for flat timing at the top.
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
 
 # Hold repair can leave a few endpoints in each round. Each gets a buffer of its own.
 set index 0
@@ -62,13 +64,22 @@ foreach pin [all_registers -data_pins] {
 puts "hold buffers inserted by endpoint: $index"
 
 # legal placement, moving only new and resized cells
+# A site of padding on each side keeps the new cells off their neighbours' pin access.
 set locked {}
+set placed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend placed [get_cells $name]
   }
+}
+if {[llength $placed]} {
+  set_placement_padding -instances $placed -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {
@@ -104,14 +115,37 @@ puts "nets routed again: [dict size $changed]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
 
 # detailed route of the changed nets, and antennas
+# A pin beside a new cell can lose its access points, and the router then stops on a net
+# that was not touched (DRT-1231). That net loses its wires too, and the route runs again.
+proc route_changed {} {
+  set block [ord::get_db_block]
+  set output $::env(REPORTS_DIR)/5_3_eco_route.log
+  for {set attempt 0} {$attempt < 5} {incr attempt} {
+    if {![catch {tee -file $output [list detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]} message]} {
+      return
+    }
+    set channel [open $output]
+    set found [regexp {ERROR DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} [read $channel] -> name pin]
+    close $channel
+    if {!$found} {
+      error $message
+    }
+    set net [[[$block findInst $name] findITerm $pin] getNet]
+    puts "routing [$net getName] again, for the access to $name/$pin"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  error "detailed routing still stops on pin access after $attempt attempts"
+}
+
 # With nothing changed, the routed database stands as it is.
 if {[dict size $changed]} {
-  set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
-  detailed_route -output_drc $drc_report -verbose 1
+  route_changed
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
     repair_antennas -iterations 5
-    detailed_route -output_drc $drc_report -verbose 1
+    route_changed
     incr rounds
   }
   puts "detailed route violations: [drt::detailed_route_num_drvs]"

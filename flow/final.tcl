@@ -7,14 +7,13 @@ if {[info exists ::env(FINAL_SOURCE)]} {
 }
 read_db $::env(RESULTS_DIR)/$source
 set_parasitic_models
-set ::clock_tree_built 1
-read_constraints
 set block [ord::get_db_block]
 
 # filler
-# Plain fillers only. The decap cells carry M1 shapes of their own, which can break spacing
-# to wires that are routed already.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, of each flavour so that every gap gets its neighbours' implant. The
+# decap cells carry M1 shapes of their own, which can break spacing to wires that are
+# routed already.
+filler_placement [concat {*}[lmap flavour $flavours {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
 check_placement -verbose
 
 # every supply pin on its net
@@ -70,8 +69,9 @@ exec klayout -zz -rd design_name=dbe -rd in_def=$::env(RESULTS_DIR)/6_final.def 
   -rd out_file=$::env(RESULTS_DIR)/6_final.gds -rd tech_file=$technology_file \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
-# layout picture
-save_image -width 1600 $::env(RESULTS_DIR)/6_final.png
+# layout picture, without the supply mesh that would hide the cells and signal wires
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(RESULTS_DIR)/6_final.png
 
 # extracted timing, after the database is written
 define_process_corner -ext_model_index 0 X
@@ -80,4 +80,6 @@ write_spef $::env(RESULTS_DIR)/6_final.spef
 foreach corner $corners {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+set ::clock_tree_built 1
+read_constraints
 report_stage 6_final

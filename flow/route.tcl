@@ -6,10 +6,13 @@ if {$::env(ROUTE_STEP) eq "global"} {
   read_db $::env(RESULTS_DIR)/5_1_grt.odb
 }
 set_parasitic_models
+set_dont_use $dont_use
 set ::clock_tree_built 1
-read_constraints
 
 if {$::env(ROUTE_STEP) eq "global"} {
+  estimate_parasitics -placement
+  read_constraints
+
   # routing layers and capacity
   # Signals use M2 to M7 and the tree M4 to M7. M8 and M9 carry only the supply mesh.
   set_routing_layers -signal M2-M7 -clock M4-M7
@@ -55,10 +58,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   if {$setup < $setup_floor || $hold < 0} {
     write_db $::env(RESULTS_DIR)/5_1_grt_timing.odb
-    error [format "global route leaves setup %.1f ps and hold %.1f ps, above the %.0f ps and 0 ps that detailed routing needs" $setup $hold $setup_floor]
+    error [format "global route leaves setup %.1f ps and hold %.1f ps, below the %.0f ps and 0 ps that detailed routing needs" $setup $hold $setup_floor]
   }
 
-  write_guides $::env(RESULTS_DIR)/5_1_grt.guide
   write_db $::env(RESULTS_DIR)/5_1_grt.odb
   exit
 }
@@ -89,4 +91,5 @@ write_spef $::env(RESULTS_DIR)/5_2_route.spef
 foreach corner $corners {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
 }
+read_constraints
 report_stage 5_2_route
