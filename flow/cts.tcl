@@ -89,11 +89,13 @@ proc balance_branches {} {
         $clock_pin disconnect
         $clock_pin connect $above
       } elseif {$offset < -$stage / 2} {
+        # A name with a slash came back doubled in the SPEF (u_rd_1/u_capture_gate/u_rd_1/...),
+        # so the reader missed the net. The buffers take top-level names.
         set index 0
-        while {[$block findInst [file dirname $branch]/clock_delay_$index] ne "NULL"} {
+        while {[$block findInst clock_delay_$index] ne "NULL"} {
           incr index
         }
-        set name [file dirname $branch]/clock_delay_$index
+        set name clock_delay_$index
         insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $branch/CLK] -buffer_name $name -net_name $name
         [$clock_pin getNet] setSigType CLOCK
       } else {
