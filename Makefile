@@ -30,7 +30,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place timing congestion cts global_route route eco final checks checks-bad signoff check check-bad ci clean FORCE
+.PHONY: all views synth floorplan scan_swap pdn global_place scan_stitch place timing congestion cts global_route route eco final checks checks-bad signoff check check-bad ci clean FORCE
 all: place timing check
 
 # Each stage reruns when the hash of its scripts, settings and input files changes, so a
@@ -99,9 +99,9 @@ place: $(RESULTS)/3_3_place.odb
 
 # timing at SS with OCV, stall endpoints included
 $(eval $(call stage_key,timing,$(COMMON) flow/timing.tcl $(SDC) $(RESULTS)/3_3_place.odb))
-$(REPORTS)/3_3_place_timing.rpt: $(STAMPS)/timing.key
+$(REPORTS)/3_3_place_stall.rpt: $(STAMPS)/timing.key
 	$(call openroad_stage,flow/timing.tcl,3_3_place_timing,TIMING_DB=3_3_place.odb)
-timing: $(REPORTS)/3_3_place_timing.rpt
+timing: $(REPORTS)/3_3_place_stall.rpt
 
 # trial global route of the placed block, for its congestion
 $(eval $(call stage_key,congestion,$(COMMON) flow/congestion.tcl $(RESULTS)/3_3_place.odb))
@@ -140,6 +140,13 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.key
 	$(call openroad_stage,flow/final.tcl,6_final,FINAL_SOURCE=5_3_eco.odb)
 final: $(RESULTS)/6_final.odb
 
+# macro views for power and IR, without the kit's placeholder internal and leakage power
+VIEWS := $(CURDIR)/build/views
+MACROS := fakeram7_256x256 fakeram_256x64 fakeram7_256x32
+$(VIEWS)/%.lib: scripts/macro_power_view $(PLATFORM_DIR)/lib/NLDM/%.lib
+	scripts/macro_power_view $(PLATFORM_DIR)/lib/NLDM/$*.lib $@
+views: $(MACROS:%=$(VIEWS)/%.lib)
+
 # own checks on the final database, each also shown to fail on a bad input
 CHECK_DB ?= $(RESULTS)/6_final.odb
 checks: $(CHECK_DB)
@@ -147,15 +154,18 @@ checks: $(CHECK_DB)
 	scripts/check_slvt $(CHECK_DB)
 	scripts/four_state --db $(CHECK_DB)
 	scripts/scan_shift --db $(CHECK_DB) --chains $(REPORTS)/scan_chains.txt
+	TIMING_DB=6_final.odb TIMING_SPEF=$(RESULTS)/6_final.spef $(OPENROAD) flow/timing.tcl
 
 checks-bad: $(CHECK_DB)
 	! scripts/check_slvt $(CHECK_DB) --limit 15
 	! scripts/four_state --db $(CHECK_DB) --without-reset 'u_out/count_0[0]$$_SDFF_PN0_'
 	! scripts/scan_shift --db $(CHECK_DB) --chains $(REPORTS)/scan_chains.txt --cut 3
+	! STALL_REQUIRED_PS=500 TIMING_DB=6_final.odb TIMING_SPEF=$(RESULTS)/6_final.spef $(OPENROAD) flow/timing.tcl
+	! scripts/macro_power_view $(VIEWS)/fakeram7_256x256.lib $(WORK_HOME)/bad/fakeram7_256x256.lib
 
 # the whole sign-off: every check of the sign-off tool, then the project's own
 # The own checks run even when the sign-off tool fails, and the target fails if either did.
-signoff: final
+signoff: final views
 	status=0; \
 	signoff run signoff/dbe.toml -j $(THREADS) --out build/signoff/dbe || status=1; \
 	$(MAKE) checks checks-bad check-bad || status=1; \
@@ -177,7 +187,7 @@ check-bad: $(RESULTS)/3_3_place.odb
 
 # continuous integration: the sources' sign-off checks, the flow through placement, early
 # sign-off on the placed database, and the floorplan check
-ci:
+ci: views
 	signoff run signoff/dbe.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(WORK_HOME)/signoff_sources
 	$(MAKE) place timing
 	signoff run signoff/dbe.toml -j $(THREADS) --early $(RESULTS)/3_3_place.odb --out $(WORK_HOME)/signoff_early

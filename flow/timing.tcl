@@ -4,8 +4,16 @@ read_db $::env(RESULTS_DIR)/$::env(TIMING_DB)
 source $platform/setRC.tcl
 
 # functional mode at SS, with the constraints' 5% derates and 10% on the SRAMs
-read_sdc $::env(PROJECT_DIR)/constraints/dbe_func.sdc
-estimate_parasitics -placement
+# A routed database is timed with its extracted parasitics and the built tree, the SDC read
+# after them as sign-off reads it. A placed one gets placement estimates and ideal clocks.
+if {[info exists ::env(TIMING_SPEF)]} {
+  set ::clock_tree_built 1
+  read_spef $::env(TIMING_SPEF)
+  read_sdc $::env(PROJECT_DIR)/constraints/dbe_func.sdc
+} else {
+  read_sdc $::env(PROJECT_DIR)/constraints/dbe_func.sdc
+  estimate_parasitics -placement
+}
 
 # stall endpoints
 # Every clock-gate enable, SRAM ce_in and register input that the stall replicas reach through
@@ -57,7 +65,7 @@ foreach pin $endpoints {
 puts "stall replicas [llength $replicas], endpoints [llength $endpoints] by pin: $kinds"
 
 # reports at SS
-set report $::env(REPORTS_DIR)/[file rootname $::env(TIMING_DB)]_timing.rpt
+set report $::env(REPORTS_DIR)/[file rootname $::env(TIMING_DB)]_stall.rpt
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} > $report
 report_checks -path_delay max -path_group stall -group_path_count 3 -fields {slew capacitance fanout} >> $report
 report_checks -path_delay max -from [lmap inst $replicas {get_pins [$inst getName]/CLK}] -to $endpoints -fields {slew capacitance fanout} >> $report
@@ -65,3 +73,15 @@ set stall_slack [tcl::mathfunc::min {*}[lmap pin $endpoints {get_property $pin s
 puts [format "worst setup slack, stall endpoints: %.1f ps" $stall_slack]
 report_worst_slack -max
 report_tns -max
+
+# every stall endpoint meets setup at SS
+# STALL_REQUIRED_PS raises the bar only for the run that must see this check fail.
+set required 0.0
+if {[info exists ::env(STALL_REQUIRED_PS)]} {
+  set required $::env(STALL_REQUIRED_PS)
+}
+if {$stall_slack < $required} {
+  puts [format "stall check FAIL: worst setup slack %.1f ps, below %.1f ps" $stall_slack $required]
+  exit 1
+}
+puts [format "stall check PASS: worst setup slack %.1f ps, at least %.1f ps" $stall_slack $required]

@@ -60,17 +60,23 @@ modes = ["shift"]
 output_ns = [0.0, 2.0]
 
 # SRAMs, simulated by the project's models because the kit's OR each write into the old word
+# The views are build-time copies of the kit's without internal or leakage power, so power
+# and IR count each macro at the specification's figure in macro_mw alone (DR-10). Their
+# timing is the kit's, unchanged.
 [[macro]]
 name = "fakeram7_256x256"
 model = ["sim/fakeram7_256x256.sv"]
+lib = { slow = "build/views/fakeram7_256x256.lib", typical = "build/views/fakeram7_256x256.lib", fast = "build/views/fakeram7_256x256.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
+lib = { slow = "build/views/fakeram_256x64.lib", typical = "build/views/fakeram_256x64.lib", fast = "build/views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
+lib = { slow = "build/views/fakeram7_256x32.lib", typical = "build/views/fakeram7_256x32.lib", fast = "build/views/fakeram7_256x32.lib" }
 
 # scan
 [[inserted]]
