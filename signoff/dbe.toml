@@ -1,5 +1,7 @@
 include = "signoff/dbe.limits.toml"
 design = "design.json"
+# The flat block of about 60,000 cells with eight SRAMs gets four times the default time-outs.
+patience = 4
 
 [files]
 synth = "build/flow/results/asap7/dbe/base/1_2_yosys.v"
