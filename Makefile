@@ -30,7 +30,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all views synth floorplan scan_swap pdn global_place scan_stitch place timing congestion cts global_route route eco final checks checks-bad signoff check check-bad ci clean FORCE
+.PHONY: all views synth floorplan scan_swap pdn global_place scan_stitch place timing congestion cts global_route route eco final checks checks-bad signoff check check-bad ci ci-sources ci-layout clean FORCE
 all: place timing check
 
 # Each stage reruns when the hash of its scripts, settings and input files changes, so a
@@ -185,10 +185,15 @@ check-bad: $(RESULTS)/3_3_place.odb
 		echo "check_floorplan rejected the macro in the keep-out, as it must"; \
 	fi
 
-# continuous integration: the sources' sign-off checks, the flow through placement, early
-# sign-off on the placed database, and the floorplan check
-ci: views
+# continuous integration: the sources' sign-off checks beside the flow through placement,
+# early sign-off on the placed database, and the floorplan check
+ci:
+	$(MAKE) -j2 ci-sources ci-layout
+
+ci-sources: views
 	signoff run signoff/dbe.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(WORK_HOME)/signoff_sources
+
+ci-layout:
 	$(MAKE) place timing
 	signoff run signoff/dbe.toml -j $(THREADS) --early $(RESULTS)/3_3_place.odb --out $(WORK_HOME)/signoff_early
 	$(MAKE) check check-bad
