@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow, named by its record in this folder. Slack is
 in ps at SS with 5% OCV for setup and at FF for hold, with estimated
-parasitics (route-1 after detailed routing and before its ECO). Area is the design area that the stage reports
+parasitics, except route-2, whose figures are on extracted parasitics after detailed routing (route-1 after detailed routing, with estimated parasitics). Area is the design area that the stage reports
 (standard cells, taps included) less the 13,279 um2 of SRAM macros; for
 synthesis it is the Liberty area less the macros. A dash marks a figure that the
 run did not reach.
@@ -58,10 +58,19 @@ run did not reach.
      - 8,595
    * - route-1
      - b51254b
-     - detailed route, ECO
+     - detailed route; ECO stopped, final stage on the routed database
      - +47.4
      - 0
      - -6.4
      - 0
      - 0
      - 9,234
+   * - route-2
+     - b51254b
+     - detailed route, from a clean checkout
+     - +37.6
+     - 0
+     - -5.7
+     - 0
+     - 0
+     - -

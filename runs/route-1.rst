@@ -64,9 +64,35 @@ as far as the upper layers; a larger M2 adjustment in the global route would
 shorten the router's first iterations.
 
 After detailed routing the stage reported setup +47.4 ps at SS and one hold
-endpoint at -6.4 ps at FF, both with the router's estimated parasitics. The
-ECO stage (flow/eco.tcl) then repaired timing and routed 554 changed nets
-again.
+endpoint at -6.4 ps at FF, with the constraints read before the parasitics.
 
-Not reached in this session: the final database and GDS of this run, and the
-full sign-off run with extracted parasitics.
+ECO rounds
+----------
+
+The first ECO round stopped in its detailed route on a pin without access
+points (``[ERROR DRT-1231] Pin u_box_coef/height_plus_1_q\[9\]$_DFF_P_/SE does
+not have access point``). flow/eco.tcl (commit c324a23) then read the
+constraints after the routing stage's SPEF and rerouted such a net instead of
+stopping. On the extracted parasitics the routed database read setup +40.8 ps
+at SS and hold +0.4 ps. With a hold margin of 5 ps the repair inserted 34 hold
+buffers on 39 endpoints and 74 nets were routed again.
+
+That round did not converge. The router's first full iteration left 668
+violations, and from the fourth on it stood at 300 for more than 60
+iterations (``[INFO DRT-0199]   Number of violations = 300.``), all spacing on
+M1 and M2::
+
+   Viol/Layer          M1     M2
+   Metal Spacing      165    133
+   Short                0      2
+
+M1 carries no signal routing here, so the 165 M1 markers lie between cell
+shapes, at the new hold buffers and their padded neighbours after legal
+placement, where the router cannot mend them. The round was stopped after
+about 90 minutes. The fix that follows is in the ECO's placement, not in the
+router: the new cells must be legalised with the neighbours' pin access and
+M1 spacing kept, and the round must be judged by its first iteration.
+
+The final stage then ran on the routed database without the ECO
+(FINAL_SOURCE = 5_2_route.odb), whose extracted timing met setup and hold in
+the flow's reading.

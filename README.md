@@ -20,17 +20,24 @@ the monitor keep-out (red) off center. Dark blue marks flops, light blue logic.
 ## Targets and results
 
 **The design is not signed off.** No full `signoff run` has been made yet.
-The first full pass (run route-1) has been routed with no violations, but its
-final database, GDS and sign-off run were not reached in this session. Every figure below names
+Run route-1 is routed with no violations, its ECO round did not converge and
+was stopped, and its final database and GDS were being written from the routed
+database when this was committed. Run route-2 rebuilt the design from a clean
+checkout through detailed routing with no violations, and then failed on a
+naming fault of the clock tree stage, since fixed. Every figure below names
 its run, whose record is in `runs/`, and comes from the RTL of commit b51254b
 (the bench, coverage and mutant figures from commit 8112891, which adds only
-bench cases). RTL freeze is not declared yet.
+bench cases).
+
+The RTL is frozen at commit b51254b, with the outline of run place-3: a die of
+259.2 x 162.0 um and a core of 254.88 x 157.68 um (40,189 um2). Later RTL
+changes need a reason from a report, a review or a failing test.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup met by 19.1 ps placed, 19.4 ps after the clock tree, 3.2 ps at global route, 47.4 ps after detailed route (estimated parasitics) | place-3, route-1 |
-| hold at FF | met | +7.4 ps after the clock tree, +7.2 ps at global route, -6.4 ps on one endpoint after detailed route, before the ECO | route-1 |
-| stall endpoints (clock-gate enables, SRAM `ce_in`, register enables) | setup met at SS | worst +101.1 ps placed | place-3 |
+| hold at FF | met | +7.4 ps after the clock tree, +7.2 ps at global route; after detailed route -6.4 ps on one endpoint with estimated parasitics (route-1), +0.4 ps on extracted parasitics with the constraints read after them (route-1), -5.7 ps on extracted parasitics (route-2) | route-1, route-2 |
+| stall endpoints (clock-gate enables, SRAM `ce_in`, register enables) | setup met at SS | worst +101.1 ps placed (flow/timing.tcl, PASS) | place-3 |
 | decompose row, 1,024 pixels | at most 528 cycles | 512 cycles | bench workload |
 | reconstruct row, 1,024 pixels | at most 528 cycles | 512 cycles | bench workload |
 | decompose strip overhead | stated in doc/spec.rst | 3,117 cycles | bench workload |
@@ -55,29 +62,41 @@ Closed:
   R2-4), each fixed in the RTL and covered by the `swap` and `resets` runs.
 - Placement on the designed floorplan with setup met at SS, the clock tree and
   global route with setup and hold met, and a detailed route with no
-  violations (run route-1).
+  violations (run route-1, and again from a clean checkout in run route-2).
 - The project's own checks on the placed database: floorplan and scan targets,
   SLVT share, scan shift through all eight chains, and the four-state reset
   simulation. Each was seen to fail on a bad input.
 
 Open:
 
-- The final database and GDS of route-1, the extraction-based timing and the
-  full `signoff run` with every miss listed, and the RTL freeze that follows.
-- The macro power view of DR-10 (each SRAM at the specification's figure
-  alone) is not built, so the power and IR runs would count the Liberty's
-  placeholder clock energy as well.
+- The full `signoff run` on a routed GDS, with every miss listed in
+  signoff/pending or tb/pending. It has not been run, so no miss list exists.
+- The ECO round of flow/eco.tcl on route-1 did not converge: 300 spacing
+  markers on M1 and M2 stood for over 60 router iterations, at the new hold
+  buffers after legal placement (runs/route-1.rst). Its placement of new
+  cells must change before it can close hold with margin.
+- Route-2 from a clean checkout reached a clean detailed route but failed on
+  two clock net names in the SPEF (runs/route-2.rst). The fix (a450bd6) has
+  not yet been run through routing, so `make signoff` from a clean checkout
+  has not yet reached GDS.
+- The own checks on the final database (`make checks checks-bad`: SLVT share,
+  four-state reset, scan shift, stall endpoints with extracted parasitics, and
+  the macro view generator's bad input) have not been run on a final
+  database. On the placed database the floorplan, SLVT, scan shift,
+  four-state and stall checks pass, and each was seen to fail on a bad input.
+- The macro power views of DR-10 (each SRAM at the specification's figure
+  alone) are built by `make views` and named in signoff/dbe.toml, but no power
+  or IR run has read them yet.
 - The power feed points in signoff/dbe.toml are stated for this outline only.
 - The locked limits give a planned size of 100,000 cells, twice the
   specification's estimate of about 50,000. The limit is kept as locked and
   listed in signoff/pending.
-- CI takes about 36 minutes, over its 20-minute aim, mostly in timing-driven
-  global placement.
-- flow/eco.tcl reads the final stage's SPEF, which does not exist yet when the
-  Makefile runs it straight after routing, so that first ECO round repairs on
-  estimated parasitics. It should extract its own first.
-- The clock tree script (flow/cts.tcl) is being reworked to balance the
-  clock-gate branches, and route-1's tree came from an earlier revision of it.
+- CI took 39 minutes in a clean clone, over its 20-minute aim. It now runs the
+  sources' sign-off checks beside the flow through placement, which has not
+  been timed yet.
+- After a fabric reset shorter than about five hclk cycles, a late fabric-side
+  acknowledge can clear SWAP_PENDING of a new commit (doc/interface.rst). It
+  is documented, not fixed in the RTL.
 
 ## Layout of the repository
 
@@ -90,7 +109,7 @@ Open:
 | `tests/cases/` | bench inputs and expected outputs, generated by `model/make_cases.py` |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages from floorplan to GDS |
-| `scripts/` | the project's own checks (floorplan, scan shift, four-state reset, SLVT share) |
+| `scripts/` | the project's own checks (floorplan, scan shift, four-state reset, SLVT share) and the macro power view generator |
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -107,10 +126,11 @@ NumPy runs the reference model.
 | command | what it does |
 | --- | --- |
 | `.ci/run` | the test command of continuous integration (`make ci`) |
-| `make ci` | sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement, early sign-off on the placed database and the floorplan check |
+| `make ci` | sign-off of the sources (lock, design, bench, coverage, mutants) beside the flow through placement, early sign-off on the placed database and the floorplan check |
 | `make place timing check` | synthesis, floorplan, scan, grid and placement, with placed timing and the floorplan check |
 | `make final` | the flow on to clock tree, routing, ECO and the final database, GDS, netlist and SPEF |
-| `make signoff` | everything, then `signoff run signoff/dbe.toml` and the project's own checks |
+| `make signoff` | everything, then `signoff run signoff/dbe.toml` and the project's own checks on the final database, each also on a bad input |
+| `make views` | the SRAM Liberty copies without internal and leakage power, for power and IR |
 | `python3 model/make_cases.py` | writes `tests/cases/` |
 | `python3 model/dbe_model.py --selftest` | checks the model's widths and the round trip |
 
