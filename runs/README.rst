@@ -74,3 +74,12 @@ run did not reach.
      - 0
      - 0
      - -
+   * - final-1
+     - b51254b
+     - final database and GDS, sign-off run started
+     - +40.8
+     - 0
+     - +0.4
+     - -
+     - 0 (router)
+     - 9,234

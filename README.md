@@ -12,22 +12,23 @@ ASAP7 with about 53,000 logic cells and eight single-port SRAMs.
 
 ![Layout of dbe](runs/layout.png)
 
-The picture shows the block after clock tree synthesis and global routing (run
-route-1): the pixel stack pair in the north-west, the coefficient stack pair in
+The picture shows the final database of run final-1: the pixel stack pair in the north-west, the coefficient stack pair in
 the south-east, the band-delay and reduced-row macros along the north edge, and
 the monitor keep-out (red) off center. Dark blue marks flops, light blue logic.
 
 ## Targets and results
 
-**The design is not signed off.** No full `signoff run` has been made yet.
-Run route-1 is routed with no violations, its ECO round did not converge and
-was stopped, and its final database and GDS were being written from the routed
-database when this was committed. Run route-2 rebuilt the design from a clean
-checkout through detailed routing with no violations, and then failed on a
-naming fault of the clock tree stage, since fixed. Every figure below names
-its run, whose record is in `runs/`, and comes from the RTL of commit b51254b
-(the bench, coverage and mutant figures from commit 8112891, which adds only
-bench cases).
+**The design is not signed off.** Run final-1 wrote the final database and
+GDS from route-1's routed database (its ECO round did not converge and was
+stopped), and a full `signoff run` was started on it. When this was committed
+that run had passed 15 checks and failed structure, electrical, slack (removal
+in shift mode), clocks (8 clock pins over the slew limit), power and ir, each
+listed in signoff/pending; the rest had not finished, so there is no verdict.
+Run route-2 rebuilt the design from a clean checkout through detailed routing
+with no violations, then failed on a naming fault of the clock tree stage,
+since fixed. Every figure below names its run, whose record is in `runs/`, and
+comes from the RTL of commit b51254b (the bench, coverage and mutant figures
+from commit 8112891, which adds only bench cases).
 
 The RTL is frozen at commit b51254b, with the outline of run place-3: a die of
 259.2 x 162.0 um and a core of 254.88 x 157.68 um (40,189 um2). Later RTL
@@ -35,20 +36,20 @@ changes need a reason from a report, a review or a failing test.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup met by 19.1 ps placed, 19.4 ps after the clock tree, 3.2 ps at global route, 47.4 ps after detailed route (estimated parasitics) | place-3, route-1 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup met by 19.1 ps placed, 19.4 ps after the clock tree, 3.2 ps at global route, 40.8 ps on the final database (extracted); sign-off setup and hold items pass in both modes | place-3, route-1, final-1 |
 | hold at FF | met | +7.4 ps after the clock tree, +7.2 ps at global route; after detailed route -6.4 ps on one endpoint with estimated parasitics (route-1), +0.4 ps on extracted parasitics with the constraints read after them (route-1), -5.7 ps on extracted parasitics (route-2) | route-1, route-2 |
-| stall endpoints (clock-gate enables, SRAM `ce_in`, register enables) | setup met at SS | worst +101.1 ps placed (flow/timing.tcl, PASS) | place-3 |
+| stall endpoints (clock-gate enables, SRAM `ce_in`, register enables) | setup met at SS | worst +101.1 ps placed, +40.2 ps on the final database (flow/timing.tcl, PASS) | place-3, final-1 |
 | decompose row, 1,024 pixels | at most 528 cycles | 512 cycles | bench workload |
 | reconstruct row, 1,024 pixels | at most 528 cycles | 512 cycles | bench workload |
 | decompose strip overhead | stated in doc/spec.rst | 3,117 cycles | bench workload |
 | bit-exact with random backpressure and starvation | required | 12 of 12 bench runs pass | sign-off bench |
 | size | about 50,000 cells | 53,153 logic cells, 56,861 with buffers, at LANES = 2 | trial-synthesis |
-| SLVT share | at most 35% of cells | 18.8% | place-2 (check_slvt) |
+| SLVT share | at most 35% of cells | 17.9% | final-1 (check_slvt) |
 | starting utilisation | 53% | 53.0% | place-2 |
 | outline | 1.6 : 1 | die 259.2 x 162.0 um, core 254.88 x 157.68 um | place-2 |
 | routing overflow | none | 0 at global route | route-1 |
-| static IR drop per rail | 2.5% | not run yet | |
-| DRC, LVS, antennas | clean | router: 0 violations, 0 antenna violations; sign-off decks not run yet | route-1 |
+| static IR drop per rail | 2.5% | not measured, the workload stops on the final netlist | final-1 |
+| DRC, LVS, antennas | clean | router 0 violations; sign-off LVS PASS, antenna N/A (no rules in the kit), DRC not finished | route-1, final-1 |
 
 ## Closed and open
 
@@ -69,8 +70,13 @@ Closed:
 
 Open:
 
-- The full `signoff run` on a routed GDS, with every miss listed in
-  signoff/pending or tb/pending. It has not been run, so no miss list exists.
+- The full `signoff run` of final-1 has no verdict yet, and its checks that
+  finished with failures (structure, electrical, slack, clocks, power, ir)
+  are open rows in signoff/pending. The workload bench checks scan_out = 0,
+  which the final netlist's chains break, so power and IR have no figures.
+- The floorplan check's scan chain trace fails on the final database, while
+  the scan shift simulation passes (runs/final-1.rst). `make checks-bad` was
+  not run on the final database.
 - The ECO round of flow/eco.tcl on route-1 did not converge: 300 spacing
   markers on M1 and M2 stood for over 60 router iterations, at the new hold
   buffers after legal placement (runs/route-1.rst). Its placement of new
@@ -79,11 +85,6 @@ Open:
   two clock net names in the SPEF (runs/route-2.rst). The fix (a450bd6) has
   not yet been run through routing, so `make signoff` from a clean checkout
   has not yet reached GDS.
-- The own checks on the final database (`make checks checks-bad`: SLVT share,
-  four-state reset, scan shift, stall endpoints with extracted parasitics, and
-  the macro view generator's bad input) have not been run on a final
-  database. On the placed database the floorplan, SLVT, scan shift,
-  four-state and stall checks pass, and each was seen to fail on a bad input.
 - The macro power views of DR-10 (each SRAM at the specification's figure
   alone) are built by `make views` and named in signoff/dbe.toml, but no power
   or IR run has read them yet.
