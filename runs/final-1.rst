@@ -39,9 +39,13 @@ Sign-off run
 ------------
 
 ``signoff run signoff/dbe.toml -j 8`` was started on this database and GDS.
-When this record was written it had judged the checks below and was still
-running gatesim, mutants, routing, drc, macros and the rest, so it has no
-verdict yet.
+It ended ``SIGNOFF FAIL dbe (not signed off): 20 passed; failed: gatesim,
+rtl, structure, power, ir, slack, clocks, electrical, record; not applicable:
+frozen, antenna, rebuilt, levels, faults``. Besides the checks below, drc,
+routing, macros, mutants and goals passed; gatesim failed on the same
+scan_out assertion as the workload, rtl found 4 outputs and 564 registers
+that differ from the RTL (equiv passes), and record failed unread. The
+pending rows were added after the run, so it reads FAIL, not OPEN.
 
 .. list-table::
    :header-rows: 1

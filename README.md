@@ -21,9 +21,10 @@ the monitor keep-out (red) off center. Dark blue marks flops, light blue logic.
 **The design is not signed off.** Run final-1 wrote the final database and
 GDS from route-1's routed database (its ECO round did not converge and was
 stopped), and a full `signoff run` was started on it. When this was committed
-that run had passed 15 checks and failed structure, electrical, slack (removal
-in shift mode), clocks (8 clock pins over the slew limit), power and ir, each
-listed in signoff/pending; the rest had not finished, so there is no verdict.
+that run ended SIGNOFF FAIL with 20 checks passed (drc and lvs among them) and
+gatesim, rtl, structure, electrical, slack (removal in shift mode), clocks (8
+clock pins over the slew limit), power, ir and record failed, each now a row
+in signoff/pending.
 Run route-2 rebuilt the design from a clean checkout through detailed routing
 with no violations, then failed on a naming fault of the clock tree stage,
 since fixed. Every figure below names its run, whose record is in `runs/`, and
@@ -49,7 +50,7 @@ changes need a reason from a report, a review or a failing test.
 | outline | 1.6 : 1 | die 259.2 x 162.0 um, core 254.88 x 157.68 um | place-2 |
 | routing overflow | none | 0 at global route | route-1 |
 | static IR drop per rail | 2.5% | not measured, the workload stops on the final netlist | final-1 |
-| DRC, LVS, antennas | clean | router 0 violations; sign-off LVS PASS, antenna N/A (no rules in the kit), DRC not finished | route-1, final-1 |
+| DRC, LVS, antennas | clean | router 0 violations; sign-off LVS PASS, antenna N/A (no rules in the kit), sign-off DRC PASS | route-1, final-1 |
 
 ## Closed and open
 
@@ -70,9 +71,8 @@ Closed:
 
 Open:
 
-- The full `signoff run` of final-1 has no verdict yet, and its checks that
-  finished with failures (structure, electrical, slack, clocks, power, ir)
-  are open rows in signoff/pending. The workload bench checks scan_out = 0,
+- The full `signoff run` of final-1 ended SIGNOFF FAIL, and its failed
+  checks are open rows in signoff/pending. The workload bench checks scan_out = 0,
   which the final netlist's chains break, so power and IR have no figures.
 - The floorplan check's scan chain trace fails on the final database, while
   the scan shift simulation passes (runs/final-1.rst). `make checks-bad` was
