@@ -87,6 +87,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after synthesis and are stitched into chains after global placement, so the RTL ties scan_out low"
 
+# ports that the register map and the stream rules leave constant or unread
+[[allow]]
+what = "constant_output"
+names = ["hrdata[20]", "hrdata[21]", "hrdata[23]", "hrdata[24]", "hrdata[25]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
+reason = "no register of the map has a bit at these positions, and bits not listed read 0 (doc/interface.rst, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no writable register has a bit at these positions, and bits not listed are ignored on a write (doc/interface.rst, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "registers are word-aligned, so haddr[1:0] are ignored, and a transfer is taken on htrans[1] alone, which NONSEQ and SEQ share (doc/interface.rst, Bus behaviour)"
+
+[[allow]]
+what = "unread_input"
+names = ["s0_axis_tlast", "s1_axis_tlast"]
+reason = "rows are counted from the active WIDTH and HEIGHT, so the input streams' tlast is not used (doc/interface.rst, Streams)"
+
 # resets
 [[crossing]]
 scheme = "reset"

@@ -762,8 +762,10 @@ module dbe_tb;
       if (window_mode == 1 && m1_axis_tvalid) begin
         fail("m1_axis_tvalid is high during a reconstruct strip");
       end
-      if (scan_out !== 8'h00) begin
-        fail($sformatf("scan_out is %h, not 0", scan_out));
+      // The RTL ties scan_out low, but the stitched netlist runs the same bench and drives
+      // it from the last flop of each chain, so only a known level is checked.
+      if ($isunknown(scan_out)) begin
+        fail($sformatf("scan_out is %b, not a known level", scan_out));
       end
     end
     for (int o = 0; o < 2; o++) begin
