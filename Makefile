@@ -109,11 +109,12 @@ $(LOGS)/3_3_place_congestion.log: $(STAMPS)/congestion.key
 	$(call openroad_stage,flow/congestion.tcl,3_3_place_congestion)
 congestion: $(LOGS)/3_3_place_congestion.log
 
-# clock tree, with timing repair at SS and FF
+# clock tree, with timing repair at SS and FF, then hold repair in shift mode
 BACKEND := $(COMMON) flow/backend.tcl $(SDC)
-$(eval $(call stage_key,cts,$(BACKEND) flow/cts.tcl $(RESULTS)/3_3_place.odb))
+$(eval $(call stage_key,cts,$(BACKEND) flow/cts.tcl flow/cts_shift.tcl $(RESULTS)/3_3_place.odb))
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.key
-	$(call openroad_stage,flow/cts.tcl,4_cts)
+	$(call openroad_stage,flow/cts.tcl,4_1_cts)
+	$(call openroad_stage,flow/cts_shift.tcl,4_2_cts_shift)
 cts: $(RESULTS)/4_cts.odb
 
 # global route, which stops on overflow or on timing too far from met

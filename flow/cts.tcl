@@ -109,7 +109,7 @@ proc balance_branches {} {
     while {$removed} {
       set removed 0
       foreach inst [$block getInsts] {
-        if {![regexp {^(.*/)?(clkbuf|delaybuf|clock_delay)} [$inst getName]]} {
+        if {![regexp {^(.*/)?(clkbuf|delaybuf|clock_delay|clock_split)} [$inst getName]]} {
           continue
         }
         set output [[$inst findITerm Y] getNet]
@@ -129,6 +129,73 @@ proc balance_branches {} {
 }
 
 balance_branches
+
+# long clock leaves
+# The builder leaves a few leaf nets with their registers spread over 100 um or more, and
+# the far ones then miss the 60 ps clock slew limit at TT. Such a net is split in two along
+# its longer side, and the second half gets a copy of the leaf buffer on the same input
+# net, so the branch keeps its depth. Each buffer moves to the middle of its half.
+proc centre {iterms} {
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  return [list [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
+}
+
+proc split_long_leaves {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  foreach net [$block getNets] {
+    set output [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $output eq "NULL"} {
+      continue
+    }
+    set driver [$output getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+    if {[llength $sinks] < 2 || [llength [lsearch -all -glob [lmap iterm $sinks {[[$iterm getInst] getMaster] getName}] BUF*]]} {
+      continue
+    }
+    set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {($width + $height) < $limit * $dbu} {
+      continue
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set ordered [lsort -integer -command [list apply {{axis a b} {
+      expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+    }} $axis] $sinks]
+    set half [expr {[llength $ordered] / 2}]
+    set first [lrange $ordered 0 [expr {$half - 1}]]
+    set second [lrange $ordered $half end]
+
+    while {[$block findInst clock_split_$index] ne "NULL"} {
+      incr index
+    }
+    set name clock_split_$index
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block $name]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $second {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[centre $second]
+    $copy setPlacementStatus PLACED
+    $driver setLocation {*}[centre $first]
+    puts [format "%s split: %d sinks over %.1f um, %d moved to %s" [$net getName] [llength $sinks] \
+      [expr {double($width + $height) / $dbu}] [llength $second] $name]
+  }
+}
+
+split_long_leaves 80
+estimate_parasitics -placement
 
 # SRAM clocks on the register tree
 # Each macro gets a clock buffer of its own. Its tap is found by walking up the register
@@ -273,4 +340,4 @@ report_clock_skew -scenes fast >> $::env(REPORTS_DIR)/4_cts_skew.rpt
 report_clock_latency -scenes slow >> $::env(REPORTS_DIR)/4_cts_skew.rpt
 report_clock_latency -scenes fast >> $::env(REPORTS_DIR)/4_cts_skew.rpt
 
-write_db $::env(RESULTS_DIR)/4_cts.odb
+write_db $::env(RESULTS_DIR)/4_1_cts.odb

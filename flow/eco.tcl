@@ -49,6 +49,7 @@ global_route -start_incremental
 
 # repairs
 # Only violations are repaired, with hold kept a few ps clear for flat timing at the top.
+repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 
@@ -121,7 +122,7 @@ proc route_changed {} {
   set block [ord::get_db_block]
   set output $::env(REPORTS_DIR)/5_3_eco_route.log
   for {set attempt 0} {$attempt < 5} {incr attempt} {
-    if {![catch {tee -file $output [list detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]} message]} {
+    if {![catch {tee -file $output [list detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter $::eco_route_passes -verbose 1]} message]} {
       return
     }
     set channel [open $output]
@@ -139,9 +140,23 @@ proc route_changed {} {
   error "detailed routing still stops on pin access after $attempt attempts"
 }
 
-# With nothing changed, the routed database stands as it is.
+# With nothing changed, the routed database stands as it is. If the changed nets leave
+# spacing markers beside the new cells that the router's repair passes do not clear
+# (route-1: 300 on M1 and M2 for 60 passes), every signal net loses its wires and the
+# whole block is routed again on the kept guides.
+set eco_route_passes 20
 if {[dict size $changed]} {
   route_changed
+  if {[drt::detailed_route_num_drvs] > 0} {
+    puts "detailed route violations after the changed nets: [drt::detailed_route_num_drvs], routing every net again"
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set eco_route_passes 64
+    route_changed
+  }
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
     repair_antennas -iterations 5

@@ -30,9 +30,12 @@ if {$::env(ROUTE_STEP) eq "global"} {
   report_worst_slack -min
 
   # repair with global-route parasitics
-  # Only the nets of moved or added cells are routed again.
+  # Only the nets of moved or added cells are routed again. Extracted wires came out up to
+  # 25 ps slower in slew on long nets than these estimates (route-1), so the slew repair
+  # keeps that much clear. Each hold buffer here reroutes its nets at once, so hold keeps
+  # the tree stage's margin and the ECO round takes what routing adds.
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 20
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_timing -hold -hold_margin 10
   detailed_placement
