@@ -1441,6 +1441,10 @@ module dbe_tb;
   // each strip alone: inputs stop after its last beat, outputs stall at its end
   task automatic run_last_strip();
     int r;
+    int following;
+    int outputs;
+    int beats;
+    int taken [2];
     ahb_write_word(REG_IRQ_ENABLE, 32'h1);
     for (int k = 0; k < strip_total; k++) begin
       enter_stage($sformatf("strip %0d alone", k));
@@ -1451,6 +1455,56 @@ module dbe_tb;
       sink_hold_until[1] = clk_cycle + 60;
       wait_done(r);
       wait_status(32'h7, 32'h0, 20, "idle after the strip");
+
+      // The sink stops three beats before the end of the strip, so the strip's last beats wait in
+      // the output register and its skid. The strip has not ended until they are transferred, and
+      // the next strip, which reuses the active set, may only have its TUSER beat and one more taken.
+      outputs = strip_mode[k] == 0 ? 2 : 1;
+      for (int o = 0; o < outputs; o++) begin
+        enter_stage($sformatf("strip %0d with its last three beats held on output %0d", k, o));
+        beats = strip_width[k] / 2 * strip_height[k] / (o == 0 ? 1 : 4);
+        sink_limit[o] = sink_transfers[o] + beats - 3;
+        r = post_strip(k);
+        waiting = $sformatf("output %0d to hold the last three beats of strip %0d", o, k);
+        while (sink_transfers[o] < sink_limit[o]) begin
+          hclk_idle(1);
+        end
+        hclk_idle(20);
+        if (!output_valid[o]) begin
+          fail($sformatf("output %0d offers no beat while it owes the last beats of the strip", o));
+        end
+        if (run_complete[r]) begin
+          fail($sformatf("strip %0d ended with three beats of output %0d untaken", k, o));
+        end
+        op_clear();
+        op_check(REG_STATUS, STATUS_BUSY);
+        op_check(REG_IRQ_STATUS, 32'h0);
+        op_check(REG_STRIP_COUNT, 32'(strips_counted & 16'hFFFF));
+        ahb_run();
+
+        // next strip offered while the last beats wait
+        taken[0] = source_transfers[0];
+        taken[1] = source_transfers[1];
+        following = post_strip(k);
+        hclk_idle(40);
+        for (int i = 0; i < 2; i++) begin
+          if (source_transfers[i] - taken[i] > 2) begin
+            fail($sformatf("input %0d took %0d beats of the next strip before strip %0d ended", i,
+                           source_transfers[i] - taken[i], k));
+          end
+        end
+        op_clear();
+        op_check(REG_STATUS, STATUS_BUSY);
+        op_check(REG_IRQ_STATUS, 32'h0);
+        op_check(REG_STRIP_COUNT, 32'(strips_counted & 16'hFFFF));
+        ahb_run();
+
+        // release, then DONE within its bound of the last transfer
+        sink_limit[o] = 32'h7FFF_FFFF;
+        wait_done(r);
+        wait_done(following);
+        wait_status(32'h7, 32'h0, 20, "idle after the strip");
+      end
     end
   endtask
 
