@@ -44,11 +44,13 @@ $(STAMPS)/$(1).key: $(2) FORCE
 endef
 
 # openroad_stage SCRIPT, LOG, then the stage's environment
-# A constraint that names nothing draws only a warning from the timer, so the log fails it.
+# A constraint or parasitic that names nothing draws only a warning from the timer, so the
+# log fails it. Make then deletes the stage's database, and a copy named .failed is kept.
 define openroad_stage
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(3) $(OPENROAD) $(1) 2>&1 | tee $(LOGS)/$(2).log
-	@! grep -E "WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(LOGS)/$(2).log
+	@if grep -E "WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(LOGS)/$(2).log; then \
+		if [ -e $@ ]; then cp $@ $@.failed; fi; exit 1; fi
 endef
 
 COMMON := flow/libraries.tcl
@@ -166,9 +168,11 @@ checks-bad: $(CHECK_DB)
 
 # the whole sign-off: every check of the sign-off tool, then the project's own
 # The own checks run even when the sign-off tool fails, and the target fails if either did.
+# SIGNOFF_FLAGS = --record renews runs/signoff.csv, the figures that the record check compares.
+SIGNOFF_FLAGS ?=
 signoff: final views
 	status=0; \
-	signoff run signoff/dbe.toml -j $(THREADS) --out build/signoff/dbe || status=1; \
+	signoff run signoff/dbe.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/dbe || status=1; \
 	$(MAKE) checks checks-bad check-bad || status=1; \
 	exit $$status
 

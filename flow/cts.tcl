@@ -89,15 +89,23 @@ proc balance_branches {} {
         $clock_pin disconnect
         $clock_pin connect $above
       } elseif {$offset < -$stage / 2} {
-        # A name with a slash came back doubled in the SPEF (u_rd_1/u_capture_gate/u_rd_1/...),
-        # so the reader missed the net. The buffers take top-level names.
+        # insert_buffer puts the new net in the load's module, and the SPEF then gave its
+        # hierarchy twice (u_rd_1/u_capture_gate/u_rd_1/...), so the reader missed it. The
+        # buffer and its net are made at the top level instead, under different names,
+        # since a net named like an instance is missed too.
         set index 0
         while {[$block findInst clock_delay_$index] ne "NULL"} {
           incr index
         }
-        set name clock_delay_$index
-        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $branch/CLK] -buffer_name $name -net_name $name
-        [$clock_pin getNet] setSigType CLOCK
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clock_delay_$index]
+        set delayed [odb::dbNet_create $block clock_delayed_$index]
+        $delayed setSigType CLOCK
+        [$buffer findITerm A] connect [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $delayed
+        [$buffer findITerm Y] connect $delayed
+        $buffer setLocation {*}[$gate getLocation]
+        $buffer setPlacementStatus PLACED
       } else {
         continue
       }
@@ -179,7 +187,7 @@ proc split_long_leaves {limit} {
     set name clock_split_$index
     set copy [odb::dbInst_create $block [$driver getMaster] $name]
     [$copy findITerm A] connect [[$driver findITerm A] getNet]
-    set copy_net [odb::dbNet_create $block $name]
+    set copy_net [odb::dbNet_create $block clock_half_$index]
     $copy_net setSigType CLOCK
     [$copy findITerm Y] connect $copy_net
     foreach iterm $second {

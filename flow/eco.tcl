@@ -27,8 +27,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # cells and connections as routed
-# Any net whose pins change, or whose cells are resized or moved, loses its wires and is
-# routed again. The rest keep theirs.
+# Any net whose pins change, or whose cells are resized or moved, gets a new global route.
+# The rest keep their guides.
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
 }
@@ -48,10 +48,11 @@ remove_fillers
 global_route -start_incremental
 
 # repairs
-# Only violations are repaired, with hold kept a few ps clear for flat timing at the top.
+# Only violations are repaired, with hold kept 10 ps clear for flat timing at the top and
+# for the full detailed route below, which moved slack by up to 7 ps elsewhere.
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 
 # Hold repair can leave a few endpoints in each round. Each gets a buffer of its own.
 set index 0
@@ -115,14 +116,14 @@ foreach name [dict keys $changed] {
 puts "nets routed again: [dict size $changed]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
 
-# detailed route of the changed nets, and antennas
-# A pin beside a new cell can lose its access points, and the router then stops on a net
-# that was not touched (DRT-1231). That net loses its wires too, and the route runs again.
-proc route_changed {} {
+# detailed route and antennas
+# A pin beside a new cell can lose its access points, and the router then stops on that
+# net (DRT-1231). The net loses its wires and guides are kept, and the route runs again.
+proc route_block {} {
   set block [ord::get_db_block]
   set output $::env(REPORTS_DIR)/5_3_eco_route.log
   for {set attempt 0} {$attempt < 5} {incr attempt} {
-    if {![catch {tee -file $output [list detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter $::eco_route_passes -verbose 1]} message]} {
+    if {![catch {tee -file $output [list detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]} message]} {
       return
     }
     set channel [open $output]
@@ -140,27 +141,23 @@ proc route_changed {} {
   error "detailed routing still stops on pin access after $attempt attempts"
 }
 
-# With nothing changed, the routed database stands as it is. If the changed nets leave
-# spacing markers beside the new cells that the router's repair passes do not clear
-# (route-1: 300 on M1 and M2 for 60 passes), every signal net loses its wires and the
-# whole block is routed again on the kept guides.
-set eco_route_passes 20
+# With nothing changed, the routed database stands as it is. Otherwise every signal net
+# loses its wires and the block is routed again on the kept guides. Routing only the
+# changed nets left M1 and M2 spacing markers between the new cells and their neighbours'
+# pin access, which the router's repair passes did not clear (route-1: 300 for 60 passes,
+# final-2: 313 after three passes of 8 minutes each), while a full detailed route of the
+# block ends clean in about 30 minutes.
 if {[dict size $changed]} {
-  route_changed
-  if {[drt::detailed_route_num_drvs] > 0} {
-    puts "detailed route violations after the changed nets: [drt::detailed_route_num_drvs], routing every net again"
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    set eco_route_passes 64
-    route_changed
   }
+  route_block
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
     repair_antennas -iterations 5
-    route_changed
+    route_block
     incr rounds
   }
   puts "detailed route violations: [drt::detailed_route_num_drvs]"
