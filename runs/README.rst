@@ -3,7 +3,10 @@ Runs
 
 Each row is one run of the flow, named by its record in this folder. Slack is
 in ps at SS with 5% OCV for setup and at FF for hold, with estimated
-parasitics, except route-2, whose figures are on extracted parasitics after detailed routing (route-1 after detailed routing, with estimated parasitics). Area is the design area that the stage reports
+parasitics, except route-2 and final-1, whose figures are on extracted
+parasitics from the flow's own report, and final-2, whose figures are the
+sign-off run's worst over all modes and corners. Route-1's are after detailed
+routing with estimated parasitics. Area is the design area that the stage reports
 (standard cells, taps included) less the 13,279 um2 of SRAM macros; for
 synthesis it is the Liberty area less the macros. A dash marks a figure that the
 run did not reach.
@@ -83,3 +86,12 @@ run did not reach.
      - -
      - 0 (router)
      - 9,234
+   * - final-2
+     - b51254b
+     - whole flow from an empty build folder, ECO, final database, GDS and sign-off run
+     - +7.2
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 9,262

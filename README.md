@@ -12,24 +12,25 @@ ASAP7 with about 53,000 logic cells and eight single-port SRAMs.
 
 ![Layout of dbe](runs/layout.png)
 
-The picture shows the final database of run final-1: the pixel stack pair in the north-west, the coefficient stack pair in
-the south-east, the band-delay and reduced-row macros along the north edge, and
-the monitor keep-out (red) off center. Dark blue marks flops, light blue logic.
+The picture shows the final database of run final-2 without its supply mesh:
+the pixel stack pair in the north-west, the coefficient stack pair in the
+south-east, the band-delay and reduced-row macros along the north edge, the
+monitor keep-out (dark red) off centre, and the signal wiring over the logic.
 
 ## Targets and results
 
-**The design is not signed off.** Run final-1 wrote the final database and
-GDS from route-1's routed database (its ECO round did not converge and was
-stopped), and a full `signoff run` was started on it. When this was committed
-that run ended SIGNOFF FAIL with 20 checks passed (drc and lvs among them) and
-gatesim, rtl, structure, electrical, slack (removal in shift mode), clocks (8
-clock pins over the slew limit), power, ir and record failed, each now a row
-in signoff/pending.
-Run route-2 rebuilt the design from a clean checkout through detailed routing
-with no violations, then failed on a naming fault of the clock tree stage,
-since fixed. Every figure below names its run, whose record is in `runs/`, and
-comes from the RTL of commit b51254b (the bench, coverage and mutant figures
-from commit 8112891, which adds only bench cases).
+**The design is not signed off.** Run final-2 rebuilt the design from an empty
+build folder through ECO, final database and GDS, and ran the whole of
+`signoff run signoff/dbe.toml` and the project's own checks on it. Timing,
+DRC, LVS, equivalence, gate-level simulation, power and the own checks pass.
+Three sign-off items stay open and are listed in signoff/pending: static IR
+drop, the clock slew limit at TT on three clock pins, and the register-by-name
+comparison of the netlist with the RTL. Its first pass read the pending list of
+the run before and ended FAIL on six rows that no longer matched a miss. With
+those rows removed, the run on the same database ended SIGNOFF OPEN (26
+checks passed, rtl, ir and clocks open). Every figure below names its run, whose record is in `runs/`,
+and comes from the RTL of commit b51254b with the flow of commit d95dc97
+(final-2).
 
 The RTL is frozen at commit b51254b, with the outline of run place-3: a die of
 259.2 x 162.0 um and a core of 254.88 x 157.68 um (40,189 um2). Later RTL
@@ -37,64 +38,60 @@ changes need a reason from a report, a review or a failing test.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup met by 19.1 ps placed, 19.4 ps after the clock tree, 3.2 ps at global route, 40.8 ps on the final database (extracted); sign-off setup and hold items pass in both modes | place-3, route-1, final-1 |
-| hold at FF | met | +7.4 ps after the clock tree, +7.2 ps at global route; after detailed route -6.4 ps on one endpoint with estimated parasitics (route-1), +0.4 ps on extracted parasitics with the constraints read after them (route-1), -5.7 ps on extracted parasitics (route-2) | route-1, route-2 |
-| stall endpoints (clock-gate enables, SRAM `ce_in`, register enables) | setup met at SS | worst +101.1 ps placed, +40.2 ps on the final database (flow/timing.tcl, PASS) | place-3, final-1 |
-| decompose row, 1,024 pixels | at most 528 cycles | 512 cycles | bench workload |
-| reconstruct row, 1,024 pixels | at most 528 cycles | 512 cycles | bench workload |
-| decompose strip overhead | stated in doc/spec.rst | 3,117 cycles | bench workload |
-| bit-exact with random backpressure and starvation | required | 12 of 12 bench runs pass | sign-off bench |
-| size | about 50,000 cells | 53,153 logic cells, 56,861 with buffers, at LANES = 2 | trial-synthesis |
-| SLVT share | at most 35% of cells | 17.9% | final-1 (check_slvt) |
-| starting utilisation | 53% | 53.0% | place-2 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup met by 7.2 ps in both modes (sign-off, extracted) | final-2 |
+| hold at every corner | met | met by 8.1 ps (sign-off, extracted), removal in shift mode included | final-2 |
+| stall endpoints (clock-gate enables, SRAM `ce_in`, register enables) | setup met at SS | worst +7.2 ps (flow/timing.tcl, extracted) | final-2 |
+| decompose row, 1,024 pixels | at most 528 cycles | 512 cycles | final-2 (bench) |
+| reconstruct row, 1,024 pixels | at most 528 cycles | 512 cycles | final-2 (bench) |
+| decompose strip overhead | stated in doc/spec.rst | 3,117 cycles | final-2 (bench) |
+| bit-exact with random backpressure and starvation | required | 12 of 12 bench runs pass on the RTL, 24 of 24 gate-level runs on the synthesized and final netlists | final-2 |
+| size | about 50,000 cells | 53,153 logic cells, 57,188 with buffers, at LANES = 2 | trial-synthesis, final-2 |
+| SLVT share | at most 35% of cells | 17.7% | final-2 (check_slvt) |
+| starting utilisation | 53% | 53.1% | final-2 (check_floorplan) |
 | outline | 1.6 : 1 | die 259.2 x 162.0 um, core 254.88 x 157.68 um | place-2 |
-| routing overflow | none | 0 at global route | route-1 |
-| static IR drop per rail | 2.5% | not measured, the workload stops on the final netlist | final-1 |
-| DRC, LVS, antennas | clean | router 0 violations; sign-off LVS PASS, antenna N/A (no rules in the kit), sign-off DRC PASS | route-1, final-1 |
+| routing overflow | none | 0 at global route | final-2 |
+| power at TT, workload | reported | 42.3 mW | final-2 |
+| static IR drop per rail at SS | 2.5% | 4.03% on VDD, 3.88% on VSS (open) | final-2 |
+| clock slew at TT | at most 60 ps | 65.2 ps on 3 of 9,424 clock pins (open) | final-2 |
+| DRC, LVS, antennas | clean | router 0 violations, sign-off DRC and LVS PASS, antenna N/A (no rules in the kit) | final-2 |
 
 ## Closed and open
 
 Closed:
 
-- The full-size RTL (19 modules, LANES = 2) and its bench. `signoff run
-  signoff/dbe.toml --only lock,design,bench,coverage,mutants` passes: all twelve
-  bench runs bit-exact against the model, coverage, and mutants (27 of 30 caught
-  over all modules, 20 of 20 in control logic).
+- The full-size RTL (19 modules, LANES = 2) and its bench. The bench, coverage
+  and mutation checks pass (29 of 30 mutants caught), and CI runs them.
 - The four cases of the second plan review (doc/design_review.rst, R2-1 to
   R2-4), each fixed in the RTL and covered by the `swap` and `resets` runs.
-- Placement on the designed floorplan with setup met at SS, the clock tree and
-  global route with setup and hold met, and a detailed route with no
-  violations (run route-1, and again from a clean checkout in run route-2).
-- The project's own checks on the placed database: floorplan and scan targets,
-  SLVT share, scan shift through all eight chains, and the four-state reset
-  simulation. Each was seen to fail on a bad input.
+- Floorplan, scan, clock tree, routing, ECO and GDS of run final-2, with
+  setup and hold met in both modes at SS, TT and FF on extracted parasitics
+  and clean DRC and LVS in sign-off.
+- The project's own checks on the final database (floorplan and scan targets,
+  SLVT share, scan shift through all eight chains, four-state reset, stall
+  endpoints), each seen to fail on its bad input in `make signoff`.
 
 Open:
 
-- The full `signoff run` of final-1 ended SIGNOFF FAIL, and its failed
-  checks are open rows in signoff/pending. The workload bench checks scan_out = 0,
-  which the final netlist's chains break, so power and IR have no figures.
-- The floorplan check's scan chain trace fails on the final database, while
-  the scan shift simulation passes (runs/final-1.rst). `make checks-bad` was
-  not run on the final database.
-- The ECO round of flow/eco.tcl on route-1 did not converge: 300 spacing
-  markers on M1 and M2 stood for over 60 router iterations, at the new hold
-  buffers after legal placement (runs/route-1.rst). Its placement of new
-  cells must change before it can close hold with margin.
-- Route-2 from a clean checkout reached a clean detailed route but failed on
-  two clock net names in the SPEF (runs/route-2.rst). The fix (a450bd6) has
-  not yet been run through routing, so `make signoff` from a clean checkout
-  has not yet reached GDS.
-- The macro power views of DR-10 (each SRAM at the specification's figure
-  alone) are built by `make views` and named in signoff/dbe.toml, but no power
-  or IR run has read them yet.
-- The power feed points in signoff/dbe.toml are stated for this outline only.
+- Static IR drop reads 4.03% on VDD and 3.88% on VSS against 2.5%, highest in
+  the middle of the block, 80 um from the feed points at both ends of each M9
+  strap. The M8 and M9 mesh (1.6 um straps every 21.6 um) must get wider and
+  denser straps in flow/pdn.tcl, which reruns the back end from the grid on.
+- Three clock pins miss the 60 ps clock slew limit at TT (65.2 ps), on one
+  leaf net whose buffer the tree builder left 78 um from its registers.
+- The rtl check reports 564 registers and 4 outputs as different from the RTL.
+  The registers that synthesis renames (the flops of unpacked arrays and those
+  at module ports) find no partner in it, and the registers that they feed are
+  then compared against unpaired states (runs/final-2.rst). gatesim and equiv
+  pass.
+- Mutant 6 (a strip-end bit of output 0's first skid entry not cleared by a
+  core reset) survives every bench run. Reasoning in runs/final-2.rst finds it
+  unobservable at the ports, which is not proved.
+- `make signoff` has not yet been run in one piece from a clean checkout.
+  final-2 ran its stages through the Makefile from an empty build folder while
+  the flow was being changed, and stages after each change ran again.
 - The locked limits give a planned size of 100,000 cells, twice the
   specification's estimate of about 50,000. The limit is kept as locked and
   listed in signoff/pending.
-- CI took 39 minutes in a clean clone, over its 20-minute aim. It now runs the
-  sources' sign-off checks beside the flow through placement, which has not
-  been timed yet.
 - After a fabric reset shorter than about five hclk cycles, a late fabric-side
   acknowledge can clear SWAP_PENDING of a new commit (doc/interface.rst). It
   is documented, not fixed in the RTL.
@@ -130,7 +127,7 @@ NumPy runs the reference model.
 | `make ci` | sign-off of the sources (lock, design, bench, coverage, mutants) beside the flow through placement, early sign-off on the placed database and the floorplan check |
 | `make place timing check` | synthesis, floorplan, scan, grid and placement, with placed timing and the floorplan check |
 | `make final` | the flow on to clock tree, routing, ECO and the final database, GDS, netlist and SPEF |
-| `make signoff` | everything, then `signoff run signoff/dbe.toml` and the project's own checks on the final database, each also on a bad input |
+| `make signoff` | everything, then `signoff run signoff/dbe.toml` and the project's own checks on the final database, each also on a bad input; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make views` | the SRAM Liberty copies without internal and leakage power, for power and IR |
 | `python3 model/make_cases.py` | writes `tests/cases/` |
 | `python3 model/dbe_model.py --selftest` | checks the model's widths and the round trip |
