@@ -811,10 +811,10 @@ clock, which sign-off would add to those figures. The power and IR analysis ther
 copy of each macro view, made at build time, without its internal power. If sign-off cannot take
 that copy, the larger sum stands and the run record says so.
 
-As the integration assumption, the block is fed where the SoC grid lands on it, at its supply pin
-straps along the block edge at a 50 um pitch, on M9 for VDD and on M9 and M8 for VSS. The power
-grid script may refine these points, and the run records in runs/ state the points that each IR
-run used.
+As the integration assumption, the block is fed where the SoC grid lands on it. Its M9 supply
+straps continue into the SoC grid at the south and north edges, so both ends of every M9 strap
+are feed points, for VDD and for VSS alike. The M8 straps are not counted as feed points. The run
+records in runs/ state the points that each IR run used.
 
 Clocking and constraints
 ------------------------

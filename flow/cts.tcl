@@ -170,6 +170,18 @@ proc split_long_leaves {limit} {
     set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+
+    # A leaf buffer far from a compact group of sinks moves to their middle, so that the
+    # long wire is driven from the level above, where it loads no register.
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [centre $sinks] centre_x centre_y
+    set reach [expr {abs($driver_x - $centre_x) + abs($driver_y - $centre_y)}]
+    if {($width + $height) < $limit * $dbu && $reach >= $limit * $dbu / 2} {
+      $driver setLocation $centre_x $centre_y
+      puts [format "%s: leaf buffer moved %.1f um to the middle of its %d sinks" [$net getName] \
+        [expr {double($reach) / $dbu}] [llength $sinks]]
+      continue
+    }
     if {($width + $height) < $limit * $dbu} {
       continue
     }

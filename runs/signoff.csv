@@ -2,16 +2,16 @@ name,figure,value
 dbe,bench_decompose_row_cycles,512
 dbe,bench_decompose_strip_overhead_cycles,3117
 dbe,bench_reconstruct_row_cycles,512
-dbe,cell_area_um2,9117.47
+dbe,cell_area_um2,9117.94
 dbe,core_area_um2,40189.5
 dbe,die_area_um2,41990.4
 dbe,excepted_endpoints,299
 dbe,exceptions,17
-dbe,hold_slack_ns,0.008074
+dbe,hold_slack_ns,0.008827
 dbe,max_delays_ns,3.778
 dbe,period_ns,0.889
-dbe,power_mw,42.3332
-dbe,setup_slack_ns,0.007159
+dbe,power_mw,42.328
+dbe,setup_slack_ns,0.01623
 dbe,synth_cells,57188
 dbe,timed_endpoints,40174
-dbe,wire_length_um,328908
+dbe,wire_length_um,328816

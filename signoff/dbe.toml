@@ -169,13 +169,22 @@ reason = "the shadow set is held still while its swap request is out and is capt
 
 [power]
 workload = "test=workload"
-# The SoC grid lands on the block at both ends of each M9 strap, 1 um inside the south and
-# north edges of the 259.2 x 162.0 um outline. The points move with the outline.
+# The block's M9 straps continue into the SoC grid at its south and north edges, so each
+# strap's two ends are its feed points, 1 um inside the 259.2 x 162.0 um outline. The points
+# move with the outline and the grid.
 sources.VDD = [
-  ["M9", 10.16, 1.0], ["M9", 31.76, 1.0], ["M9", 53.36, 1.0], ["M9", 74.96, 1.0], ["M9", 96.56, 1.0], ["M9", 118.16, 1.0], ["M9", 139.76, 1.0], ["M9", 161.36, 1.0], ["M9", 182.96, 1.0], ["M9", 204.56, 1.0], ["M9", 226.16, 1.0], ["M9", 247.76, 1.0],
-  ["M9", 10.16, 161.0], ["M9", 31.76, 161.0], ["M9", 53.36, 161.0], ["M9", 74.96, 161.0], ["M9", 96.56, 161.0], ["M9", 118.16, 161.0], ["M9", 139.76, 161.0], ["M9", 161.36, 161.0], ["M9", 182.96, 161.0], ["M9", 204.56, 161.0], ["M9", 226.16, 161.0], ["M9", 247.76, 161.0],
+  ["M9", 10.56, 1.0], ["M9", 21.36, 1.0], ["M9", 32.16, 1.0], ["M9", 42.96, 1.0], ["M9", 53.76, 1.0], ["M9", 64.56, 1.0], ["M9", 75.36, 1.0], ["M9", 86.16, 1.0],
+  ["M9", 96.96, 1.0], ["M9", 107.76, 1.0], ["M9", 118.56, 1.0], ["M9", 129.36, 1.0], ["M9", 140.16, 1.0], ["M9", 150.96, 1.0], ["M9", 161.76, 1.0], ["M9", 172.56, 1.0],
+  ["M9", 183.36, 1.0], ["M9", 194.16, 1.0], ["M9", 204.96, 1.0], ["M9", 215.76, 1.0], ["M9", 226.56, 1.0], ["M9", 237.36, 1.0], ["M9", 248.16, 1.0],
+  ["M9", 10.56, 161.0], ["M9", 21.36, 161.0], ["M9", 32.16, 161.0], ["M9", 42.96, 161.0], ["M9", 53.76, 161.0], ["M9", 64.56, 161.0], ["M9", 75.36, 161.0], ["M9", 86.16, 161.0],
+  ["M9", 96.96, 161.0], ["M9", 107.76, 161.0], ["M9", 118.56, 161.0], ["M9", 129.36, 161.0], ["M9", 140.16, 161.0], ["M9", 150.96, 161.0], ["M9", 161.76, 161.0], ["M9", 172.56, 161.0],
+  ["M9", 183.36, 161.0], ["M9", 194.16, 161.0], ["M9", 204.96, 161.0], ["M9", 215.76, 161.0], ["M9", 226.56, 161.0], ["M9", 237.36, 161.0], ["M9", 248.16, 161.0],
 ]
 sources.VSS = [
-  ["M9", 8.16, 1.0], ["M9", 29.76, 1.0], ["M9", 51.36, 1.0], ["M9", 72.96, 1.0], ["M9", 94.56, 1.0], ["M9", 116.16, 1.0], ["M9", 137.76, 1.0], ["M9", 159.36, 1.0], ["M9", 180.96, 1.0], ["M9", 202.56, 1.0], ["M9", 224.16, 1.0], ["M9", 245.76, 1.0],
-  ["M9", 8.16, 161.0], ["M9", 29.76, 161.0], ["M9", 51.36, 161.0], ["M9", 72.96, 161.0], ["M9", 94.56, 161.0], ["M9", 116.16, 161.0], ["M9", 137.76, 161.0], ["M9", 159.36, 161.0], ["M9", 180.96, 161.0], ["M9", 202.56, 161.0], ["M9", 224.16, 161.0], ["M9", 245.76, 161.0],
+  ["M9", 8.16, 1.0], ["M9", 18.96, 1.0], ["M9", 29.76, 1.0], ["M9", 40.56, 1.0], ["M9", 51.36, 1.0], ["M9", 62.16, 1.0], ["M9", 72.96, 1.0], ["M9", 83.76, 1.0],
+  ["M9", 94.56, 1.0], ["M9", 105.36, 1.0], ["M9", 116.16, 1.0], ["M9", 126.96, 1.0], ["M9", 137.76, 1.0], ["M9", 148.56, 1.0], ["M9", 159.36, 1.0], ["M9", 170.16, 1.0],
+  ["M9", 180.96, 1.0], ["M9", 191.76, 1.0], ["M9", 202.56, 1.0], ["M9", 213.36, 1.0], ["M9", 224.16, 1.0], ["M9", 234.96, 1.0], ["M9", 245.76, 1.0], ["M9", 256.56, 1.0],
+  ["M9", 8.16, 161.0], ["M9", 18.96, 161.0], ["M9", 29.76, 161.0], ["M9", 40.56, 161.0], ["M9", 51.36, 161.0], ["M9", 62.16, 161.0], ["M9", 72.96, 161.0], ["M9", 83.76, 161.0],
+  ["M9", 94.56, 161.0], ["M9", 105.36, 161.0], ["M9", 116.16, 161.0], ["M9", 126.96, 161.0], ["M9", 137.76, 161.0], ["M9", 148.56, 161.0], ["M9", 159.36, 161.0], ["M9", 170.16, 161.0],
+  ["M9", 180.96, 161.0], ["M9", 191.76, 161.0], ["M9", 202.56, 161.0], ["M9", 213.36, 161.0], ["M9", 224.16, 161.0], ["M9", 234.96, 161.0], ["M9", 245.76, 161.0], ["M9", 256.56, 161.0],
 ]

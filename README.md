@@ -12,25 +12,23 @@ ASAP7 with about 53,000 logic cells and eight single-port SRAMs.
 
 ![Layout of dbe](runs/layout.png)
 
-The picture shows the final database of run final-2 without its supply mesh:
+The picture shows the final database of run final-3 without its supply mesh:
 the pixel stack pair in the north-west, the coefficient stack pair in the
 south-east, the band-delay and reduced-row macros along the north edge, the
 monitor keep-out (dark red) off centre, and the signal wiring over the logic.
 
 ## Targets and results
 
-**The design is not signed off.** Run final-2 rebuilt the design from an empty
-build folder through ECO, final database and GDS, and ran the whole of
-`signoff run signoff/dbe.toml` and the project's own checks on it. Timing,
-DRC, LVS, equivalence, gate-level simulation, power and the own checks pass.
-Three sign-off items stay open and are listed in signoff/pending: static IR
-drop, the clock slew limit at TT on three clock pins, and the register-by-name
-comparison of the netlist with the RTL. Its first pass read the pending list of
-the run before and ended FAIL on six rows that no longer matched a miss. With
-those rows removed, the run on the same database ended SIGNOFF OPEN (26
-checks passed, rtl, ir and clocks open). Every figure below names its run, whose record is in `runs/`,
-and comes from the RTL of commit b51254b with the flow of commit d95dc97
-(final-2).
+**The design is not signed off.** Run final-3 took the design from the power
+grid through placement, clock tree, routing, ECO, final database and GDS, and
+`make signoff` ran the whole of `signoff run signoff/dbe.toml` and the
+project's own checks on it. It ended SIGNOFF OPEN with 26 checks passed and
+one open, rtl, the register-by-name comparison of the netlist with the RTL,
+listed in signoff/pending. Timing in both modes at every corner, slew, clock
+slew, DRC, LVS, equivalence, gate-level simulation, power, static IR drop and
+the own checks pass. Every figure below names its run, whose record is in
+`runs/`, and comes from the RTL of commit b51254b with the flow of the commit
+that adds runs/final-3.rst (final-3), or with that of commit d95dc97 (final-2).
 
 The RTL is frozen at commit b51254b, with the outline of run place-3: a die of
 259.2 x 162.0 um and a core of 254.88 x 157.68 um (40,189 um2). Later RTL
@@ -38,22 +36,22 @@ changes need a reason from a report, a review or a failing test.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup met by 7.2 ps in both modes (sign-off, extracted) | final-2 |
-| hold at every corner | met | met by 8.1 ps (sign-off, extracted), removal in shift mode included | final-2 |
-| stall endpoints (clock-gate enables, SRAM `ce_in`, register enables) | setup met at SS | worst +7.2 ps (flow/timing.tcl, extracted) | final-2 |
-| decompose row, 1,024 pixels | at most 528 cycles | 512 cycles | final-2 (bench) |
-| reconstruct row, 1,024 pixels | at most 528 cycles | 512 cycles | final-2 (bench) |
-| decompose strip overhead | stated in doc/spec.rst | 3,117 cycles | final-2 (bench) |
-| bit-exact with random backpressure and starvation | required | 12 of 12 bench runs pass on the RTL, 24 of 24 gate-level runs on the synthesized and final netlists | final-2 |
-| size | about 50,000 cells | 53,153 logic cells, 57,188 with buffers, at LANES = 2 | trial-synthesis, final-2 |
-| SLVT share | at most 35% of cells | 17.7% | final-2 (check_slvt) |
-| starting utilisation | 53% | 53.1% | final-2 (check_floorplan) |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup met by 16.2 ps in both modes (sign-off, extracted) | final-3 |
+| hold at every corner | met | met by 8.8 ps (sign-off, extracted), removal in shift mode included | final-3 |
+| stall endpoints (clock-gate enables, SRAM `ce_in`, register enables) | setup met at SS | worst +16.2 ps (flow/timing.tcl, extracted) | final-3 |
+| decompose row, 1,024 pixels | at most 528 cycles | 512 cycles | final-3 (bench) |
+| reconstruct row, 1,024 pixels | at most 528 cycles | 512 cycles | final-3 (bench) |
+| decompose strip overhead | stated in doc/spec.rst | 3,117 cycles | final-3 (bench) |
+| bit-exact with random backpressure and starvation | required | 12 of 12 bench runs pass on the RTL, 24 of 24 gate-level runs on the synthesized and final netlists | final-3 |
+| size | about 50,000 cells | 53,153 logic cells, 57,188 with buffers, at LANES = 2 | trial-synthesis, final-3 |
+| SLVT share | at most 35% of cells | 17.7% | final-3 (check_slvt) |
+| starting utilisation | 53% | 53.1% | final-3 (check_floorplan) |
 | outline | 1.6 : 1 | die 259.2 x 162.0 um, core 254.88 x 157.68 um | place-2 |
-| routing overflow | none | 0 at global route | final-2 |
-| power at TT, workload | reported | 42.3 mW | final-2 |
-| static IR drop per rail at SS | 2.5% | 4.03% on VDD, 3.88% on VSS (open) | final-2 |
-| clock slew at TT | at most 60 ps | 65.2 ps on 3 of 9,424 clock pins (open) | final-2 |
-| DRC, LVS, antennas | clean | router 0 violations, sign-off DRC and LVS PASS, antenna N/A (no rules in the kit) | final-2 |
+| routing overflow | none | 0 at global route | final-3 |
+| power at TT, workload | reported | 42.3 mW | final-3 |
+| static IR drop per rail at SS | 2.5% | 2.32% on VDD, 2.25% on VSS | final-3 |
+| clock slew at TT | at most 60 ps | met on all 9,424 clock pins | final-3 |
+| DRC, LVS, antennas | clean | router 0 violations, sign-off DRC and LVS PASS, antenna N/A (no rules in the kit) | final-3 |
 
 ## Closed and open
 
@@ -63,32 +61,27 @@ Closed:
   and mutation checks pass (29 of 30 mutants caught), and CI runs them.
 - The four cases of the second plan review (doc/design_review.rst, R2-1 to
   R2-4), each fixed in the RTL and covered by the `swap` and `resets` runs.
-- Floorplan, scan, clock tree, routing, ECO and GDS of run final-2, with
-  setup and hold met in both modes at SS, TT and FF on extracted parasitics
-  and clean DRC and LVS in sign-off.
+- Floorplan, scan, clock tree, routing, ECO and GDS of run final-3, with every
+  layout, timing, power and IR item of sign-off passing.
 - The project's own checks on the final database (floorplan and scan targets,
   SLVT share, scan shift through all eight chains, four-state reset, stall
   endpoints), each seen to fail on its bad input in `make signoff`.
 
 Open:
 
-- Static IR drop reads 4.03% on VDD and 3.88% on VSS against 2.5%, highest in
-  the middle of the block, 80 um from the feed points at both ends of each M9
-  strap. The M8 and M9 mesh (1.6 um straps every 21.6 um) must get wider and
-  denser straps in flow/pdn.tcl, which reruns the back end from the grid on.
-- Three clock pins miss the 60 ps clock slew limit at TT (65.2 ps), on one
-  leaf net whose buffer the tree builder left 78 um from its registers.
 - The rtl check reports 564 registers and 4 outputs as different from the RTL.
   The registers that synthesis renames (the flops of unpacked arrays and those
   at module ports) find no partner in it, and the registers that they feed are
   then compared against unpaired states (runs/final-2.rst). gatesim and equiv
-  pass.
+  pass. This is the one open sign-off item.
+- Static IR drop passes with 0.18 points to spare on VDD.
 - Mutant 6 (a strip-end bit of output 0's first skid entry not cleared by a
   core reset) survives every bench run. Reasoning in runs/final-2.rst finds it
   unobservable at the ports, which is not proved.
 - `make signoff` has not yet been run in one piece from a clean checkout.
-  final-2 ran its stages through the Makefile from an empty build folder while
-  the flow was being changed, and stages after each change ran again.
+  final-2 and final-3 ran their stages through the Makefile from an empty or
+  partly filled build folder, and final-3 started from final-2's synthesis,
+  floorplan and scan swap, whose inputs it did not change.
 - The locked limits give a planned size of 100,000 cells, twice the
   specification's estimate of about 50,000. The limit is kept as locked and
   listed in signoff/pending.
