@@ -5,7 +5,9 @@ The plan of the engine was reviewed before design work, from the requirements an
 The review worked concrete cases through the plan step by step, recomputed its budgets, and
 reported only faults that it could show with a failing case. The plan was then fixed as listed
 below. Rows R2-1 to R2-4 are four further cases in the swap and reset protocol, settled when the
-specification was written, and held to the same standard.
+specification was written, and held to the same standard. Rows R3-1 and R3-2 are changes to the
+RTL after freeze. R3-1 answers a failing bench case, and R3-2 the same hazard in the other
+direction.
 
 Every row names what covers it. A bench run is named by its plusarg (``+test=NAME``) and passes
 when it prints ``BENCH PASS``. The floorplan check is ``scripts/check_floorplan.tcl``, which CI
@@ -167,3 +169,23 @@ every full run, and their figures are kept in runs/.
      - A core reset clears the pending and active sets, no strip starts until a new commit, and
        the idle inputs discard beats until a TUSER beat.
      - ``+test=resets``
+   * - R3-1
+     - serious
+     - An ``hresetn`` pulse of one ``hclk`` cycle, just after the core had activated a pending set
+       and ended a strip, then a commit in the first cycle after the reset. The acknowledge and the
+       done event reached the fabric side about four cycles later, so DONE read 1, STRIP_COUNT 1,
+       and SWAP_PENDING cleared while the core still held the new set pending.
+     - For five ``hclk`` cycles after ``hresetn`` rises, the time that an event sent before the
+       core saw the reset needs to cross, the fabric side drops done events and holds a commit,
+       as it holds one written during a core reset. An acknowledge does not clear a held commit,
+       and the commit is sent when the five cycles end.
+     - ``+test=resets``
+   * - R3-2
+     - serious
+     - The request toggle that a one-cycle ``hresetn`` clears can reach the core's first stage up
+       to one ``clk`` period after the fabric reset's release, within the crossing's bound, and be
+       sampled one edge late. The core's copy of the fabric reset, held two cycles, had then
+       released, and the core took the change as a swap of the reset shadow values.
+     - The core holds its copy of the fabric reset four ``clk`` cycles after release.
+     - None. The RTL and netlist simulations carry no path delay, so no bench run can show it.
+       The hold follows from the crossing's bound of one ``clk`` period in the constraints.

@@ -561,8 +561,9 @@ cycles, the first with ``hreadyout`` 0 and ``hresp`` 1, and the second with ``hr
 ``hresp`` 1. The transfer has no effect. ``hreadyout`` is 1 in every other cycle, reset included.
 
 A commit is written as 1 to CONTROL bit 0. SWAP_PENDING is set at the end of that write's data
-phase. When STATUS.CORE_RESET is 1 in that data phase, the request is held in the fabric domain and
-sent in the first cycle in which CORE_RESET is 0. The core captures the shadow set when the request
+phase. When STATUS.CORE_RESET is 1 in that data phase, or the data phase falls in the first five
+``hclk`` cycles after ``hresetn`` rises, the request is held in the fabric domain and sent in the
+first cycle in which neither holds. The core captures the shadow set when the request
 arrives and acknowledges when the set becomes active at a strip start, which clears SWAP_PENDING.
 
 Events from the core reach the registers through the synchronizers of doc/spec.rst. CORE_RESET
@@ -579,7 +580,7 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - shadow write while SWAP_PENDING is 1
+   * - shadow write while SWAP_PENDING is 1, a write right behind the commit included
      - ERROR, the shadow set keeps its value
    * - commit while SWAP_PENDING is 1, a commit right behind another included
      - ERROR, no effect, the first commit stands
@@ -590,6 +591,14 @@ Where requests meet
    * - commit during a strip
      - the strip in flight keeps its active set, the new set becomes active at the next strip
        start, and SWAP_PENDING stays 1 until then
+   * - commit whose request reaches the core as a strip starts with the previous active set
+     - the order is free. The strip uses either set, and SWAP_PENDING clears at the start of the
+       strip that takes the new one
+   * - swap acknowledge during the data phase of a commit
+     - ERROR with no effect, because SWAP_PENDING is 1 when the response starts, in either cycle
+       of the response. The next commit is taken
+   * - swap acknowledge and a read of STATUS in one cycle
+     - the read returns SWAP_PENDING 1, the value before the acknowledge
    * - commit while CORE_RESET is 1
      - SWAP_PENDING is 1, the request is sent when CORE_RESET falls, and the first strip after
        the core reset uses the set
@@ -602,8 +611,19 @@ Where requests meet
        fall with ``rst_n`` (a beat on offer is withdrawn and the rest of the strip's output is
        lost), and after the reset the inputs discard the rest of the strip up to the next TUSER
        beat
+   * - core reset while an input holds a TUSER beat
+     - the beat is dropped, and after the reset the input discards the rest of that strip up to
+       the next TUSER beat
+   * - core reset a few ``clk`` cycles after the last output beat of a strip
+     - the strip has ended, but its done event can be lost on the way to the fabric side. DONE and
+       STRIP_COUNT then both keep their values, so software waits for DONE before it resets the
+       core
    * - strip start after a core reset
      - none until a set has been committed after the reset, even if a TUSER beat is held
+   * - core reset while DONE is 1
+     - DONE, ``irq_done``, STRIP_COUNT, DONE_ENABLE and the shadow set keep their values
+   * - shadow write or read while CORE_RESET is 1
+     - taken normally
    * - core reset during an AHB transfer
      - the transfer completes normally
    * - fabric reset during an AHB transfer
@@ -612,14 +632,20 @@ Where requests meet
      - the strip runs to its end with its active set, which later strips may use again, a
        pending set not yet active is dropped, and a done event that reaches the fabric side
        while ``hresetn`` is 0 is lost
+   * - TUSER beat while ``hresetn`` is 0
+     - a strip starts with the core's active set if there is one, and its done event counts if it
+       reaches the fabric side after ``hresetn`` rises
    * - commit in the last ``hclk`` cycle before ``hresetn`` falls
      - the set is dropped, unless a strip starts before the core sees the fabric reset and
        uses it
-   * - fabric reset shorter than five ``hclk`` cycles
-     - an acknowledge or done event sent before the reset can arrive after it. A done then sets
-       DONE and counts. An acknowledge clears SWAP_PENDING of a commit written right after the
-       reset while the core still holds that set pending, so software waits five ``hclk`` cycles
-       after such a reset before it commits
+   * - fabric reset of any length, an acknowledge or done event in flight from before it
+     - for five ``hclk`` cycles after ``hresetn`` rises the fabric side takes no done event and
+       holds a commit, so an event that the core sent before it saw the fabric reset changes no
+       register. A commit written then reads SWAP_PENDING 1 from the end of its data phase and
+       is sent in the first cycle after the five, or when CORE_RESET falls if that is later
+   * - strip end within two ``hclk`` cycles after ``hresetn`` rises
+     - the strip may end without a done event. A strip that ends later always sets DONE and
+       counts in STRIP_COUNT
    * - TUSER beat on an idle input
      - held at the head of the input until a strip starts with it
    * - beat without TUSER on an idle input
@@ -630,6 +656,10 @@ Where requests meet
      - waits at the port, since ``s1_axis_tready`` is 0 until the strip ends
    * - reconstruct set available but only one input holds a TUSER beat
      - no strip starts, and the other input keeps discarding beats without TUSER
+   * - stall in any cycle, one that meets a stack read-modify-write, a strip start or a strip end
+       included
+     - the output beats, with their TLAST and TUSER, are those of an unstalled run, and only their
+       timing changes
    * - strip-done event and a write of 1 to DONE in one cycle
      - DONE stays 1
    * - strip-done event and a read of IRQ_STATUS or STRIP_COUNT in one cycle
@@ -637,7 +667,8 @@ Where requests meet
    * - first ``hclk`` cycle after ``hresetn`` rises
      - a transfer whose address phase falls in it is taken normally
    * - first ``hclk`` cycle after CORE_RESET falls
-     - a commit in it, or one held during the reset, is sent at once
+     - a commit in it, or one held during the reset, is sent at once, unless it falls in the
+       first five cycles after ``hresetn`` rises
    * - first ``clk`` cycle after the internal core reset ends
      - ``s*_axis_tready`` may be 1, and a beat transferred then follows the idle rules
    * - write, then read of one register

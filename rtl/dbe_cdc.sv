@@ -30,7 +30,7 @@ module dbe_cdc
   logic done_reference;
 
   logic fabric_reset_seen_n;
-  logic [1:0] fabric_reset_hold;
+  logic [3:0] fabric_reset_hold;
   logic core_side_reset;
   logic request_seen;
   logic request_reference;
@@ -123,13 +123,15 @@ module dbe_cdc
   );
 
   // A one-cycle hresetn clears the request toggle at the edge where it ends,
-  // and that change needs three stages here. The copy is held two more
-  // cycles so that it still masks the change.
+  // and that change needs three stages here. It may also arrive up to one clk
+  // period after the rise of hresetn, within the crossing's bound, and be
+  // sampled one edge late. The copy is held four more cycles so that it
+  // still masks the change.
   always_ff @(posedge clk) begin
-    fabric_reset_hold <= {fabric_reset_hold[0], fabric_reset_seen_n};
+    fabric_reset_hold <= {fabric_reset_hold[2:0], fabric_reset_seen_n};
   end
 
-  assign fabric_in_reset = ~(fabric_reset_seen_n & fabric_reset_hold[0] & fabric_reset_hold[1]);
+  assign fabric_in_reset = ~(fabric_reset_seen_n & (&fabric_reset_hold));
   assign core_side_reset = ~core_reset_n | fabric_in_reset;
 
   // core side: swap request

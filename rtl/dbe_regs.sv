@@ -49,12 +49,17 @@ module dbe_regs
   logic [9:0]  data_word;
   logic        write_access;
 
+  logic [2:0]  settle_left;
+  logic        settling;
+
   logic        commit;
+  logic        request_hold;
   logic        swap_pending;
   logic        swap_pending_next;
   logic        swap_held;
   logic        swap_held_next;
 
+  logic        done_taken;
   logic        done;
   logic        done_next;
   logic        done_enable;
@@ -117,25 +122,41 @@ module dbe_regs
     end
   end
 
+  // An acknowledge or done that the core sent just before it saw hresetn can reach the
+  // crossing's output up to five cycles after hresetn rises. Done events are dropped for
+  // those five cycles, and a commit is held until they end, since an acknowledge does not
+  // clear a held commit.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      settle_left <= 3'd5;
+    end else if (settling) begin
+      settle_left <= settle_left - 3'd1;
+    end
+  end
+
+  assign settling = settle_left != '0;
+
   // data phase
   assign write_access = data_valid & data_write & hready;
   assign commit = write_access & (data_word == CONTROL_WORD) & hwdata[0];
 
-  // swap request
+  // swap request, held while the core is in reset or the crossings settle
+  assign request_hold = core_in_reset | settling;
+
   always_comb begin
     swap_pending_next = swap_pending;
     swap_held_next = swap_held;
     if (commit) begin
       swap_pending_next = 1'b1;
-      swap_held_next = core_in_reset;
+      swap_held_next = request_hold;
     end else if (swap_held) begin
-      swap_held_next = core_in_reset;
+      swap_held_next = request_hold;
     end else if (core_in_reset || swap_acknowledge) begin
       swap_pending_next = 1'b0;
     end
   end
 
-  assign swap_request = (commit | swap_held) & ~core_in_reset;
+  assign swap_request = (commit | swap_held) & ~request_hold;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -148,9 +169,11 @@ module dbe_regs
   end
 
   // done flag and interrupt
+  assign done_taken = done_event & ~settling;
+
   always_comb begin
     done_next = done;
-    if (done_event) begin
+    if (done_taken) begin
       done_next = 1'b1;
     end else if (write_access && data_word == IRQ_STATUS_WORD && hwdata[0]) begin
       done_next = 1'b0;
@@ -179,7 +202,7 @@ module dbe_regs
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       strip_count <= '0;
-    end else if (done_event) begin
+    end else if (done_taken) begin
       strip_count <= strip_count + 16'd1;
     end
   end

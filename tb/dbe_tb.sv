@@ -320,6 +320,42 @@ module dbe_tb;
              in0_total + in1_total, out0_total + out1_total);
   endtask
 
+  // A flat strip with the register reset values (decompose, W 1024, R 16, eps 1, gain 256, coring
+  // 0), which the bench builds itself. Its outputs follow from the arithmetic of the specification:
+  // D is 0, so a12 is 0 and the base equals the pixel, every band is 0 and every reduced pixel
+  // equals the input.
+  localparam int FLAT_FIRST = MAX_BEATS / 2;
+  localparam logic [31:0] FLAT_BEAT = 32'h05A5_05A5;
+
+  function automatic int add_flat_strip();
+    int k;
+    int pairs;
+    k = strip_total;
+    pairs = 1024 / 2 * 16;
+    if (k >= MAX_STRIPS || (k > 0 && strip_in0_first[k - 1] + strip_width[k - 1] / 2 * strip_height[k - 1] > FLAT_FIRST)) begin
+      fail("no room for the flat strip");
+      return 0;
+    end
+    strip_mode[k] = 0;
+    strip_width[k] = 1024;
+    strip_height[k] = 16;
+    strip_eps[k] = 1;
+    strip_gain[k] = 256;
+    strip_coring[k] = 0;
+    strip_in0_first[k] = FLAT_FIRST;
+    strip_in1_first[k] = FLAT_FIRST;
+    strip_out0_first[k] = FLAT_FIRST;
+    strip_out1_first[k] = FLAT_FIRST;
+    for (int n = 0; n < pairs; n++) begin
+      in0_mem[FLAT_FIRST + n] = FLAT_BEAT;
+      out0_mem[FLAT_FIRST + n] = 32'h0;
+    end
+    for (int n = 0; n < pairs / 4; n++) begin
+      out1_mem[FLAT_FIRST + n] = FLAT_BEAT;
+    end
+    return k;
+  endfunction
+
   // random patterns, from a generator that does not depend on the seeding of $urandom
 
   logic [31:0] random_state [4];
@@ -788,6 +824,7 @@ module dbe_tb;
   logic [31:0] op_wdata [MAX_OPS];
   int          op_wait [MAX_OPS];
   bit          op_error_expected [MAX_OPS];
+  bit          op_response_free [MAX_OPS];
   bit          op_compare [MAX_OPS];
   logic [31:0] op_expected [MAX_OPS];
   logic [31:0] op_mask [MAX_OPS];
@@ -825,6 +862,7 @@ module dbe_tb;
     op_wdata[n] = wdata;
     op_wait[n] = 0;
     op_error_expected[n] = error_expected;
+    op_response_free[n] = 1'b0;
     op_compare[n] = 1'b0;
     op_expected[n] = 32'h0;
     op_mask[n] = 32'hFFFF_FFFF;
@@ -839,6 +877,14 @@ module dbe_tb;
 
   function automatic void op_write_error(logic [11:0] addr, logic [31:0] data, logic [2:0] size);
     void'(op_add(OP_WRITE, addr, size, data, 1'b1));
+  endfunction
+
+  // a write whose response depends on when an event from the core arrives
+  function automatic int op_write_free(logic [11:0] addr, logic [31:0] data);
+    int n;
+    n = op_add(OP_WRITE, addr, 3'd2, data, 1'b0);
+    op_response_free[n] = 1'b1;
+    return n;
   endfunction
 
   function automatic int op_read(logic [11:0] addr);
@@ -927,7 +973,7 @@ module dbe_tb;
     end
     op_rdata[n] = bus_hrdata;
     op_error[n] = bus_hresp;
-    if (op_error[n] != op_error_expected[n]) begin
+    if (op_error[n] != op_error_expected[n] && !op_response_free[n]) begin
       fail($sformatf("%s %s (hsize %0d): response %s, expected %s", op_kind[n] == OP_READ ? "read of" : "write to",
                      register_name(op_addr[n]), op_size[n], op_error[n] ? "ERROR" : "OKAY",
                      op_error_expected[n] ? "ERROR" : "OKAY"));
@@ -1167,8 +1213,8 @@ module dbe_tb;
     end
   endtask
 
-  // wait for the done interrupt of run r, clear it, and check the strip count
-  task automatic wait_done(int r);
+  // wait for the done interrupt of run r
+  task automatic wait_irq(int r);
     int n;
     waiting = $sformatf("irq_done for strip %0d", run_strip[r]);
     n = 0;
@@ -1188,6 +1234,10 @@ module dbe_tb;
     if (!run_complete[r]) begin
       fail($sformatf("irq_done before the last output beat of strip %0d", run_strip[r]));
     end
+  endtask
+
+  // clear DONE and check the strip count
+  task automatic clear_done();
     op_clear();
     op_check(REG_IRQ_STATUS, 32'h1);
     op_write(REG_IRQ_STATUS, 32'h1);
@@ -1199,6 +1249,12 @@ module dbe_tb;
       fail("irq_done still high after DONE was cleared");
     end
     done_acknowledged = runs_completed;
+  endtask
+
+  // wait for the done interrupt of run r, clear it, and check the strip count
+  task automatic wait_done(int r);
+    wait_irq(r);
+    clear_done();
   endtask
 
   // wait for DONE by polling, with the interrupt disabled
@@ -1597,6 +1653,65 @@ module dbe_tb;
     wait_status(32'h7, 32'h0, 20, "idle at the end");
   endtask
 
+  // Commits and STATUS reads alternate back to back while a strip start acknowledges the pending
+  // set, so the acknowledge falls in the data phase of a commit or of a read. The strip is offered
+  // a few cycles into the burst. Exactly one commit, the first whose data phase sees SWAP_PENDING
+  // 0, is taken, and its set waits for the next strip.
+  task automatic commits_across_acknowledge(int delay, inout bit in_commit, inout bit in_read);
+    int r;
+    int following;
+    int taken;
+    int okay;
+    program_set(0);
+    op_clear();
+    for (int i = 0; i < 16; i++) begin
+      void'(op_write_free(REG_CONTROL, 32'h1));
+      void'(op_read(REG_STATUS));
+    end
+    fork
+      ahb_run();
+      begin
+        hclk_idle(4 + delay);
+        r = post_strip(0);
+      end
+    join
+    taken = -1;
+    okay = 0;
+    for (int i = 0; i < op_total; i += 2) begin
+      if (!op_error[i]) begin
+        okay++;
+        taken = taken < 0 ? i : taken;
+      end
+    end
+    if (okay != 1 || taken == 0) begin
+      fail($sformatf("%0d commits of the burst were taken, the first at operation %0d, expected exactly one after the acknowledge",
+                     okay, taken));
+    end else begin
+      for (int i = 1; i < op_total; i += 2) begin
+        if (i < taken - 1 && !op_rdata[i][0]) begin
+          fail($sformatf("STATUS read SWAP_PENDING 0 at operation %0d, but the commit behind it got ERROR", i));
+        end
+        if (i > taken && !op_rdata[i][0]) begin
+          fail($sformatf("STATUS read SWAP_PENDING 0 at operation %0d, after the commit at operation %0d was taken", i, taken));
+        end
+      end
+      if (op_rdata[taken - 1][0]) begin
+        in_read = 1'b1;
+        $display("acknowledge in the data phase of the STATUS read at operation %0d, which returned SWAP_PENDING 1", taken - 1);
+      end else begin
+        in_commit = 1'b1;
+        $display("acknowledge in the data phase of the commit at operation %0d, which got ERROR", taken - 2);
+      end
+    end
+
+    // the set committed in the burst is taken by the next strip
+    following = post_strip(0);
+    wait_done(r);
+    wait_swap_clear();
+    wait_done(following);
+    wait_status(32'h7, 32'h0, 20, "idle after the burst");
+  endtask
+
   task automatic run_ahb();
     logic [31:0] data;
     int r;
@@ -1770,6 +1885,7 @@ module dbe_tb;
     op_shadow_writes(0);
     op_other(REG_CONTROL, 1'b1, 3);
     op_write(REG_CONTROL, 32'h1);
+    op_write_error(REG_GAIN, 32'h0, 3'd2);
     op_other(REG_CONTROL, 1'b1, 2);
     op_check(REG_STATUS, STATUS_SWAP_PENDING);
     op_shadow_checks(0);
@@ -1892,16 +2008,38 @@ module dbe_tb;
     ahb_run();
     wait_done(r);
     ahb_expect(REG_STRIP_COUNT, 32'h2);
+
+    // An ERROR takes two cycles and a read one, so offering the strip one and two cycles later moves
+    // the acknowledge through all three cycles of the pattern.
+    enter_stage("commits that meet the swap acknowledge");
+    begin
+      bit in_commit;
+      bit in_read;
+      in_commit = 1'b0;
+      in_read = 1'b0;
+      for (int delay = 0; delay < 3; delay++) begin
+        commits_across_acknowledge(delay, in_commit, in_read);
+      end
+      if (!in_commit || !in_read) begin
+        fail($sformatf("the acknowledge met %s, but not %s", in_commit ? "a commit" : "a read",
+                       in_commit ? "a read" : "a commit"));
+      end
+    end
   endtask
 
   task automatic run_resets();
     logic [31:0] data;
     int r;
+    int following;
+    int taken;
+    int beats;
     int reads;
     bit core_reset_seen;
     bit status_dirty;
     longint fall_cycle;
     longint release_cycle;
+    real fall_time;
+    int gaps [2] = '{1, 12};
 
     ahb_write_word(REG_IRQ_ENABLE, 32'h1);
 
@@ -1931,6 +2069,25 @@ module dbe_tb;
     // the rest of the strip has no TUSER and is dropped
     wait_sources_empty("leftover beats after the core reset");
 
+    // with no set committed since the reset, input 0 holds the TUSER beat until the next core reset
+    // drops it, and then discards the rest of that strip
+    enter_stage("core reset while input 0 holds a TUSER beat");
+    beats = strip_width[0] / 2 * strip_height[0];
+    taken = source_transfers[0];
+    post_item(0, strip_in0_first[0], beats, strip_width[0] / 2, 1'b1, -1);
+    hclk_idle(40);
+    if (source_transfers[0] - taken < 1 || source_transfers[0] - taken > 2) begin
+      fail($sformatf("input 0 took %0d beats while it held a TUSER beat, expected one or two",
+                     source_transfers[0] - taken));
+    end
+    ahb_expect(REG_STATUS, 32'h0);
+    core_reset_assert();
+    wait_core_reset_shown();
+    hclk_idle(2);
+    core_reset_release();
+    wait_status(32'h7, 32'h0, 40, "idle after the core reset");
+    wait_sources_empty("the rest of a strip whose TUSER beat a core reset dropped");
+
     enter_stage("no strip before a commit");
     r = new_run(0);
     post_inputs(0, r);
@@ -1938,15 +2095,24 @@ module dbe_tb;
     ahb_expect(REG_STATUS, 32'h0);
     post_outputs(0, r);
     program_set(0);
-    wait_done(r);
+    wait_irq(r);
 
-    // a commit sent just after rst_n fell, before CORE_RESET reads 1, is dropped with the core's sets
+    // a commit sent just after rst_n fell, before CORE_RESET reads 1, is dropped with the core's sets,
+    // and DONE, its interrupt and STRIP_COUNT stay as they were
     enter_stage("commit as rst_n falls");
     hclk_idle(1);
     core_reset_assert();
     ahb_write_word(REG_CONTROL, 32'h1);
     wait_core_reset_shown();
     wait_status(32'h7, STATUS_CORE_RESET, 8, "CORE_RESET alone, with the commit dropped");
+    if (!irq_done) begin
+      fail("irq_done fell with the core reset");
+    end
+    op_clear();
+    op_check(REG_IRQ_ENABLE, 32'h1);
+    op_shadow_checks(0);
+    ahb_run();
+    clear_done();
 
     enter_stage("commit during a core reset");
     op_clear();
@@ -2075,10 +2241,78 @@ module dbe_tb;
         fail("irq_done set by a strip that a core reset ended");
       end
 
+      // The next strip starts into a held output 0, so its first beats fill the skid, and its last
+      // beat is held too. A strip-end mark that the reset left in the skid would end it early.
       program_set(0);
+      beats = strip_width[0] / 2 * strip_height[0];
+      sink_hold_until[0] = 64'h7FFF_FFFF_FFFF_FFFF;
+      sink_limit[0] = sink_transfers[0] + beats - 1;
       r = post_strip(0);
+      waiting = "output 0 to offer the first beat of the strip after the core reset";
+      while (!m0_axis_tvalid) begin
+        hclk_idle(1);
+      end
+      hclk_idle(20);
+      sink_hold_until[0] = 0;
+      waiting = "output 1 to end and output 0 to hold the last beat of the strip after the core reset";
+      while (!(run_out_done[r][1] && sink_transfers[0] >= sink_limit[0])) begin
+        hclk_idle(1);
+      end
+      hclk_idle(20);
+      if (!m0_axis_tvalid || !m0_axis_tlast) begin
+        fail("output 0 does not offer the strip's last beat with TLAST while it is held");
+      end
+      op_clear();
+      op_check(REG_STATUS, STATUS_BUSY);
+      op_check(REG_IRQ_STATUS, 32'h0);
+      op_check(REG_STRIP_COUNT, 32'(strips_counted & 16'hFFFF));
+      ahb_run();
+      sink_limit[0] = 32'h7FFF_FFFF;
       wait_done(r);
       wait_status(32'h7, 32'h0, 20, "idle after the strip");
+    end
+
+    // A core reset right after a strip's last output beat can catch the done event before it
+    // reaches the fabric side. DONE and STRIP_COUNT then agree, and 13 cycles after the beat the
+    // event has always arrived.
+    foreach (gaps[g]) begin
+      enter_stage($sformatf("core reset %0d clk cycles after a strip's last beat", gaps[g] + 1));
+      program_set(0);
+      beats = strip_width[0] / 2 * strip_height[0];
+      sink_limit[0] = sink_transfers[0] + beats - 1;
+      r = post_strip(0);
+      wait_swap_clear();
+      waiting = "output 1 to end and output 0 to hold the last beat of the strip";
+      while (!(run_out_done[r][1] && sink_transfers[0] >= sink_limit[0])) begin
+        hclk_idle(1);
+      end
+      hclk_idle(20);
+      sink_limit[0] = 32'h7FFF_FFFF;
+      while (!run_complete[r]) begin
+        @(posedge clk);
+      end
+      repeat (gaps[g]) @(posedge clk);
+      core_reset_assert();
+      wait_core_reset_shown();
+      hclk_idle(2);
+      core_reset_release();
+      wait_status(32'h7, 32'h0, 40, "idle after the core reset");
+      op_clear();
+      void'(op_read(REG_IRQ_STATUS));
+      void'(op_read(REG_STRIP_COUNT));
+      ahb_run();
+      if (op_rdata[0][0]) begin
+        $display("the done event arrived before the core reset");
+        clear_done();
+      end else begin
+        $display("the core reset dropped the done event");
+        if (gaps[g] >= 12) begin
+          fail("a core reset 13 clk cycles after a strip's last beat dropped its done event");
+        end
+        strips_counted--;
+        done_acknowledged = runs_completed;
+        ahb_expect(REG_STRIP_COUNT, 32'(strips_counted & 16'hFFFF));
+      end
     end
 
     // held outputs keep the strip in flight over the fabric reset
@@ -2133,7 +2367,8 @@ module dbe_tb;
     wait_status(32'h7, 32'h0, 10, "idle after the strip");
     done_acknowledged = runs_completed;
 
-    // the set pending at the fabric reset was dropped, so the active set is used again
+    // The set pending at the fabric reset was dropped, so the active set is used again, by a strip
+    // that starts while hresetn is still 0 and ends after it rises. Its done event counts.
     enter_stage("fabric reset over the end of a strip");
     hold_outputs(1'b1);
     r = post_strip(0);
@@ -2142,7 +2377,12 @@ module dbe_tb;
     hclk_idle(2);
     hold_outputs(1'b0);
     wait_run_complete(r, "during a fabric reset");
+    taken = source_transfers[0];
+    following = post_strip(0);
     hclk_idle(12);
+    if (source_transfers[0] - taken <= 2) begin
+      fail("no strip started during the fabric reset, although the core keeps its active set");
+    end
     hresetn = 1'b1;
     hclk_idle(1);
     strips_counted = 0;
@@ -2150,13 +2390,126 @@ module dbe_tb;
     op_clear();
     op_check(REG_IRQ_STATUS, 32'h0);
     op_check(REG_STRIP_COUNT, 32'h0);
-    op_check(REG_STATUS, 32'h0);
+    op_check(REG_STATUS, 32'h0, STATUS_SWAP_PENDING | STATUS_CORE_RESET);
     ahb_run();
+    wait_run_complete(following, "started during a fabric reset");
+    wait_done_polled(following);
+    op_clear();
+    op_check(REG_STRIP_COUNT, 32'h1);
+    op_write(REG_IRQ_STATUS, 32'h1);
+    op_check(REG_IRQ_STATUS, 32'h0);
+    ahb_run();
+    wait_status(32'h7, 32'h0, 10, "idle after the strip");
+    done_acknowledged = runs_completed;
     hclk_idle(40);
     op_clear();
     op_check(REG_IRQ_STATUS, 32'h0);
-    op_check(REG_STRIP_COUNT, 32'h0);
+    op_check(REG_STRIP_COUNT, 32'h1);
     ahb_run();
+
+    // A fabric reset of one hclk cycle while the done event of one strip and the acknowledge of the
+    // next strip's start travel to the fabric side. The last beat of the first strip is taken 1.3 to
+    // 2.2 ns before hresetn falls, so the core sends both events just before its two-stage copy of
+    // the fabric reset rises, and the fabric side samples hresetn low while they are inside its
+    // three-stage synchronizers. No event from before the reset may act after it.
+    enter_stage("one-cycle fabric reset with a done event and an acknowledge in flight");
+    beats = strip_width[0] / 2 * strip_height[0];
+    program_set(0);
+    sink_limit[0] = sink_transfers[0] + beats - 1;
+    r = post_strip(0);
+    wait_swap_clear();
+    program_set(1);
+    following = post_strip(1);
+    waiting = "output 1 to end and output 0 to hold the last beat before the one-cycle fabric reset";
+    while (!(run_out_done[r][1] && sink_transfers[0] >= sink_limit[0])) begin
+      hclk_idle(1);
+    end
+    hclk_idle(20);
+    op_clear();
+    op_check(REG_STATUS, STATUS_BUSY | STATUS_SWAP_PENDING);
+    op_check(REG_IRQ_STATUS, 32'h0);
+    op_check(REG_STRIP_COUNT, 32'h1);
+    ahb_run();
+    hclk_idle(1);
+    fall_time = $realtime + 4.0;
+    @(posedge clk);
+    while ($realtime + 3.0 * period_ns <= fall_time - 1.3) begin
+      @(posedge clk);
+    end
+    #0.1;
+    sink_limit[0] = 32'h7FFF_FFFF;
+    hclk_idle(1);
+    hresetn = 1'b0;
+    fall_cycle = clk_cycle;
+    hclk_idle(1);
+    hresetn = 1'b1;
+    strips_counted = 0;
+    done_acknowledged = runs_completed;
+    if (!run_complete[r]) begin
+      fail("the strip's last beat was not taken before hresetn fell");
+    end
+    $display("last beat of the strip taken %0d clk edges before hresetn fell", fall_cycle - run_last_output_cycle[r]);
+
+    // a commit in the first cycle after the release, then STATUS, DONE and STRIP_COUNT for 15 cycles
+    op_clear();
+    op_write(REG_CONTROL, 32'h1);
+    for (int i = 0; i < 5; i++) begin
+      void'(op_read(REG_STATUS));
+      void'(op_read(REG_IRQ_STATUS));
+      void'(op_read(REG_STRIP_COUNT));
+    end
+    ahb_run();
+    begin
+      bit pending_reported;
+      bit done_reported;
+      bit count_reported;
+      pending_reported = 1'b0;
+      done_reported = 1'b0;
+      count_reported = 1'b0;
+      for (int i = 1; i < op_total; i++) begin
+        if (op_addr[i] == REG_STATUS && !op_rdata[i][0] && !pending_reported) begin
+          pending_reported = 1'b1;
+          fail($sformatf("after a one-cycle fabric reset, SWAP_PENDING of the commit written in the first cycle read 0 in hclk cycle %0d after hresetn rose, before a strip took the set",
+                         i + 2));
+        end
+        if (op_addr[i] == REG_IRQ_STATUS && op_rdata[i][0] && !done_reported) begin
+          done_reported = 1'b1;
+          fail($sformatf("after a one-cycle fabric reset, DONE read 1 in hclk cycle %0d after hresetn rose, set by a done event from before the reset",
+                         i + 2));
+        end
+        if (op_addr[i] == REG_STRIP_COUNT && op_rdata[i] != 32'h0 && !count_reported) begin
+          count_reported = 1'b1;
+          fail($sformatf("after a one-cycle fabric reset, STRIP_COUNT read %0d in hclk cycle %0d after hresetn rose, counting a done event from before the reset",
+                         op_rdata[i], i + 2));
+        end
+      end
+    end
+
+    // the strip in flight ends with the set that it took before the reset, and counts once
+    wait_run_complete(following, "in flight over a one-cycle fabric reset");
+    wait_done_polled(following);
+    op_clear();
+    op_check(REG_STRIP_COUNT, 32'h1);
+    op_write(REG_IRQ_STATUS, 32'h1);
+    op_check(REG_IRQ_STATUS, 32'h0);
+    op_check(REG_STATUS, STATUS_SWAP_PENDING);
+    ahb_run();
+    done_acknowledged = runs_completed;
+
+    // the set committed after the reset holds the reset values and is taken by the next strip
+    enter_stage("strip with the set committed after the one-cycle fabric reset");
+    hclk_idle(40);
+    ahb_expect(REG_STATUS, STATUS_SWAP_PENDING);
+    r = post_strip(add_flat_strip());
+    wait_swap_clear();
+    wait_done_polled(r);
+    op_clear();
+    op_check(REG_STRIP_COUNT, 32'h2);
+    op_write(REG_IRQ_STATUS, 32'h1);
+    op_check(REG_IRQ_STATUS, 32'h0);
+    ahb_run();
+    wait_status(32'h7, 32'h0, 10, "idle after the strip");
+    done_acknowledged = runs_completed;
 
     enter_stage("strip after the resets");
     ahb_write_word(REG_IRQ_ENABLE, 32'h1);
@@ -2245,6 +2598,9 @@ module dbe_tb;
       cycles = 0.0;
       for (int k = 0; k < strip_total; k++) begin
         cycles += (strip_height[k] + 8) * (strip_width[k] / 2 + 48);
+      end
+      if (test_name == "resets") begin
+        cycles += (16 + 8) * (1024 / 2 + 48);
       end
       watchdog_ns = 40000.0 + period_ns * cycles * (test_name == "stress" ? 40.0 : 8.0);
     end
