@@ -30,7 +30,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all views synth floorplan scan_swap pdn global_place scan_stitch place timing congestion cts global_route route eco final checks checks-bad signoff check check-bad ci ci-sources ci-layout clean FORCE
+.PHONY: all views synth floorplan scan_swap pdn global_place scan_stitch place timing congestion cts global_route route eco final checks checks-bad signoff check check-bad ci ci-sources ci-layout ci-early clean FORCE
 all: place timing check
 
 # Each stage reruns when the hash of its scripts, settings and input files changes, so a
@@ -57,7 +57,7 @@ COMMON := flow/libraries.tcl
 SDC := constraints/dbe_func.sdc constraints/dbe_shift.sdc
 
 # synthesis, which takes only the clock's period from the constraints
-$(eval $(call stage_key,synth,flow/config.mk $(RTL),grep -h create_clock constraints/dbe_func.sdc))
+$(eval $(call stage_key,synth,flow/config.mk flow/synth.tcl $(RTL),grep -h create_clock constraints/dbe_func.sdc))
 $(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.key
 	$(ORFS) clean_synth
 	$(ORFS) $(RESULTS)/1_2_yosys.v
@@ -161,7 +161,7 @@ checks: $(CHECK_DB)
 
 checks-bad: $(CHECK_DB)
 	! scripts/check_slvt $(CHECK_DB) --limit 15
-	! scripts/four_state --db $(CHECK_DB) --without-reset 'u_out/count_0[0]$$_SDFF_PN0_'
+	! scripts/four_state --db $(CHECK_DB) --without-reset 'output_count_0[0]$$_SDFF_PN0_'
 	! scripts/scan_shift --db $(CHECK_DB) --chains $(REPORTS)/scan_chains.txt --cut 3
 	! STALL_REQUIRED_PS=500 TIMING_DB=6_final.odb TIMING_SPEF=$(RESULTS)/6_final.spef $(OPENROAD) flow/timing.tcl
 	! scripts/macro_power_view $(VIEWS)/fakeram7_256x256.lib $(WORK_HOME)/bad/fakeram7_256x256.lib
@@ -191,17 +191,17 @@ check-bad: $(RESULTS)/3_3_place.odb
 	fi
 
 # continuous integration: the sources' sign-off checks beside the flow through placement,
-# early sign-off on the placed database, and the floorplan check
+# then placed timing, early sign-off and the floorplan check side by side
 ci:
-	$(MAKE) -j2 ci-sources ci-layout
+	$(MAKE) -j5 ci-sources ci-layout
 
 ci-sources: views
 	signoff run signoff/dbe.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(WORK_HOME)/signoff_sources
 
-ci-layout:
-	$(MAKE) place timing
+ci-layout: timing ci-early check check-bad
+
+ci-early: $(RESULTS)/3_3_place.odb
 	signoff run signoff/dbe.toml -j $(THREADS) --early $(RESULTS)/3_3_place.odb --out $(WORK_HOME)/signoff_early
-	$(MAKE) check check-bad
 
 clean:
 	rm -rf $(WORK_HOME)/results/asap7/dbe/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/dbe/$(FLOW_VARIANT) \

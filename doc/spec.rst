@@ -6,7 +6,8 @@ for the still-capture path of a phone camera ISP. It works memory to memory on v
 strips up to 1,024 pixels wide. Each pass processes one pyramid level of one strip, row by row,
 at one column pair per cycle. The block is closed flat on ASAP7 at 889 ps at the SS corner
 (0.63 V, 100 C) with 5% OCV, and is planned at about 50,000 standard cells and eight single-port
-SRAMs.
+SRAMs. The sign-off limits set the size ceiling at 100,000 cells, twice that estimate, because
+synthesis settings alone move the count by half. The ceiling records no miss.
 
 A decompose pass reads one level on stream input 0. It splits the level into an edge-aware base
 and a detail with a self-guided filter, cores and gains the detail, adds the base back, subtracts
@@ -671,9 +672,12 @@ Two events can still cross a fabric reset. A commit written in the last ``hclk``
 ``hresetn`` falls can reach the core before the fabric reset copy does, because ``hresetn`` may
 arrive late in its cycle. The core then captures the set and drops it when it sees the fabric
 reset, unless a strip starts in between and uses it. An acknowledge or done event that the core
-sends just before it sees the fabric reset reaches the fabric side about four ``hclk`` cycles
-later, and is taken if ``hresetn`` has been released by then. That happens only for a fabric
-reset shorter than five ``hclk`` cycles.
+sends just before it sees the fabric reset reaches the fabric side up to five ``hclk`` cycles
+after ``hresetn`` rises. The register block therefore takes no done event and holds any commit for
+five cycles after its reset ends, so such an event changes no register. In the other direction the
+core keeps its copy of the fabric reset four ``clk`` cycles past its release, because the reset of
+the request toggle can reach the core's first stage up to one ``clk`` period after ``hresetn``
+itself and would otherwise read as a swap request.
 
 Floorplan
 ---------
@@ -681,14 +685,29 @@ Floorplan
 Outline and size
 ~~~~~~~~~~~~~~~~
 
-The outline is a rectangle 1.6 times as wide as tall (W_core = 1.6 H_core), fixed at RTL freeze.
-Starting utilisation is defined as the synthesized standard-cell area plus the macro area, over
-the core area less the keep-out, and is 53%. The keep-out covers 0.12 x 0.15 = 1.8% of the core,
-so::
+The outline was derived once, at RTL freeze, and is fixed from then on. It is a rectangle 1.6 times
+as wide as tall, sized so that the synthesized standard-cell area plus the macro area fill 53% of
+the core less the keep-out. The keep-out covers 0.12 x 0.15 = 1.8% of the core, so::
 
    A_core = (A_cells + A_macros) / (0.53 * 0.982) = 1.921 * (A_cells + A_macros)
-   H_core = sqrt(A_core / 1.6)
-   W_core = 1.6 * H_core
+
+with a margin of 2.16 um between die and core on every side, and the die height rounded to a
+multiple of 2.16 um (eight rows and 45 M4 tracks). The synthesis at freeze gave A_cells of
+7,688.9 um², which yields the frozen outline below. Later syntheses do not move it, and the
+floorplan check reports the utilisation that results from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - die
+     - 259.2 x 162.0 um, 41,990.4 um²
+   * - core
+     - (2.16, 2.16) to (257.04, 159.84) um, 254.88 x 157.68 um
+   * - A_cells at freeze
+     - 7,688.9 um²
 
 The macro area, from the kit's LEF sizes, is 13,279 um².
 
@@ -713,9 +732,8 @@ The macro area, from the kit's LEF sizes, is 13,279 um².
      - 2
      - 702.24
 
-A_cells is the standard-cell area of the first synthesis, and the outline follows from it. The
-synthesized area and the core size derived from it are recorded in runs/. This definition differs
-from sign-off's utilisation figure, which counts taps and does not subtract the keep-out.
+This utilisation differs from sign-off's figure, which counts taps and does not subtract the
+keep-out.
 
 Keep-out
 ~~~~~~~~

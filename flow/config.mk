@@ -30,9 +30,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The stock adder map builds ripple adders from FAx1 and HAxp5, too slow for the solver's
 # multiplies at 889 ps, so the adders are left to ABC. DFFHQx4 has no scan twin and is kept
 # out on make's command line, since the platform overwrites DONT_USE_CELLS.
+# The project's synthesis script flattens first, so that flops keep their RTL names.
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_REPEATABLE_BUILD = 1

@@ -117,7 +117,7 @@ proc balance_branches {} {
     while {$removed} {
       set removed 0
       foreach inst [$block getInsts] {
-        if {![regexp {^(.*/)?(clkbuf|delaybuf|clock_delay|clock_split)} [$inst getName]]} {
+        if {![regexp {^(.*[./])?(clkbuf|delaybuf|clock_delay|clock_split)} [$inst getName]]} {
           continue
         }
         set output [[$inst findITerm Y] getNet]
@@ -251,16 +251,16 @@ proc tap_macro {buffer net} {
 set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set taps {}
 foreach inst $macros {
-  set bank [file dirname [$inst getName]]
-  set buffer [odb::dbInst_create $block $buffer_master $bank/macro_clock_buffer]
+  set bank [regsub {\.u_macro$} [$inst getName] {}]
+  set buffer [odb::dbInst_create $block $buffer_master $bank.macro_clock_buffer]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $bank/macro_clock]
+  set net [odb::dbNet_create $block $bank.macro_clock]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   [$inst findITerm clk] connect $net
 
   # candidate taps, from the pin gate's clock net up the tree's buffers
-  set gate [$block findInst $bank/u_pin_gate/u_cell]
+  set gate [$block findInst $bank.u_pin_gate.u_cell]
   set tap [[$gate findITerm CLK] getNet]
   set chain [list $tap]
   while {1} {
@@ -345,10 +345,10 @@ puts $report [format "\n%-36s %5d  %s" "clk registers" [llength $core_pins] [arr
 
 puts $report "\nSRAMs against their pin and capture registers, and the worst slack at their pins"
 foreach inst $macros {
-  set bank [file dirname [$inst getName]]
+  set bank [regsub {\.u_macro$} [$inst getName] {}]
   puts $report [format "%-10s clock      %s" $bank [arrival_summary [get_pins [$inst getName]/clk]]]
-  puts $report [format "%-10s pin regs   %s" $bank [arrival_summary [dict get $branches $bank/u_pin_gate/u_cell]]]
-  puts $report [format "%-10s capture    %s" $bank [arrival_summary [dict get $branches $bank/u_capture_gate/u_cell]]]
+  puts $report [format "%-10s pin regs   %s" $bank [arrival_summary [dict get $branches $bank.u_pin_gate.u_cell]]]
+  puts $report [format "%-10s capture    %s" $bank [arrival_summary [dict get $branches $bank.u_capture_gate.u_cell]]]
   puts $report [format "%-10s inputs hold %.1f setup %.1f, read data hold %.1f setup %.1f" $bank \
     [worst_pin_slack $inst input min] [worst_pin_slack $inst input max] \
     [worst_pin_slack $inst output min] [worst_pin_slack $inst output max]]

@@ -41,20 +41,12 @@ if {[llength $macros] != 8} {
 }
 
 # outline
-# Utilisation is the cell and macro area over the core less the keep-out, 53%, with the
-# outline 1.6 times as wide as tall, so its height h solves (1.6 h - 2 m)(h - 2 m) = core area
-# for a margin m. The margin, 2.16 um, and both heights are whole numbers of rows (0.27 um) and
-# of M4 tracks (0.048 um), so that macros flush to the core's north and south edges have their
-# pins on track.
-set utilisation 0.53
-set aspect 1.6
+# The outline was fixed at RTL freeze from the first synthesis (doc/spec.rst, floorplan). The
+# 2.16 um margin and the die height are whole numbers of rows (0.27 um) and of M4 tracks
+# (0.048 um), so that macros flush to the core's north and south edges have their pins on track.
+set width 259.2
+set height 162.0
 set margin 2.16
-set height_step 2.16
-set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / ($utilisation * (1.0 - 0.12 * 0.15))}]
-set height [expr {(2 * $margin * ($aspect + 1) + sqrt(pow(2 * $margin * ($aspect + 1), 2) - 4 * $aspect * (4 * $margin * $margin - $core_area))) / (2 * $aspect)}]
-set height [expr {round($height / $height_step) * $height_step}]
-set width [expr {round($aspect * $height / $site_width) * $site_width}]
 set core_width [expr {$width - 2 * $margin}]
 set core_height [expr {$height - 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" \
@@ -122,9 +114,9 @@ cut_rows_at {*}$keepout_dbu
 # Macro pins lie on the left edge in M4. Each pair faces across a channel, the west bank
 # mirrored (MY) so that its pins face east, the east one at R0 with its pins facing west.
 proc bank {name} {
-  set inst [[ord::get_db_block] findInst $name/u_macro]
+  set inst [[ord::get_db_block] findInst $name.u_macro]
   if {$inst eq "NULL"} {
-    error "no SRAM macro $name/u_macro"
+    error "no SRAM macro $name.u_macro"
   }
   return $inst
 }

@@ -9,15 +9,45 @@ if {$::env(SCAN_STEP) eq "swap"} {
   # scan flops in place of plain flops
   # scan_replace fails on ASAP7, so each flop is rebuilt under its own name with the scan
   # twin of its drive and flavour. Flops inside the reset and crossing synchronizers stay plain.
+  set flops [lmap inst [$block getInsts] {
+    expr {[regexp {^DFF[HL]QNx[123]_ASAP7_75t_} [[$inst getMaster] getName]] ? $inst : [continue]}
+  }]
+
+  # synchronizer stages
+  # Synthesis names a synchronizer's last stage after the net that it drives outside the
+  # module, so a flop fed by a named stage, directly or through one buffer or inverter, is
+  # taken as a stage too. The search stops there, one stage past the named ones.
+  set named [dict create]
+  foreach inst $flops {
+    if {[regexp {(^|[./])u_\w+_sync[./]} [$inst getName]]} {
+      dict set named [$inst getName] 1
+    }
+  }
+  proc driver_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      return NULL
+    }
+    return [[$net getFirstOutput] getInst]
+  }
+  set synchronizer $named
+  foreach inst $flops {
+    set driver [driver_of [$inst findITerm D]]
+    if {$driver ne "NULL" && [regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+      set driver [driver_of [$driver findITerm A]]
+    }
+    if {$driver ne "NULL" && [dict exists $named [$driver getName]]} {
+      dict set synchronizer [$inst getName] 1
+    }
+  }
+
   set swapped 0
   set kept 0
-  foreach inst [$block getInsts] {
+  foreach inst $flops {
     set master_name [[$inst getMaster] getName]
-    if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> edge drive flavour]} {
-      continue
-    }
+    regexp {^DFF([HL])QNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> edge drive flavour
     set name [$inst getName]
-    if {[regexp {(^|/)u_\w+_sync/} $name]} {
+    if {[dict exists $synchronizer $name]} {
       incr kept
       continue
     }

@@ -29,8 +29,15 @@ lassign [corners [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
 lassign [corners [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
-set aspect [expr {($die_x1 - $die_x0) / double($die_y1 - $die_y0)}]
-expect {abs($aspect - 1.6) <= 0.016} [format "outline is %.3f times as wide as tall, not 1.6" $aspect]
+# frozen at RTL freeze: die 259.2 x 162.0 um, core 2.16 um inside it on every side
+set frozen_die {0 0 259.2 162.0}
+set frozen_core {2.16 2.16 257.04 159.84}
+foreach name {die core} {
+  set box [list [set ${name}_x0] [set ${name}_y0] [set ${name}_x1] [set ${name}_y1]]
+  foreach value $box frozen [set frozen_$name] {
+    expect {abs([um $value] - $frozen) < 0.001} [format "%s is %s dbu, not the frozen %s um" $name $box [set frozen_$name]]
+  }
+}
 
 # keep-out, from the core: centre at 60% and 45%, 12% by 15%
 # The floorplan moves its south and north edges to the middle of a row, 0.135 um at most.
@@ -89,7 +96,8 @@ foreach net [$block getNets] {
 }
 incr checked
 
-# utilisation: synthesised cell area and macro area over the core less the keep-out, 53%
+# utilisation: synthesised cell area and macro area over the core less the keep-out
+# It follows the synthesis now that the outline is frozen, so it is reported, not judged.
 set prop [odb::dbDoubleProperty_find $block synth_cell_area_um2]
 expect {$prop ne "NULL"} "the database does not record the synthesised cell area"
 set macro_area 0.0
@@ -104,7 +112,6 @@ foreach inst [$block getInsts] {
 if {$prop ne "NULL"} {
   set cell_area [$prop getValue]
   set utilisation [expr {100.0 * ($cell_area + $macro_area) / ([um $core_width] * [um $core_height] - $keepout_area)}]
-  expect {abs($utilisation - 53.0) <= 1.0} [format "utilisation is %.1f%%, not 53%%" $utilisation]
   puts [format "utilisation %.1f%% (cells %.0f um2, macros %.0f um2, core %.1f x %.1f um less keep-out %.0f um2)" \
     $utilisation $cell_area $macro_area [um $core_width] [um $core_height] $keepout_area]
 }
@@ -140,8 +147,8 @@ foreach inst $macros {
 }
 
 foreach {west east} {u_ps_even u_ps_odd u_ab_even u_ab_odd u_bd_even u_bd_odd u_rd_0 u_rd_1} {
-  set west_inst [$block findInst $west/u_macro]
-  set east_inst [$block findInst $east/u_macro]
+  set west_inst [$block findInst $west.u_macro]
+  set east_inst [$block findInst $east.u_macro]
   expect {$west_inst ne "NULL" && $east_inst ne "NULL"} "no SRAM pair $west and $east"
   if {$west_inst ne "NULL" && $east_inst ne "NULL"} {
     expect {[$west_inst getOrient] eq "MY" && [$east_inst getOrient] eq "R0"} "$west and $east are not MY and R0"

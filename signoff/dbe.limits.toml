@@ -68,3 +68,9 @@ max = 528
 [[goal]]
 figure = "bench_reconstruct_row_cycles"
 max = 528
+
+# outline fixed at RTL freeze: die 259.2 x 162.0 um
+[[goal]]
+figure = "die_area_um2"
+min = 41990
+max = 41991
