@@ -206,3 +206,85 @@ ci-early: $(RESULTS)/3_3_place.odb
 clean:
 	rm -rf $(WORK_HOME)/results/asap7/dbe/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/dbe/$(FLOW_VARIANT) \
 		$(WORK_HOME)/reports/asap7/dbe/$(FLOW_VARIANT) $(WORK_HOME)/objects/asap7/dbe/$(FLOW_VARIANT) $(STAMPS)
+
+# hand-off views for chip integration, built from the final database into HANDOFF, then read
+# back as the SoC's integrator reads them
+HANDOFF ?= $(CURDIR)/build/handoff
+HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_VIEWS := dbe.gds dbe.lef dbe.v dbe_supply.v $(HANDOFF_CORNERS:%=dbe_%.lib) $(HANDOFF_CORNERS:%=dbe_%.spef) dbe_func.sdc dbe_shift.sdc
+HANDOFF_TOLERANCE_PS ?= 2
+STA := sta -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: handoff handoff-bad
+handoff: $(HANDOFF_WORK)/read_back.txt
+
+# handoff_step STEP, LOG, then the step's environment
+define handoff_step
+	@mkdir -p $(HANDOFF_WORK)
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=$(1) $(3) $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(HANDOFF_WORK)/$(2).log
+	@if grep -E "WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(HANDOFF_WORK)/$(2).log; then exit 1; fi
+endef
+
+# GDS as the final stage streams it, with the fakeram macros as empty cells
+$(HANDOFF)/dbe.gds: $(RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.gds $@
+
+# The kit has one set of extraction rules, so every sign-off corner gets the final extraction.
+$(HANDOFF_CORNERS:%=$(HANDOFF)/dbe_%.spef): $(RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.spef $@
+
+# abstract and netlists
+$(HANDOFF)/dbe.lef $(HANDOFF)/dbe.v $(HANDOFF)/dbe_supply.v &: $(RESULTS)/6_final.odb flow/handoff.tcl
+	$(call handoff_step,layout,layout)
+
+# clock arrival at each corner, then the constraints of each mode
+$(HANDOFF_WORK)/arrival_%.txt: $(RESULTS)/6_final.odb flow/handoff.tcl constraints/dbe_func.sdc
+	$(call handoff_step,arrival,arrival_$*,HANDOFF_CORNER=$*)
+
+$(HANDOFF)/dbe_func.sdc $(HANDOFF)/dbe_shift.sdc &: $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/arrival_%.txt) $(SDC)
+	$(call handoff_step,constraints,constraints)
+
+# timing models, one session a corner
+$(HANDOFF)/dbe_%.lib: $(RESULTS)/6_final.odb flow/handoff.tcl $(HANDOFF)/dbe_func.sdc
+	$(call handoff_step,liberty,liberty_$*,HANDOFF_CORNER=$*)
+
+# handoff_read_back FOLDER: the abstract in OpenROAD, each model and the netlist with its
+# parasitics and constraints in OpenSTA, then the slack against sign-off's recorded figures
+handoff_read_back = HANDOFF_DIR=$(1) HANDOFF_CHECK=lef $(OPENROAD) scripts/check_handoff.tcl \
+	$(foreach corner,$(HANDOFF_CORNERS),&& HANDOFF_DIR=$(1) HANDOFF_CHECK=liberty HANDOFF_CORNER=$(corner) $(STA) scripts/check_handoff.tcl) \
+	$(foreach corner,SS FF,$(foreach mode,func shift,&& HANDOFF_DIR=$(1) HANDOFF_CHECK=timing HANDOFF_CORNER=$(corner) HANDOFF_MODE=$(mode) $(STA) scripts/check_handoff.tcl)) \
+	&& HANDOFF_DIR=$(1) HANDOFF_CHECK=compare HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) $(STA) scripts/check_handoff.tcl
+
+$(HANDOFF_WORK)/read_back.txt: $(HANDOFF_VIEWS:%=$(HANDOFF)/%) scripts/check_handoff.tcl runs/signoff.csv
+	( $(call handoff_read_back,$(HANDOFF)) ) 2>&1 | tee $(HANDOFF_WORK)/read_back.log
+
+# handoff_rejects FOLDER, WHAT: the read-back of FOLDER must fail
+define handoff_rejects
+	@if ( $(call handoff_read_back,$(1)) ) > $(1)/read_back.log 2>&1; then \
+		echo "the read-back passed $(2)"; exit 1; \
+	else \
+		tail -n 1 $(1)/read_back.log; echo "the read-back rejected $(2), as it must"; \
+	fi
+endef
+
+# The read-back must fail on a missing view, on a truncated one and on one that times
+# differently: the SS model left out, the SS parasitics cut after 20,000 nets, and the
+# functional constraints with the core clock 10 ps faster.
+HANDOFF_BAD = $(HANDOFF_WORK)/bad
+handoff-bad: $(HANDOFF_WORK)/read_back.txt
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	for view in $(HANDOFF_VIEWS); do ln -s $(HANDOFF)/$$view $(HANDOFF_BAD)/$$view; done
+	rm $(HANDOFF_BAD)/dbe_SS.lib
+	$(call handoff_rejects,$(HANDOFF_BAD),the missing dbe_SS.lib)
+	ln -s $(HANDOFF)/dbe_SS.lib $(HANDOFF_BAD)/dbe_SS.lib
+	rm $(HANDOFF_BAD)/dbe_SS.spef
+	awk '/^\*D_NET/ && ++count > 20000 {exit} {print}' $(HANDOFF)/dbe_SS.spef > $(HANDOFF_BAD)/dbe_SS.spef
+	$(call handoff_rejects,$(HANDOFF_BAD),the truncated dbe_SS.spef)
+	ln -sf $(HANDOFF)/dbe_SS.spef $(HANDOFF_BAD)/dbe_SS.spef
+	rm $(HANDOFF_BAD)/dbe_func.sdc
+	sed 's/-period 889 /-period 879 /' $(HANDOFF)/dbe_func.sdc > $(HANDOFF_BAD)/dbe_func.sdc
+	$(call handoff_rejects,$(HANDOFF_BAD),dbe_func.sdc with a faster core clock)
