@@ -1,59 +1,703 @@
 Integration notes
 =================
 
-The detail boost engine is delivered as the hard block ``dbe``, placed flat on ASAP7 with its
-eight SRAMs inside, for the still-capture path of the ISP. The SoC connects its two stream inputs
-and two stream outputs to the ISP's DMA on the core clock, and its AHB-Lite slave and done
-interrupt to the fabric. The ports, registers and protocol are specified in doc/interface.rst,
-and the floorplan, clocking and power limits in doc/spec.rst.
+The detail boost engine is delivered as the hard block ``dbe``, a flat ASAP7 layout with its
+eight SRAM macros inside, for the still-capture path of the ISP. Its two AXI4-Stream inputs and
+two outputs run on the core clock ``clk`` at 889 ps, and its AHB-Lite slave and done interrupt on
+the fabric clock ``hclk`` at 4 ns. The ports, registers and stream protocol are specified in
+doc/interface.rst, and the arithmetic, floorplan and clocking in doc/spec.rst. These notes give
+what the SoC needs to place, connect, supply, clock and test the block.
 
-Hand-off views
---------------
+Every figure below names the run that made it. The present figures come from run final-3
+(runs/final-3.rst). Its sign-off ended OPEN with one check open, the comparison of the netlist's
+registers with the RTL by name, so the block is not signed off yet (README.md).
 
-The Makefile builds every view from a clean checkout into build/. None is committed.
+Outline and orientation
+-----------------------
+
+The block is a rectangle of 259.2 by 162.0 um (41,990.4 um²) with its origin at the lower-left
+corner. The core, which holds the rows, cells and macros, is inset 2.16 um on every side, from
+(2.16, 2.16) to (257.04, 159.84) um. The outline was fixed at RTL freeze.
+
+Data flows from west to east. The stream inputs enter on the west edge and the stream outputs
+leave on the east edge, both on M4. The AHB-Lite slave, the interrupt, the clocks, the resets and
+the test ports are on the south edge on M5. The north edge has no pin. The coordinates in these
+notes are those of the block at R0. The block may be mirrored or turned by 180 degrees to suit
+the SoC floorplan, which moves the edges and every coordinate with it. It must not be rotated by
+90 degrees, because each routing layer of the kit has one preferred direction, and the block's M4
+pins and supply straps would then run across it.
+
+Every signal pin is centred on a routing track of its layer counted from the block's origin, at
+y = 0.012 + 0.048 n um on M4 and x = 0.012 + 0.048 n um on M5. At R0, an origin on a multiple of
+0.048 um in x and y puts the pins on the SoC's tracks, if the SoC uses the kit's track offsets.
+
+The SRAM macros lie along the north and south edges of the core. Their places matter to the
+SoC's power and thermal maps, and to the merge of the SRAM layouts (see Hand-off views).
+
+.. list-table:: SRAM macros (final-3)
+   :header-rows: 1
+   :widths: 18 22 12 24 24
+
+   * - Instance
+     - Macro
+     - Orientation
+     - Lower left (um)
+     - Upper right (um)
+   * - ``u_ps_even/u_macro``
+     - ``fakeram7_256x256``
+     - MY
+     - (2.160, 75.840)
+     - (35.410, 159.840)
+   * - ``u_ps_odd/u_macro``
+     - ``fakeram7_256x256``
+     - R0
+     - (49.410, 75.840)
+     - (82.660, 159.840)
+   * - ``u_bd_even/u_macro``
+     - ``fakeram_256x64``
+     - MY
+     - (139.795, 117.840)
+     - (156.515, 159.840)
+   * - ``u_bd_odd/u_macro``
+     - ``fakeram_256x64``
+     - R0
+     - (166.515, 117.840)
+     - (183.235, 159.840)
+   * - ``u_rd_0/u_macro``
+     - ``fakeram7_256x32``
+     - MY
+     - (183.235, 117.840)
+     - (191.595, 159.840)
+   * - ``u_rd_1/u_macro``
+     - ``fakeram7_256x32``
+     - R0
+     - (201.595, 117.840)
+     - (209.955, 159.840)
+   * - ``u_ab_even/u_macro``
+     - ``fakeram7_256x256``
+     - MY
+     - (176.540, 2.160)
+     - (209.790, 86.160)
+   * - ``u_ab_odd/u_macro``
+     - ``fakeram7_256x256``
+     - R0
+     - (223.790, 2.160)
+     - (257.040, 86.160)
+
+Pins
+----
+
+Each bus lies in bit order along its edge. The block was timed with every input driven by the
+equivalent of a ``BUFx2_ASAP7_75t_L`` and every output driving 3 fF. These values are the
+integration assumption, and the SoC's real drivers and loads must be checked against them.
+
+The tables below hold the pins of the final-3 database. The command below, run from the
+repository's root, writes them again from a final database::
+
+   openroad -no_init -no_splash -exit -threads 2 \
+     -db build/flow/results/asap7/dbe/base/6_final.odb scripts/pin_table.tcl
+
+.. pin tables begin, written by scripts/pin_table.tcl
+
+The tables in this part are written by scripts/pin_table.tcl from the final database, and are
+not edited by hand. Coordinates are in um from the lower-left corner of the outline at R0, and
+a position is the centre of a pin along its edge. Every signal pin is a rectangle 0.024 um
+along the edge and 0.084 um deep, touching the outline.
+
+.. list-table:: Signal pins
+   :header-rows: 1
+   :widths: 8 6 14 26 5 5 36
+
+   * - Edge
+     - Layer
+     - Interface
+     - Port
+     - Dir
+     - Pins
+     - Position (um)
+   * - west
+     - M4
+     - stream input 0
+     - ``s0_axis_tdata[31:0]``
+     - in
+     - 32
+     - y 4.620 (bit 31) to 34.668 (bit 0)
+   * - west
+     - M4
+     - stream input 0
+     - ``s0_axis_tvalid``
+     - in
+     - 1
+     - y 35.628
+   * - west
+     - M4
+     - stream input 0
+     - ``s0_axis_tready``
+     - out
+     - 1
+     - y 36.588
+   * - west
+     - M4
+     - stream input 0
+     - ``s0_axis_tlast``
+     - in
+     - 1
+     - y 37.548
+   * - west
+     - M4
+     - stream input 0
+     - ``s0_axis_tuser``
+     - in
+     - 1
+     - y 38.508
+   * - west
+     - M4
+     - stream input 1
+     - ``s1_axis_tdata[31:0]``
+     - in
+     - 32
+     - y 39.468 (bit 31) to 69.468 (bit 0)
+   * - west
+     - M4
+     - stream input 1
+     - ``s1_axis_tvalid``
+     - in
+     - 1
+     - y 70.476
+   * - west
+     - M4
+     - stream input 1
+     - ``s1_axis_tready``
+     - out
+     - 1
+     - y 71.436
+   * - west
+     - M4
+     - stream input 1
+     - ``s1_axis_tlast``
+     - in
+     - 1
+     - y 72.396
+   * - west
+     - M4
+     - stream input 1
+     - ``s1_axis_tuser``
+     - in
+     - 1
+     - y 73.356
+   * - south
+     - M5
+     - test
+     - ``scan_in[7:0]``
+     - in
+     - 8
+     - x 4.764 (bit 7) to 13.356 (bit 0)
+   * - south
+     - M5
+     - test
+     - ``scan_out[7:0]``
+     - out
+     - 8
+     - x 14.604 (bit 7) to 23.148 (bit 0)
+   * - south
+     - M5
+     - test
+     - ``scan_en``
+     - in
+     - 1
+     - x 24.396
+   * - south
+     - M5
+     - test
+     - ``test_mode``
+     - in
+     - 1
+     - x 25.596
+   * - south
+     - M5
+     - resets
+     - ``rst_n``
+     - in
+     - 1
+     - x 26.844
+   * - south
+     - M5
+     - clocks
+     - ``clk``
+     - in
+     - 1
+     - x 28.044
+   * - south
+     - M5
+     - clocks
+     - ``hclk``
+     - in
+     - 1
+     - x 29.292
+   * - south
+     - M5
+     - resets
+     - ``hresetn``
+     - in
+     - 1
+     - x 30.540
+   * - south
+     - M5
+     - AHB-Lite
+     - ``hsel``
+     - in
+     - 1
+     - x 31.740
+   * - south
+     - M5
+     - AHB-Lite
+     - ``haddr[11:0]``
+     - in
+     - 12
+     - x 32.988 (bit 11) to 46.476 (bit 0)
+   * - south
+     - M5
+     - AHB-Lite
+     - ``htrans[1:0]``
+     - in
+     - 2
+     - x 47.676 (bit 1) to 48.924 (bit 0)
+   * - south
+     - M5
+     - AHB-Lite
+     - ``hwrite``
+     - in
+     - 1
+     - x 50.124
+   * - south
+     - M5
+     - AHB-Lite
+     - ``hsize[2:0]``
+     - in
+     - 3
+     - x 51.372 (bit 2) to 53.820 (bit 0)
+   * - south
+     - M5
+     - AHB-Lite
+     - ``hready``
+     - in
+     - 1
+     - x 55.020
+   * - south
+     - M5
+     - AHB-Lite
+     - ``hwdata[31:0]``
+     - in
+     - 32
+     - x 56.268 (bit 31) to 94.284 (bit 0)
+   * - south
+     - M5
+     - AHB-Lite
+     - ``hrdata[31:0]``
+     - out
+     - 32
+     - x 95.484 (bit 31) to 133.500 (bit 0)
+   * - south
+     - M5
+     - AHB-Lite
+     - ``hreadyout``
+     - out
+     - 1
+     - x 134.748
+   * - south
+     - M5
+     - AHB-Lite
+     - ``hresp``
+     - out
+     - 1
+     - x 135.948
+   * - south
+     - M5
+     - interrupt
+     - ``irq_done``
+     - out
+     - 1
+     - x 137.196
+   * - east
+     - M4
+     - stream output 0
+     - ``m0_axis_tdata[31:0]``
+     - out
+     - 32
+     - y 88.620 (bit 31) to 118.668 (bit 0)
+   * - east
+     - M4
+     - stream output 0
+     - ``m0_axis_tvalid``
+     - out
+     - 1
+     - y 119.628
+   * - east
+     - M4
+     - stream output 0
+     - ``m0_axis_tready``
+     - in
+     - 1
+     - y 120.588
+   * - east
+     - M4
+     - stream output 0
+     - ``m0_axis_tlast``
+     - out
+     - 1
+     - y 121.548
+   * - east
+     - M4
+     - stream output 0
+     - ``m0_axis_tuser``
+     - out
+     - 1
+     - y 122.508
+   * - east
+     - M4
+     - stream output 1
+     - ``m1_axis_tdata[31:0]``
+     - out
+     - 32
+     - y 123.468 (bit 31) to 153.468 (bit 0)
+   * - east
+     - M4
+     - stream output 1
+     - ``m1_axis_tvalid``
+     - out
+     - 1
+     - y 154.476
+   * - east
+     - M4
+     - stream output 1
+     - ``m1_axis_tready``
+     - in
+     - 1
+     - y 155.436
+   * - east
+     - M4
+     - stream output 1
+     - ``m1_axis_tlast``
+     - out
+     - 1
+     - y 156.396
+   * - east
+     - M4
+     - stream output 1
+     - ``m1_axis_tuser``
+     - out
+     - 1
+     - y 157.356
+
+.. list-table:: Supply pins
+   :header-rows: 1
+   :widths: 8 8 22 8 10 16 12 16
+
+   * - Net
+     - Layer
+     - Direction
+     - Straps
+     - Width (um)
+     - First centre (um)
+     - Pitch (um)
+     - Last centre (um)
+   * - VDD
+     - M8
+     - horizontal, edge to edge
+     - 15
+     - 2.000
+     - y 8.560
+     - 10.800
+     - y 159.760
+   * - VSS
+     - M8
+     - horizontal, edge to edge
+     - 15
+     - 2.000
+     - y 6.160
+     - 10.800
+     - y 157.360
+   * - VDD
+     - M9
+     - vertical, edge to edge
+     - 23
+     - 2.000
+     - x 10.560
+     - 10.800
+     - x 248.160
+   * - VSS
+     - M9
+     - vertical, edge to edge
+     - 24
+     - 2.000
+     - x 8.160
+     - 10.800
+     - x 256.560
+
+.. pin tables end
+
+Keep-out
+--------
+
+The ISP's process and thermal monitor needs a keep-out inside the block. It is centred at 60% of
+the core width and 45% of its height and spans 12% by 15% of the core, with its south and north
+edges moved to the middle of a cell row. In final-3 it covers x 139.795 to 170.381 um and y
+61.425 to 84.915 um (30.586 by 23.490 um).
+
+The block keeps the keep-out free of cells and macros and of every shape on M1 to M7, supply
+straps included. The floorplan cuts the rows there and sets a placement blockage and routing
+blockages on M1 to M7. On the final-3 database no instance overlaps the keep-out, and no signal
+wire, via or supply shape on M1 to M7 lies in it. The M8 and M9 supply straps cross it.
+
+The SoC keeps the same rule. It places no cell or macro in the keep-out and routes nothing through
+it on M1 to M7, and its own M8 and M9 supply straps may cross it as the block's do. The abstract,
+as the hand-off target now writes it, leaves its M1 to M7 obstruction open over the keep-out, so
+an SoC router would see free space there. The SoC floorplan must therefore carry its own placement
+blockage and M1 to M7 routing blockages over the keep-out.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 16 36 32
 
-   * - View
-     - Content
-   * - GDS
-     - the routed block, in which the SRAMs are empty cells, because the kit's fakeram macros have
-       no layout
-   * - LEF
-     - the abstract, with the outline, the signal pins on their edges and layers, and the supply
-       pins on M8 and M9
-   * - Liberty
-     - a timing view of the block at each sign-off corner
-   * - netlist
-     - the final Verilog netlist, scan flops and clock gates included
-   * - SPEF
-     - the extracted parasitics of the routed block
-   * - SDC
-     - the constraints of the ``func`` and ``shift`` modes
+   * - Clock
+     - Port
+     - Functional period
+     - Scan shift period
+   * - core
+     - ``clk``
+     - 889 ps (1.125 GHz)
+     - 10 ns (100 MHz)
+   * - fabric
+     - ``hclk``
+     - 4.0 ns (250 MHz), asynchronous to ``clk``
+     - 10 ns (100 MHz)
 
-The kit's SRAM views are typical only, so every timing and power figure that rests on them is an
-estimate. The block's cell count, area, slack and power are recorded in runs/.
+``clk`` and ``hclk`` are asynchronous, and the block needs no phase relation between them. Each
+is used as it arrives at its port. There is no divided or generated clock inside, and every
+signal that passes between the two domains goes through a synchronizer (doc/spec.rst, Resets and
+crossings). Clock uncertainty in the constraints is 27 ps for setup and 8 ps for hold.
 
-Clocks and resets
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The block's clock trees delay each clock from its port to the registers. The table gives that
+delay at each corner, measured on the final-3 database with its sign-off parasitics in the
+``func`` mode, under the constraints' 5% OCV derates and with each clock port driven by a
+``BUFx2_ASAP7_75t_L``. The delays count from the edge at that driver's input, which reaches the
+pin 6.6 ps (early) to 8.9 ps (late) later at SS. A register's arrival is taken midway between its
+early and late arrival, as sign-off takes it, and the mean equals sign-off's ``clock_arrival``
+figure of the same run.
+The ``shift`` mode uses the same trees and has the same figures. The load at the clock pins is
+2.3 to 2.8 fF on ``clk`` and 6.6 to 6.9 fF on ``hclk`` (SS, final-3).
+
+.. list-table:: Clock insertion delay (final-3)
+   :header-rows: 1
+   :widths: 12 10 16 26 36
+
+   * - Clock
+     - Corner
+     - Mean (ps)
+     - Registers, least to most (ps)
+     - Reference register, early and late (ps)
+   * - ``clk``
+     - SS
+     - 372.6
+     - 343.6 to 414.3
+     - 345.8 and 399.3
+   * - ``clk``
+     - TT
+     - 281.6
+     - 259.5 to 317.4
+     - 261.4 and 301.8
+   * - ``clk``
+     - FF
+     - 229.5
+     - 209.9 to 262.4
+     - 213.7 and 245.3
+   * - ``hclk``
+     - SS
+     - 125.2
+     - 119.8 to 134.2
+     - 115.9 and 134.4
+   * - ``hclk``
+     - TT
+     - 93.4
+     - 88.9 to 101.0
+     - 86.4 and 100.3
+   * - ``hclk``
+     - FF
+     - 75.6
+     - 71.4 to 83.0
+     - 70.1 and 81.1
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets of doc/spec.rst count from the clock's arrival at the block's registers, not
+from the edge at the block's clock pin. Each constraint takes as its reference the register
+whose arrival lies nearest the mean, with its late arrival for the maximum delays and its early
+arrival for the minimum delays (0 on every port). Seen at the block's pins, the budgets become
+the windows below, counted from the clock edge as the insertion delay counts it. L and E are the
+reference register's late and early arrival from the table above, T is the clock period, and
+27 ps and 8 ps are the setup and hold uncertainty.
+
+.. list-table:: Windows at the pins (final-3, ps after the clock edge)
+   :header-rows: 1
+   :widths: 34 22 12 12 12
+
+   * - Ports
+     - Rule
+     - SS
+     - TT
+     - FF
+   * - ``s*_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``, ``scan_in[6:0]`` (in)
+     - arrive by L + 400
+     - 799.3
+     - 701.8
+     - 645.3
+   * - ``m*_axis_tready`` (in)
+     - arrive by L + 445
+     - 844.3
+     - 746.8
+     - 690.3
+   * - every ``clk`` input above
+     - held until E
+     - 345.8
+     - 261.4
+     - 213.7
+   * - ``m*_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``, ``s*_axis_tready``, ``scan_out[6:0]``
+       (out)
+     - valid by T + L - 356 - 27
+     - 905.3
+     - 807.8
+     - 751.3
+   * - every ``clk`` output above
+     - held until E + 8
+     - 353.8
+     - 269.4
+     - 221.7
+   * - AHB-Lite inputs, ``hresetn``, ``scan_in[7]`` (in)
+     - arrive by L + 2000
+     - 2134.4
+     - 2100.3
+     - 2081.1
+   * - every ``hclk`` input above
+     - held until E
+     - 115.9
+     - 86.4
+     - 70.1
+   * - ``hrdata``, ``hreadyout``, ``hresp``, ``irq_done``, ``scan_out[7]`` (out)
+     - valid by T + L - 2000 - 27
+     - 2107.4
+     - 2073.3
+     - 2054.1
+   * - every ``hclk`` output above
+     - held until E + 8
+     - 123.9
+     - 94.4
+     - 78.1
+
+The SoC keeps the whole of each budget on its own side when it clocks its interface registers at
+the block's reference arrival, that is, when it delivers each clock to the block's pin earlier
+than to those registers by the block's insertion delay. Any other skew between the two is added
+to or taken from the SoC's side. An SoC timed with the block's Liberty model sees the insertion
+delay in the model's arcs.
+
+``rst_n`` has no budget in the ``func`` mode, since it is asserted asynchronously. In the
+``shift`` mode it is timed as a ``clk`` input with a 2.0 ns budget (see Scan and test).
+
+Resets
+------
+
+Each clock domain has its own active-low reset, and a reset of one domain leaves the other
+running. The outcome of every case at the ports and registers is given in doc/interface.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - ``rst_n`` (``clk`` domain)
+     - ``hresetn`` (``hclk`` domain)
+   * - assertion
+     - asynchronous, at any time, with or without a running clock
+     - synchronous to ``hclk``, as AHB requires
+   * - release
+     - synchronized inside the block, the core leaves reset at the 34th rising ``clk`` edge
+       after the first edge that samples ``rst_n`` high, so ``clk`` must run
+     - synchronous to ``hclk``, and a transfer whose address phase falls in the first cycle
+       after the release is taken
+   * - length
+     - any pulse holds the core in reset for at least 32 ``clk`` cycles
+     - five ``hclk`` cycles or more, since after a shorter one a late acknowledge can clear
+       SWAP_PENDING of a new commit (doc/interface.rst, Where requests meet)
+   * - ports during the reset
+     - ``s*_axis_tready`` and ``m*_axis_tvalid`` are 0 from the moment ``rst_n`` falls until the
+       internal release, and a beat on offer is withdrawn
+     - ``hreadyout`` is 1, and a transfer has no effect
+   * - effect on the other domain
+     - the strip in flight ends without a done event, the core drops its sets, STATUS.CORE_RESET
+       reads 1, and software commits a set again afterwards
+     - the core finishes the strip in flight with its active set and drops a pending set, and a
+       done event that arrives while ``hresetn`` is 0 is lost
+   * - test mode
+     - ``test_mode`` at 1 passes ``rst_n`` straight to the core reset, past the synchronizer
+     - unchanged
+
+In functional use ``scan_en`` and ``test_mode`` are tied to 0.
+
+Power and IR drop
 -----------------
 
-``clk`` and ``hclk`` are asynchronous, and the block needs no phase relation between them. The
-port delays of doc/spec.rst count from the mean arrival of each clock at the block's registers,
-so the SoC's clock tree must allow for the block's insertion delay, which the Liberty view and the
-run records give. The drivers and loads in those constraints are the integration assumption and
-must be checked against the SoC's real drivers and loads.
+The block has one supply, ``VDD``, and its ground ``VSS``, at the kit's voltage of each corner
+(0.63 V at SS, 0.70 V at TT, 0.77 V at FF). The supply pins are the straps of the Supply pins
+table, on M9 from the south edge to the north edge and on M8 from the west edge to the east edge.
 
-``rst_n`` may be asserted at any time, without a clock, and is released inside the block. Stream
-transfers stop as soon as it falls, and resume only after the internal release. ``hresetn`` must be
-synchronous to ``hclk``, as AHB requires. A fabric reset shorter than the synchronizers' latency
-lets a late acknowledge through, as doc/interface.rst states, so a reset controller that holds
-``hresetn`` for several ``hclk`` cycles avoids the case. In functional use ``scan_en`` and
-``test_mode`` are tied to 0.
+The IR analysis of sign-off feeds each rail at both ends of every M9 strap, at y = 1.0 um and
+y = 161.0 um. That gives 46 feed points on ``VDD`` (23 straps, x = 10.56 + 10.8 k um for k = 0 to
+22) and 48 on ``VSS`` (24 straps, x = 8.16 + 10.8 k um for k = 0 to 23). The M8 straps are supply
+pins too, but the analysis does not feed them. The SoC grid must therefore connect to every M9
+strap of the block at both its south and its north end, for instance by continuing the straps
+across the edges at their width and place. A grid that feeds fewer or other points needs the
+block's drop analysed again with those points (the power sources in signoff/dbe.toml).
 
-Strip protocol
---------------
+.. list-table:: Power and static IR drop at SS, workload run (final-3)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Value
+     - Limit
+   * - power, standard cells and SRAMs
+     - 42.3 mW
+     -
+   * - of which SRAMs
+     - 14.2 mW
+     -
+   * - mean current on each rail
+     - 67 mA
+     -
+   * - static IR drop, ``VDD``
+     - 2.32% (14.6 mV)
+     - 2.5% (15.75 mV)
+   * - static IR drop, ``VSS``
+     - 2.25% (14.2 mV)
+     - 2.5% (15.75 mV)
+
+The power is that of the testbench's workload run on the final netlist, computed with the SS
+Liberty and the extracted parasitics. The SRAMs count at the specification's 2.5 mW for each
+256x256 macro and 1.0 mW for each smaller one, 14 mW in all, plus 0.16 mW of switching on their
+output nets. The current is the power over 0.63 V.
+
+The 2.5% limit is the block's own share of the supply drop, measured from the feed points. The
+SoC's drop from its supply down to those points adds to it, so the SoC's budget for a cell in
+this block is its own drop to the feed points plus up to 2.5% inside the block.
+
+Streams and software
+--------------------
 
 For each strip, software writes the shadow registers and commits them. SWAP_PENDING clears when
 the strip that uses the set starts, and only then can the next set be written and committed, so
@@ -63,40 +707,133 @@ the engine holds a TUSER beat until the strip can start. After a core reset, sof
 again before any strip starts, and the beats of a strip cut by the reset are discarded up to the
 next TUSER beat.
 
-The engine stalls as a whole, and each output can hold only three beats. The DMA must therefore
+The engine stalls as a whole, and each output holds at most three beats. The DMA must therefore
 drain both outputs of a decompose at the same time, and feed the coarse input of a reconstruct
 alongside its band input. A DMA that completes one stream before it serves the other deadlocks
 the engine.
 
 Strip seams
------------
+~~~~~~~~~~~
 
-Each strip is filtered as an image of its own, with its edges replicated. At a level, a band
+Each strip is filtered as an image of its own, with its edges replicated. At one level a band
 pixel depends on input pixels up to 6 columns away (two 5x5 box filters, the 2x2 reduce and the
 expand), so near each strip edge the result differs from a full-frame result. In a decompose the
 band differs in the first and last 5 columns of a strip and the next level in its first and last
-2 columns. The next level's decompose starts from those columns, so at level 1 the band differs
-in its first and last 7 columns and the next level in 3, counted in level-1 pixels, while the
-overlap there is only 4 pixels.
+2 columns. The next level's decompose starts from those columns, so at level 1 the band differs in
+its first and last 7 columns and the next level in 3, counted in level-1 pixels, while the overlap
+there is only 4 pixels.
 
 Strips overlap by 8 pixels at level 0. Split between two strips, that overlap leaves each strip 4
 columns of margin, fewer than the 5 that differ, and the shortfall grows with every level. The
 stitched bands and levels therefore differ from a full-frame decompose at the seams. At gain 256
 and coring 0 the round trip returns every strip's input exactly, so the seams vanish after
-reconstruct. At any other gain or coring the reconstructed seams in general differ from a full-
-frame result, and any blending across the overlap is the SoC's.
+reconstruct. At any other gain or coring the reconstructed seams in general differ from a
+full-frame result, and any blending across the overlap is left to the SoC.
 
-Power and IR drop
------------------
+Scan and test
+-------------
 
-The block's supply pins are on M8 and M9. Its IR drop is analysed with the feed points that
-doc/spec.rst states as the integration assumption, the supply pin straps along the block edge, on
-M9 for VDD and on M9 and M8 for VSS. The SoC grid must land on those straps at that pitch or
-closer, or the block's drop must be analysed again with the real points. The block's static IR
-drop limit is its own share, measured from those points. The SoC's drop down to the points adds to
-it, so the SoC's budget must leave room for both.
+Every flop except the 23 of the reset and crossing synchronizers is a scan flop, stitched into 8
+chains by location. No chain mixes the two clocks, so no lockup latch is needed.
 
-The power figures come from the sign-off power run, which replays the workload run on the final
-netlist with extracted parasitics at the SS corner. The total, its parts and the macro power are
-recorded in runs/ with each run. The SRAMs count at the figures of doc/spec.rst unless the run
-record says otherwise.
+.. list-table:: Scan chains (final-3)
+   :header-rows: 1
+   :widths: 14 14 18 27 27
+
+   * - Chain
+     - Clock
+     - Flops
+     - Input
+     - Output
+   * - 0 to 5
+     - ``clk``
+     - 1,328 each
+     - ``scan_in[0]`` to ``scan_in[5]``
+     - ``scan_out[0]`` to ``scan_out[5]``
+   * - 6
+     - ``clk``
+     - 1,329
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+   * - 7
+     - ``hclk``
+     - 104
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+
+Shift runs at 100 MHz on both clocks, with ``scan_en`` and ``test_mode`` at 1. ``scan_en`` also
+drives the test enable of every clock gate, so the gated clocks run during shift, and
+``test_mode`` passes ``rst_n`` to the core reset without its synchronizer, so the tester drives
+``rst_n`` in step with ``clk``. The kit's scan flops have only an inverted output, so a chain
+inverts its data at every stage, and the patterns must allow for it. The order of the flops in
+each chain is written by the stitch stage to build/flow/reports/asap7/dbe/base/scan_chains.txt.
+
+In the ``shift`` mode the scan ports keep the budgets of their clock's functional ports (400 ps in
+and 356 ps out on ``clk``, 2.0 ns each way on ``hclk``), and ``rst_n`` has a 2.0 ns input budget
+on ``clk``. The block's constraints have no separate capture mode. The project's scan shift
+simulation passed through all eight chains (9,401 flops) on the final-3 database.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the final database into build/handoff/. None is
+committed, and no recorded run has built them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - View
+     - File
+     - Content and how it is built
+   * - GDS
+     - ``dbe.gds``
+     - the routed block, streamed from the final DEF with the kit's cell layouts, with the SRAM
+       layouts merged
+   * - abstract
+     - ``dbe.lef``
+     - the outline, the signal pins on their edges and layers, ``VDD`` and ``VSS`` pins on M8
+       and M9, and obstructions on M1 to M7 over the block, open over the keep-out (see
+       Keep-out). It is written from the final database, with OpenROAD's abstract obstructions
+       replaced
+   * - timing model
+     - ``dbe_SS.lib``, ``dbe_TT.lib``, ``dbe_FF.lib``
+     - a Liberty model of the block at each corner, each written in its own session from the
+       final database and its parasitics under the ``func`` constraints without
+       ``set_driving_cell``, so that no driver of the block's own constraints is folded into
+       the model's arcs
+   * - netlist
+     - ``dbe.v``
+     - the final Verilog netlist with its scan flops, chains and clock gates, without taps and
+       fillers
+   * - netlist with supplies
+     - ``dbe_supply.v``
+     - the same netlist with the ``VDD`` and ``VSS`` pins of every cell
+   * - parasitics
+     - ``dbe_SS.spef``, ``dbe_TT.spef``, ``dbe_FF.spef``
+     - the extracted parasitics, one file for each sign-off extraction corner
+   * - constraints
+     - ``dbe_func.sdc``, ``dbe_shift.sdc``
+     - one standalone SDC for each mode, without the sign-off helper that the project's own
+       constraints source, with the port budgets written against the block's clock arrivals at
+       each corner
+
+The file names, and the abstract's opening over the keep-out, are those of the hand-off target as
+it is being written, and may still change.
+
+The kit's fakeram macros ship no layout, so in final-3's GDS
+(build/flow/results/asap7/dbe/base/6_final.gds) the three SRAM cells are empty, and a layout of
+each macro must be merged before the GDS is complete. The kit has one extraction rule set, so the
+three SPEF files hold the same parasitics, as sign-off's three extractions of final-3 do.
+
+What rests on estimates
+-----------------------
+
+- The kit's SRAM Liberty views are typical only (0.70 V, 25 C). Timing at SS and FF uses them
+  under a 10% derate, so every slack of a path that starts or ends at an SRAM pin, and the SRAM
+  arcs inside the Liberty models, are estimates.
+- The SRAM power is the specification's 2.5 mW for each 256x256 macro and 1.0 mW for each smaller
+  one, because the kit's macro Liberty carries only a placeholder energy, which the views for
+  power and IR leave out. The 42.3 mW and both IR drop figures of final-3 rest on it.
+- The SRAM interiors are not in the GDS, so no DRC or LVS of final-3 covers them.
+- The kit has no antenna rules, so sign-off did not check antennas.

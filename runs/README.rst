@@ -104,3 +104,12 @@ run did not reach.
      - 0
      - 0
      - 9,262
+   * - synthesis-2
+     - f5a0722
+     - global route, flattened synthesis
+     - +5.3
+     - 0
+     - +8.4
+     - 0
+     - -
+     - 8,951
