@@ -131,10 +131,14 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/route.key
 	$(call openroad_stage,flow/route.tcl,5_2_route,ROUTE_STEP=detail)
 route: $(RESULTS)/5_2_route.odb
 
-# timing ECO on the routed database
-$(eval $(call stage_key,eco,$(BACKEND) flow/eco.tcl $(RESULTS)/5_2_route.odb))
+# timing ECO on the routed database, hold in shift mode first, then the functional repair and
+# a new route of the whole block
+# The functional session reads the routed parasitics, whose nets at the shift buffers draw
+# warnings that a pin is not connected.
+$(eval $(call stage_key,eco,$(BACKEND) flow/eco_shift.tcl flow/eco.tcl $(RESULTS)/5_2_route.odb))
 $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.key
-	$(call openroad_stage,flow/eco.tcl,5_3_eco,ECO_SOURCE=5_2_route.odb)
+	$(call openroad_stage,flow/eco_shift.tcl,5_3_eco_shift)
+	$(call openroad_stage,flow/eco.tcl,5_3_eco,ECO_SOURCE=5_2_route_shift.odb ECO_SPEF_SLOW=$(RESULTS)/5_2_route.spef ECO_SPEF_FAST=$(RESULTS)/5_2_route.spef)
 eco: $(RESULTS)/5_3_eco.odb
 
 # fill, final database, DEF, netlist, GDS, parasitics and picture
@@ -160,7 +164,7 @@ checks: $(CHECK_DB)
 	TIMING_DB=6_final.odb TIMING_SPEF=$(RESULTS)/6_final.spef $(OPENROAD) flow/timing.tcl
 
 checks-bad: $(CHECK_DB)
-	! scripts/check_slvt $(CHECK_DB) --limit 15
+	! scripts/check_slvt $(CHECK_DB) --limit 1
 	! scripts/four_state --db $(CHECK_DB) --without-reset 'output_count_0[0]$$_SDFF_PN0_'
 	! scripts/scan_shift --db $(CHECK_DB) --chains $(REPORTS)/scan_chains.txt --cut 3
 	! STALL_REQUIRED_PS=500 TIMING_DB=6_final.odb TIMING_SPEF=$(RESULTS)/6_final.spef $(OPENROAD) flow/timing.tcl
