@@ -34,6 +34,11 @@ y = 0.012 + 0.048 n um on M4 and x = 0.012 + 0.048 n um on M5. At R0, an origin 
 The SRAM macros lie along the north and south edges of the core. Their places matter to the
 SoC's power and thermal maps, and to the merge of the SRAM layouts (see Hand-off views).
 
+From the closing run on, the netlist is synthesized flat, so an instance name carries the RTL
+hierarchy with '.' as the separator inside one name (an escaped identifier in Verilog), and these
+notes use that form. The places in the table are those of final-3, whose hierarchical synthesis
+named the same macros with '/' (``u_ps_even/u_macro``).
+
 .. list-table:: SRAM macros (final-3)
    :header-rows: 1
    :widths: 18 22 12 24 24
@@ -43,42 +48,42 @@ SoC's power and thermal maps, and to the merge of the SRAM layouts (see Hand-off
      - Orientation
      - Lower left (um)
      - Upper right (um)
-   * - ``u_ps_even/u_macro``
+   * - ``u_ps_even.u_macro``
      - ``fakeram7_256x256``
      - MY
      - (2.160, 75.840)
      - (35.410, 159.840)
-   * - ``u_ps_odd/u_macro``
+   * - ``u_ps_odd.u_macro``
      - ``fakeram7_256x256``
      - R0
      - (49.410, 75.840)
      - (82.660, 159.840)
-   * - ``u_bd_even/u_macro``
+   * - ``u_bd_even.u_macro``
      - ``fakeram_256x64``
      - MY
      - (139.795, 117.840)
      - (156.515, 159.840)
-   * - ``u_bd_odd/u_macro``
+   * - ``u_bd_odd.u_macro``
      - ``fakeram_256x64``
      - R0
      - (166.515, 117.840)
      - (183.235, 159.840)
-   * - ``u_rd_0/u_macro``
+   * - ``u_rd_0.u_macro``
      - ``fakeram7_256x32``
      - MY
      - (183.235, 117.840)
      - (191.595, 159.840)
-   * - ``u_rd_1/u_macro``
+   * - ``u_rd_1.u_macro``
      - ``fakeram7_256x32``
      - R0
      - (201.595, 117.840)
      - (209.955, 159.840)
-   * - ``u_ab_even/u_macro``
+   * - ``u_ab_even.u_macro``
      - ``fakeram7_256x256``
      - MY
      - (176.540, 2.160)
      - (209.790, 86.160)
-   * - ``u_ab_odd/u_macro``
+   * - ``u_ab_odd.u_macro``
      - ``fakeram7_256x256``
      - R0
      - (223.790, 2.160)
@@ -449,11 +454,10 @@ straps included. The floorplan cuts the rows there and sets a placement blockage
 blockages on M1 to M7. On the final-3 database no instance overlaps the keep-out, and no signal
 wire, via or supply shape on M1 to M7 lies in it. The M8 and M9 supply straps cross it.
 
-The SoC keeps the same rule. It places no cell or macro in the keep-out and routes nothing through
-it on M1 to M7, and its own M8 and M9 supply straps may cross it as the block's do. The abstract,
-as the hand-off target now writes it, leaves its M1 to M7 obstruction open over the keep-out, so
-an SoC router would see free space there. The SoC floorplan must therefore carry its own placement
-blockage and M1 to M7 routing blockages over the keep-out.
+The abstract obstructs M1 to M7 over the whole block, so an SoC router puts nothing in the keep-out
+on those layers, and the SoC's own M8 and M9 supply straps may cross it as the block's do. The
+keep-out also appears in the abstract as an obstruction rectangle of its own on each of M1 to M7,
+at the coordinates above, so that the SoC's tools and its thermal map can find it.
 
 Clocks
 ------
@@ -605,6 +609,11 @@ the block's reference arrival, that is, when it delivers each clock to the block
 than to those registers by the block's insertion delay. Any other skew between the two is added
 to or taken from the SoC's side. An SoC timed with the block's Liberty model sees the insertion
 delay in the model's arcs.
+
+The standalone constraints of the hand-off (``dbe_func.sdc`` and ``dbe_shift.sdc``) hold the
+reference arrivals of all three corners and count each port budget from the arrival at one corner.
+The Tcl variable ``dbe_corner`` must be set to ``SS``, ``TT`` or ``FF`` before either file is read,
+and the file stops with an error when it is not.
 
 ``rst_n`` has no budget in the ``func`` mode, since it is asserted asynchronously. In the
 ``shift`` mode it is timed as a ``clk`` input with a 2.0 ns budget (see Scan and test).
@@ -776,8 +785,8 @@ simulation passed through all eight chains (9,401 flops) on the final-3 database
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final database into build/handoff/. None is
-committed, and no recorded run has built them yet.
+``make handoff`` builds every view from the final database into build/handoff/ and then reads
+them back. The views are build results and none is committed.
 
 .. list-table::
    :header-rows: 1
@@ -788,20 +797,25 @@ committed, and no recorded run has built them yet.
      - Content and how it is built
    * - GDS
      - ``dbe.gds``
-     - the routed block, streamed from the final DEF with the kit's cell layouts, with the SRAM
-       layouts merged
+     - a copy of the final stage's GDS (6_final.gds), the routed block with the kit's cell
+       layouts. The eight fakeram macros in it are empty cells, because the kit ships no SRAM
+       layout, and a layout of each of the three macros must be merged before the GDS is
+       complete
    * - abstract
      - ``dbe.lef``
      - the outline, the signal pins on their edges and layers, ``VDD`` and ``VSS`` pins on M8
-       and M9, and obstructions on M1 to M7 over the block, open over the keep-out (see
-       Keep-out). It is written from the final database, with OpenROAD's abstract obstructions
-       replaced
+       and M9, and obstructions on M1 to M7 over the whole block, with the keep-out as an
+       obstruction rectangle of its own on each of those layers (see Keep-out). The signal
+       pins lie under the obstructions, as in OpenROAD's own abstract, whose obstructions on
+       every layer are replaced by these
    * - timing model
      - ``dbe_SS.lib``, ``dbe_TT.lib``, ``dbe_FF.lib``
      - a Liberty model of the block at each corner, each written in its own session from the
        final database and its parasitics under the ``func`` constraints without
        ``set_driving_cell``, so that no driver of the block's own constraints is folded into
-       the model's arcs
+       the model's arcs. The models carry no on-chip-variation derates, and the SoC applies
+       its own. A model's area is the sum of the block's cell areas, not the area of the
+       outline
    * - netlist
      - ``dbe.v``
      - the final Verilog netlist with its scan flops, chains and clock gates, without taps and
@@ -815,25 +829,38 @@ committed, and no recorded run has built them yet.
    * - constraints
      - ``dbe_func.sdc``, ``dbe_shift.sdc``
      - one standalone SDC for each mode, without the sign-off helper that the project's own
-       constraints source, with the port budgets written against the block's clock arrivals at
-       each corner
+       constraints source. The port delays count from the clock's arrival at the reference
+       register at one corner, so the Tcl variable ``dbe_corner`` must be set to ``SS``, ``TT`` or
+       ``FF`` before the file is read
 
-The file names, and the abstract's opening over the keep-out, are those of the hand-off target as
-it is being written, and may still change.
+The kit has one extraction rule set, so the three SPEF files hold the same parasitics, as
+sign-off's three extractions of final-3 do.
 
-The kit's fakeram macros ship no layout, so in final-3's GDS
-(build/flow/results/asap7/dbe/base/6_final.gds) the three SRAM cells are empty, and a layout of
-each macro must be merged before the GDS is complete. The kit has one extraction rule set, so the
-three SPEF files hold the same parasitics, as sign-off's three extractions of final-3 do.
+The read-back takes the views as an integrator does. OpenROAD reads the abstract with the kit's
+technology, checks its outline, obstructions and supply pins, compares its signal pins with the
+netlist's ports, and routes a shell around the block to every signal pin. OpenSTA reads each
+Liberty model in such a shell, and times the netlist with its parasitics and standalone constraints
+in both modes at SS and FF. The worst setup slack at SS and the worst hold slack at FF, each over
+both modes, must then match sign-off's figures in runs/signoff.csv within 2 ps, and the models'
+clock-to-output delays must fall from SS to TT to FF. ``make handoff-bad`` passes only when the
+read-back fails on each of three faulty sets of views, one without ``dbe_SS.lib``, one with
+``dbe_SS.spef`` cut after 20,000 nets and one with the core clock 10 ps faster in ``dbe_func.sdc``.
+
+In the ``shift`` mode OpenSTA, reading the kit's clock-gate Liberty, leaves the registers behind
+the clock gates untimed, while sign-off times them. An integrator therefore reads other shift-mode
+hold figures than sign-off, +43.25 ps at SS and +11.80 ps at FF in the read-back of final-3 against
+sign-off's +23.79 ps and +8.83 ps.
 
 What rests on estimates
 -----------------------
 
 - The kit's SRAM Liberty views are typical only (0.70 V, 25 C). Timing at SS and FF uses them
-  under a 10% derate, so every slack of a path that starts or ends at an SRAM pin, and the SRAM
-  arcs inside the Liberty models, are estimates.
+  under a 10% derate in the constraints, which the block's Liberty models leave out as they
+  leave out every derate. Every slack of a path that starts or ends at an SRAM pin, and every
+  such path inside the Liberty models, is therefore an estimate.
 - The SRAM power is the specification's 2.5 mW for each 256x256 macro and 1.0 mW for each smaller
   one, because the kit's macro Liberty carries only a placeholder energy, which the views for
   power and IR leave out. The 42.3 mW and both IR drop figures of final-3 rest on it.
-- The SRAM interiors are not in the GDS, so no DRC or LVS of final-3 covers them.
+- The eight fakeram macros are empty cells in the GDS, because the kit ships no SRAM layout, so
+  no DRC or LVS of final-3 covers their interiors.
 - The kit has no antenna rules, so sign-off did not check antennas.
