@@ -48,11 +48,12 @@ remove_fillers
 global_route -start_incremental
 
 # repairs
-# Only violations are repaired, with hold kept 10 ps clear for flat timing at the top and
-# for the full detailed route below, which moved slack by up to 7 ps elsewhere.
+# Only violations are repaired, with hold kept 20 ps clear for flat timing at the top and
+# for the full detailed route below. With 10 ps, that route took the closing run's worst
+# hold at FF to +0.9 ps.
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 
 # Hold repair can leave a few endpoints in each round. Each gets a buffer of its own.
 set index 0

@@ -12,11 +12,12 @@ foreach corner {slow fast} {
 # mean clock arrival, which the routed tree moves. The clock tree stage met them with 19 ps
 # on placement estimates, and the routed block missed them by 7.7 ps at FF. A session holds
 # one mode, so this repair reads the shift constraints alone, ahead of the functional ECO.
-# The new buffers are routed with the rest of the block there.
+# The new buffers are routed with the rest of the block there, and the margin is the
+# functional ECO's, for the same new route.
 read_sdc $::env(PROJECT_DIR)/constraints/dbe_shift.sdc
 report_checks -path_delay min -group_path_count 5 -format end
 remove_fillers
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement -verbose
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
