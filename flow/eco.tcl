@@ -48,12 +48,13 @@ remove_fillers
 global_route -start_incremental
 
 # repairs
-# Only violations are repaired, with hold kept 20 ps clear for flat timing at the top and
+# Only violations are repaired, with hold kept 15 ps clear for flat timing at the top and
 # for the full detailed route below. With 10 ps, that route took the closing run's worst
-# hold at FF to +0.9 ps.
+# hold at FF to +0.9 ps, and 20 ps took 6,130 buffers. The hold buffers leave setup 15 ps
+# clear, since the same route moved setup by 3 ps.
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 15 -setup_margin 15
 
 # Hold repair can leave a few endpoints in each round. Each gets a buffer of its own.
 set index 0

@@ -17,7 +17,7 @@ foreach corner {slow fast} {
 read_sdc $::env(PROJECT_DIR)/constraints/dbe_shift.sdc
 report_checks -path_delay min -group_path_count 5 -format end
 remove_fillers
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 15 -setup_margin 15
 detailed_placement
 check_placement -verbose
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
