@@ -5,7 +5,7 @@ Each row is one run of the flow, named by its record in this folder. Slack is
 in ps at SS with 5% OCV for setup and at FF for hold, with estimated
 parasitics, except route-2 and final-1, whose figures are on extracted
 parasitics from the flow's own report, and final-2, whose figures are the
-sign-off run's worst over all modes and corners, as are final-3's. Route-1's are after detailed
+sign-off run's worst over all modes and corners, as are final-3's and release-1.0's. Route-1's are after detailed
 routing with estimated parasitics. Area is the design area that the stage reports
 (standard cells, taps included) less the 13,279 um2 of SRAM macros; for
 synthesis it is the Liberty area less the macros. A dash marks a figure that the
@@ -113,3 +113,12 @@ run did not reach.
      - 0
      - -
      - 8,951
+   * - release-1.0
+     - 7a5abca
+     - whole flow from an empty build folder, ECO in both modes, final database, GDS, sign-off, hand-off views
+     - +10.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 9,170

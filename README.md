@@ -8,86 +8,105 @@ the detail and writes the band and the next level. A reconstruct pass
 upsamples the coarser result and adds the band, which returns the input
 exactly at unity gain. The block runs two pixels a cycle on AXI4-Stream ports
 at 1.125 GHz, takes its parameters over AHB-Lite, and is implemented flat on
-ASAP7 with about 53,000 logic cells and eight single-port SRAMs.
+ASAP7 with about 50,650 logic cells and eight single-port SRAMs.
 
 ![Layout of dbe](runs/layout.png)
 
-The picture shows the final database of run final-3 without its supply mesh:
-the pixel stack pair in the north-west, the coefficient stack pair in the
+The picture shows the final database of run release-1.0 without its supply
+mesh: the pixel stack pair in the north-west, the coefficient stack pair in the
 south-east, the band-delay and reduced-row macros along the north edge, the
 monitor keep-out (dark red) off centre, and the signal wiring over the logic.
 
+## Release 1.0 and sign-off
+
+**The block is not signed off.** Release 1.0 is the design at the commit
+that adds runs/release-1.0.rst, built by run release-1.0. `make signoff` ran
+the whole flow from an empty build folder, the whole of `signoff run
+signoff/dbe.toml` and the project's own checks. Sign-off ended `SIGNOFF OPEN
+dbe (not signed off): 27 passed; open: rtl`. Timing in both modes at every
+corner, slew, clock slew, DRC, LVS, equivalence, gate-level simulation,
+crossings, power, static IR drop and the locked goals pass, and so do the own
+checks, each of which fails on its bad input. The one open item is rtl, the
+register-by-register comparison of the final netlist with the RTL, listed with
+its figure and cause in signoff/pending. `signoff run signoff/dbe.toml
+--release` on the same database ended `SIGNOFF FAIL dbe (not signed off):
+28 passed; failed: rtl`, since the release bars fail an open item.
+
+The RTL was frozen at commit b51254b and changed once since, at 7a5abca, for
+the failing short-fabric-reset case (doc/design_review.rst, R3-1 and R3-2).
+The outline is frozen at a die of 259.2 x 162.0 um and a core of
+254.88 x 157.68 um.
+
 ## Targets and results
 
-**The design is not signed off.** Run final-3 took the design from the power
-grid through placement, clock tree, routing, ECO, final database and GDS, and
-`make signoff` ran the whole of `signoff run signoff/dbe.toml` and the
-project's own checks on it. It ended SIGNOFF OPEN with 26 checks passed and
-one open, rtl, the register-by-name comparison of the netlist with the RTL,
-listed in signoff/pending. Timing in both modes at every corner, slew, clock
-slew, DRC, LVS, equivalence, gate-level simulation, power, static IR drop and
-the own checks pass. Every figure below names its run, whose record is in
-`runs/`, and comes from the RTL of commit b51254b with the flow of the commit
-that adds runs/final-3.rst (final-3), or with that of commit d95dc97 (final-2).
-
-The RTL is frozen at commit b51254b, with the outline of run place-3: a die of
-259.2 x 162.0 um and a core of 254.88 x 157.68 um (40,189 um2). Later RTL
-changes need a reason from a report, a review or a failing test.
+Every figure below is from run release-1.0 (runs/release-1.0.rst), with the
+RTL of commit 7a5abca and the flow of commit 1810706, unless its row names
+another run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup met by 16.2 ps in both modes (sign-off, extracted) | final-3 |
-| hold at every corner | met | met by 8.8 ps (sign-off, extracted), removal in shift mode included | final-3 |
-| stall endpoints (clock-gate enables, SRAM `ce_in`, register enables) | setup met at SS | worst +16.2 ps (flow/timing.tcl, extracted) | final-3 |
-| decompose row, 1,024 pixels | at most 528 cycles | 512 cycles | final-3 (bench) |
-| reconstruct row, 1,024 pixels | at most 528 cycles | 512 cycles | final-3 (bench) |
-| decompose strip overhead | stated in doc/spec.rst | 3,117 cycles | final-3 (bench) |
-| bit-exact with random backpressure and starvation | required | 12 of 12 bench runs pass on the RTL, 24 of 24 gate-level runs on the synthesized and final netlists | final-3 |
-| size | about 50,000 cells | 53,153 logic cells, 57,188 with buffers, at LANES = 2 | trial-synthesis, final-3 |
-| SLVT share | at most 35% of cells | 17.7% | final-3 (check_slvt) |
-| starting utilisation | 53% | 53.1% | final-3 (check_floorplan) |
-| outline | 1.6 : 1 | die 259.2 x 162.0 um, core 254.88 x 157.68 um | place-2 |
-| routing overflow | none | 0 at global route | final-3 |
-| power at TT, workload | reported | 42.3 mW | final-3 |
-| static IR drop per rail at SS | 2.5% | 2.32% on VDD, 2.25% on VSS | final-3 |
-| clock slew at TT | at most 60 ps | met on all 9,424 clock pins | final-3 |
-| DRC, LVS, antennas | clean | router 0 violations, sign-off DRC and LVS PASS, antenna N/A (no rules in the kit) | final-3 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup met by 10.6 ps, worst mode and corner (sign-off, extracted) | release-1.0 |
+| hold at every corner | met | met by 10.5 ps, worst mode and corner (sign-off, extracted) | release-1.0 |
+| stall paths by endpoint class | setup met at SS | clock-gate enables +396.0 ps, SRAM enables +390.9 ps, pipeline registers +480.7 ps, skid entries +197.3 ps (flow/timing.tcl, extracted) | release-1.0 |
+| decompose row, 1,024 pixels | at most 528 cycles | 512 cycles | release-1.0 (bench) |
+| reconstruct row, 1,024 pixels | at most 528 cycles | 512 cycles | release-1.0 (bench) |
+| decompose strip overhead | stated in doc/spec.rst | 3,117 cycles | release-1.0 (bench) |
+| bit-exact with random backpressure and starvation | required | 12 of 12 bench runs on the RTL, 24 of 24 gate-level runs on the synthesized and final netlists | release-1.0 |
+| size | about 50,000 cells, ceiling 100,000 | 50,650 logic cells, 53,419 with buffers | release-1.0 |
+| SLVT share | at most 35% of cells | 9.3% | release-1.0 (check_slvt) |
+| outline | frozen at RTL freeze | die 259.2 x 162.0 um (41,990.4 um2), core 254.88 x 157.68 um | release-1.0 |
+| starting utilisation | 53% at freeze | 52.3% with the synthesis of this run | release-1.0 (check_floorplan) |
+| routing overflow | none | 0 at global route | release-1.0 |
+| power at SS, workload | reported | 41.7 mW | release-1.0 |
+| static IR drop per rail at SS | 2.5% | 2.24% on VDD, 2.22% on VSS | release-1.0 |
+| clock slew at TT | at most 60 ps | 48.3 ps on the worst of 9,257 clock pins | release-1.0 |
+| DRC, LVS, antennas | clean | router 0 violations, sign-off DRC and LVS PASS, antenna N/A (no rules in the kit) | release-1.0 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make handoff` and read back in OpenROAD and OpenSTA, slack equal to sign-off's within 0.01 ps | release-1.0 |
 
 ## Closed and open
 
 Closed:
 
-- The full-size RTL (19 modules, LANES = 2) and its bench. The bench, coverage
-  and mutation checks pass (29 of 30 mutants caught), and CI runs them.
-- The four cases of the second plan review (doc/design_review.rst, R2-1 to
-  R2-4), each fixed in the RTL and covered by the `swap` and `resets` runs.
-- Floorplan, scan, clock tree, routing, ECO and GDS of run final-3, with every
-  layout, timing, power and IR item of sign-off passing.
+- The full-size RTL (19 modules, LANES = 2) and its bench. The bench,
+  coverage and mutation checks pass (29 of 30 mutants caught, 20 of 20 in
+  control logic), and CI runs them.
+- The review cases of doc/design_review.rst, each fixed in the RTL and covered
+  by a bench run, the short fabric reset (R3-1, R3-2) among them: a done or
+  acknowledge in flight from before a fabric reset changes no register.
+- Floorplan, scan, clock tree, routing, ECO and GDS of run release-1.0, with
+  every timing, layout, power and IR item of sign-off passing at the frozen
+  outline.
 - The project's own checks on the final database (floorplan and scan targets,
   SLVT share, scan shift through all eight chains, four-state reset, stall
-  endpoints), each seen to fail on its bad input in `make signoff`.
+  paths by endpoint class), each seen to fail on its bad input.
+- The hand-off views of `make handoff` (GDS, abstract LEF, Liberty at SS, TT
+  and FF, netlists, SPEF, standalone SDC per mode) and doc/integration.rst.
 
 Open:
 
-- The rtl check reports 564 registers and 4 outputs as different from the RTL.
-  The registers that synthesis renames (the flops of unpacked arrays and those
-  at module ports) find no partner in it, and the registers that they feed are
-  then compared against unpaired states (runs/final-2.rst). gatesim and equiv
-  pass. This is the one open sign-off item.
-- Static IR drop passes with 0.18 points to spare on VDD.
+- rtl: 75 of 9,515 registers' next states differ from the RTL, and 9 RTL and
+  83 netlist registers have no partner (release-1.0). The flattened synthesis
+  of runs/synthesis-2.rst cut the differences from 564, but registers that the
+  bit-level optimisation slices out of multi-bit registers lose their names,
+  and the registers they feed are reported. gatesim and equiv pass. This is
+  the one open sign-off item.
+- The block's worst setup path, +10.6 ps, runs from `m0_axis_tready` into
+  output 0's skid entries; every path elsewhere has +28.4 ps or more. Moving
+  the output skid registers two tree levels earlier is estimated to gain about
+  22 ps there and was not taken into this release (runs/release-1.0.rst).
 - Mutant 6 (a strip-end bit of output 0's first skid entry not cleared by a
-  core reset) survives every bench run. Reasoning in runs/final-2.rst finds it
-  unobservable at the ports, which is not proved.
-- `make signoff` has not yet been run in one piece from a clean checkout.
-  final-2 and final-3 ran their stages through the Makefile from an empty or
-  partly filled build folder, and final-3 started from final-2's synthesis,
-  floorplan and scan swap, whose inputs it did not change.
-- The locked limits give a planned size of 100,000 cells, twice the
-  specification's estimate of about 50,000. The limit is kept as locked and
-  listed in signoff/pending.
-- After a fabric reset shorter than about five hclk cycles, a late fabric-side
-  acknowledge can clear SWAP_PENDING of a new commit (doc/interface.rst). It
-  is documented, not fixed in the RTL.
+  core reset) survives every bench run, the new case of a core reset while
+  that entry holds a strip end included. An entry is only read while it holds
+  a beat and is loaded whole with each beat, so the stale bit looks
+  unobservable at the ports. That is reasoning, not a proof.
+- The SRAM views are the kit's typical-only timing under a 10% derate, and the
+  GDS holds the eight SRAMs as empty cells, since the kit ships no SRAM
+  layout (doc/integration.rst).
+- The figures come from passes 1 and 2 of release-1.0, which shared one build
+  folder: pass 1 ran `make signoff` from a clean checkout and failed on shift
+  removal, and pass 2 redid the ECO onward after the fix. The repeat in one
+  piece from a clean checkout (pass 3) had not ended when these figures were
+  written (runs/release-1.0.rst).
 
 ## Layout of the repository
 
@@ -99,8 +118,8 @@ Open:
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tests/cases/` | bench inputs and expected outputs, generated by `model/make_cases.py` |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS synthesis settings and the project's own Tcl stages from floorplan to GDS |
-| `scripts/` | the project's own checks (floorplan, scan shift, four-state reset, SLVT share) and the macro power view generator |
+| `flow/` | ORFS settings, the project's synthesis script and its own Tcl stages from floorplan to GDS and the hand-off views |
+| `scripts/` | the project's own checks (floorplan, scan shift, four-state reset, SLVT share, hand-off read-back), the macro power view generator and the pin table writer |
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -117,12 +136,18 @@ NumPy runs the reference model.
 | command | what it does |
 | --- | --- |
 | `.ci/run` | the test command of continuous integration (`make ci`) |
-| `make ci` | sign-off of the sources (lock, design, bench, coverage, mutants) beside the flow through placement, early sign-off on the placed database and the floorplan check |
+| `make ci` | sign-off of the sources (lock, design, bench, coverage, mutants) beside the flow through placement, then placed timing, early sign-off and the floorplan checks side by side |
 | `make place timing check` | synthesis, floorplan, scan, grid and placement, with placed timing and the floorplan check |
 | `make final` | the flow on to clock tree, routing, ECO and the final database, GDS, netlist and SPEF |
 | `make signoff` | everything, then `signoff run signoff/dbe.toml` and the project's own checks on the final database, each also on a bad input; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make handoff` | the integration views in build/handoff/ from the final database, read back in OpenROAD and OpenSTA and compared with runs/signoff.csv |
+| `make handoff-bad` | the read-back on a missing model, truncated parasitics and a faster clock, each of which it must reject |
 | `make views` | the SRAM Liberty copies without internal and leakage power, for power and IR |
 | `python3 model/make_cases.py` | writes `tests/cases/` |
 | `python3 model/dbe_model.py --selftest` | checks the model's widths and the round trip |
 
-`build/` holds every result and may be a link to a cache folder.
+`make ci` took 8 min 46 s from an empty build folder at commit 6592afe on the
+15-core machine, with an 8-thread flow running beside it, against the
+20 minutes that CI aims at. `make signoff` from an empty build folder takes
+about 95 minutes at 8 threads. `build/` holds every result and may be a link
+to a cache folder.
