@@ -38,8 +38,16 @@ Passes
      - 1810706
      - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in one piece from a
        second clean clone in the project's usual place with an empty build
-       folder, started after pass 2 to repeat passes 1 and 2 in one piece.
-       It had not ended when this record was written.
+       folder, 115 minutes (its detailed route waited 11 minutes for pass 2's
+       ECO). ``SIGNOFF OPEN dbe (not signed off): 27 passed; open: rtl``, and
+       the final netlist, DEF and recorded figures equal pass 2's. Its own
+       checks passed and its four_state bad input passed where it must fail,
+       as in pass 2. Advanced to 587856a, which changed no flow, RTL or
+       constraint file, the same checkout then ran ``make checks-bad
+       check-bad`` (every bad input rejected) and a plain ``signoff run
+       signoff/dbe.toml``: ``SIGNOFF OPEN dbe (not signed off): 28 passed;
+       open: rtl``, with record passing all 18 items against
+       runs/signoff.csv.
    * - 4
      - 8d1764c
      - In the clone of pass 2, at the commit with the four_state fix (no
@@ -61,7 +69,8 @@ Flow
 ----
 
 Figures from the flow's own reports of pass 2, setup at SS and hold at FF.
-Pass 3 took the same stages from the same inputs at the same thread count.
+Pass 3 gave the same figures at every stage, from the same inputs at the same
+thread count.
 
 .. list-table::
    :header-rows: 1

@@ -20,17 +20,21 @@ monitor keep-out (dark red) off centre, and the signal wiring over the logic.
 ## Release 1.0 and sign-off
 
 **The block is not signed off.** Release 1.0 is the design at the commit
-that adds runs/release-1.0.rst, built by run release-1.0. `make signoff` ran
-the whole flow from an empty build folder, the whole of `signoff run
+that adds runs/release-1.0.rst, built by run release-1.0. `make signoff
+THREADS=8` ran in one piece from a clean checkout of commit 1810706 with an
+empty build folder: the whole flow, the whole of `signoff run
 signoff/dbe.toml` and the project's own checks. Sign-off ended `SIGNOFF OPEN
 dbe (not signed off): 27 passed; open: rtl`. Timing in both modes at every
 corner, slew, clock slew, DRC, LVS, equivalence, gate-level simulation,
 crossings, power, static IR drop and the locked goals pass, and so do the own
-checks, each of which fails on its bad input. The one open item is rtl, the
-register-by-register comparison of the final netlist with the RTL, listed with
-its figure and cause in signoff/pending. `signoff run signoff/dbe.toml
---release` on the same database ended `SIGNOFF FAIL dbe (not signed off):
-28 passed; failed: rtl`, since the release bars fail an open item.
+checks. Each own check fails on its bad input, four_state's since commit
+8d1764c. The one open item is rtl, the register-by-register comparison of the
+final netlist with the RTL, listed with its figure and cause in
+signoff/pending. A plain `signoff run` on the same database then passed
+record against runs/signoff.csv (`SIGNOFF OPEN dbe: 28 passed; open: rtl`),
+and `signoff run signoff/dbe.toml --release` ended `SIGNOFF FAIL dbe (not
+signed off): 28 passed; failed: rtl`, since the release bars fail an open
+item.
 
 The RTL was frozen at commit b51254b and changed once since, at 7a5abca, for
 the failing short-fabric-reset case (doc/design_review.rst, R3-1 and R3-2).
@@ -99,14 +103,19 @@ Open:
   that entry holds a strip end included. An entry is only read while it holds
   a beat and is loaded whole with each beat, so the stale bit looks
   unobservable at the ports. That is reasoning, not a proof.
+- Output port budgets count from the reference register's late clock arrival
+  for setup and its early arrival for hold, as the constraints and sign-off
+  read them. Counted from the other side of that register's window, output
+  setup at SS would have been about 54 ps smaller on final-3's database
+  (+18.7 ps against +72.2 ps), still met; this was read back for final-3 only.
 - The SRAM views are the kit's typical-only timing under a 10% derate, and the
   GDS holds the eight SRAMs as empty cells, since the kit ships no SRAM
   layout (doc/integration.rst).
-- The figures come from passes 1 and 2 of release-1.0, which shared one build
-  folder: pass 1 ran `make signoff` from a clean checkout and failed on shift
-  removal, and pass 2 redid the ECO onward after the fix. The repeat in one
-  piece from a clean checkout (pass 3) had not ended when these figures were
-  written (runs/release-1.0.rst).
+- In release-1.0's one-piece run from a clean checkout (pass 3), the
+  own checks' four_state bad input still passed, as that commit's script
+  missed the flattened netlist's reset mux. The fix (8d1764c) changed no flow
+  file, and the same checkout then rejected every bad input
+  (runs/release-1.0.rst).
 
 ## Layout of the repository
 
