@@ -47,3 +47,13 @@ proc report_stage {name} {
   report_tns -min
   report_design_area
 }
+
+# hold in shift mode at FF and SS, after its repair in a session that read the shift
+# constraints alone
+proc report_shift_hold {} {
+  report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+  report_checks -path_delay min -scenes slow -group_path_count 5 -format end
+  foreach scene {slow fast} {
+    puts [format "shift %s worst hold slack %.2f ps" $scene [sta::time_sta_ui [sta::worst_slack_scene [get_scenes $scene] min]]]
+  }
+}

@@ -16,9 +16,5 @@ repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end
-report_checks -path_delay min -scenes slow -group_path_count 5 -format end
-foreach scene {slow fast} {
-  puts [format "shift %s worst hold slack %.2f ps" $scene [sta::time_sta_ui [sta::worst_slack_scene [get_scenes $scene] min]]]
-}
+report_shift_hold
 write_db $::env(RESULTS_DIR)/4_cts.odb

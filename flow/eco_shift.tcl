@@ -20,9 +20,5 @@ remove_fillers
 repair_timing -hold -hold_margin 15 -setup_margin 15
 detailed_placement
 check_placement -verbose
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end
-report_checks -path_delay min -scenes slow -group_path_count 5 -format end
-foreach scene {slow fast} {
-  puts [format "shift %s worst hold slack %.2f ps" $scene [sta::time_sta_ui [sta::worst_slack_scene [get_scenes $scene] min]]]
-}
+report_shift_hold
 write_db $::env(RESULTS_DIR)/5_2_route_shift.odb
