@@ -17,7 +17,8 @@ kept, runs the stock coarse and fine passes, and names each flop after the net
 it drives before dfflibmap.
 
 The rtl item alone was run on the synthesized netlist of the committed RTL
-(f5a0722) in a scratch configuration, each trial about 90 s.
+(f5a0722) in a scratch configuration, each trial about 90 s. The tool's lines
+of the two flattened trials are in runs/synthesis-2/rtl-summary.txt.
 
 .. list-table::
    :header-rows: 1

@@ -44,28 +44,29 @@ The outline is frozen at a die of 259.2 x 162.0 um and a core of
 ## Targets and results
 
 Every figure below is from run release-1.0 (runs/release-1.0.rst), with the
-RTL of commit 7a5abca and the flow of commit 1810706, unless its row names
-another run.
+RTL of commit 7a5abca and the flow of commit 1810706, as each row names. Later
+commits changed the flow only in how two stages print their reports, and the
+own checks only in four_state's bad input.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup met by 10.6 ps, worst mode and corner (sign-off, extracted) | release-1.0 |
-| hold at every corner | met | met by 10.5 ps, worst mode and corner (sign-off, extracted) | release-1.0 |
-| stall paths by endpoint class | setup met at SS | clock-gate enables +396.0 ps, SRAM enables +390.9 ps, pipeline registers +480.7 ps, skid entries +197.3 ps (flow/timing.tcl, extracted) | release-1.0 |
-| decompose row, 1,024 pixels | at most 528 cycles | 512 cycles | release-1.0 (bench) |
-| reconstruct row, 1,024 pixels | at most 528 cycles | 512 cycles | release-1.0 (bench) |
-| decompose strip overhead | stated in doc/spec.rst | 3,117 cycles | release-1.0 (bench) |
-| bit-exact with random backpressure and starvation | required | 12 of 12 bench runs on the RTL, 24 of 24 gate-level runs on the synthesized and final netlists | release-1.0 |
-| size | about 50,000 cells, ceiling 100,000 | 50,650 logic cells, 53,419 with buffers | release-1.0 |
-| SLVT share | at most 35% of cells | 9.3% | release-1.0 (check_slvt) |
-| outline | frozen at RTL freeze | die 259.2 x 162.0 um (41,990.4 um2), core 254.88 x 157.68 um | release-1.0 |
-| starting utilisation | 53% at freeze | 52.3% with the synthesis of this run | release-1.0 (check_floorplan) |
-| routing overflow | none | 0 at global route | release-1.0 |
-| power at SS, workload | reported | 41.7 mW | release-1.0 |
-| static IR drop per rail at SS | 2.5% | 2.24% on VDD, 2.22% on VSS | release-1.0 |
-| clock slew at TT | at most 60 ps | 48.3 ps on the worst of 9,257 clock pins | release-1.0 |
-| DRC, LVS, antennas | clean | router 0 violations, sign-off DRC and LVS PASS, antenna N/A (no rules in the kit) | release-1.0 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make handoff` and read back in OpenROAD and OpenSTA, slack equal to sign-off's within 0.01 ps | release-1.0 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup met by 10.6 ps, worst mode and corner (sign-off, extracted) | release-1.0, 1810706 |
+| hold at every corner | met | met by 10.5 ps, worst mode and corner (sign-off, extracted) | release-1.0, 1810706 |
+| stall paths by endpoint class | setup met at SS | clock-gate enables +396.0 ps, SRAM enables +390.9 ps, pipeline registers +480.7 ps, skid entries +197.3 ps (flow/timing.tcl, extracted) | release-1.0, 1810706 |
+| decompose row, 1,024 pixels | at most 528 cycles | 512 cycles | release-1.0 (bench), 1810706 |
+| reconstruct row, 1,024 pixels | at most 528 cycles | 512 cycles | release-1.0 (bench), 1810706 |
+| decompose strip overhead | stated in doc/spec.rst | 3,117 cycles | release-1.0 (bench), 1810706 |
+| bit-exact with random backpressure and starvation | required | 12 of 12 bench runs on the RTL, 24 of 24 gate-level runs on the synthesized and final netlists | release-1.0, 1810706 |
+| size | about 50,000 cells, ceiling 100,000 | 50,650 logic cells, 53,419 with buffers | release-1.0, 1810706 |
+| SLVT share | at most 35% of cells | 9.3% | release-1.0 (check_slvt), 1810706 |
+| outline | frozen at RTL freeze | die 259.2 x 162.0 um (41,990.4 um2), core 254.88 x 157.68 um | release-1.0, 1810706 |
+| starting utilisation | 53% at freeze | 52.3% with the synthesis of this run | release-1.0 (check_floorplan), 1810706 |
+| routing overflow | none | 0 at global route | release-1.0, 1810706 |
+| power at SS, workload | reported | 41.7 mW | release-1.0, 1810706 |
+| static IR drop per rail at SS | 2.5% | 2.24% on VDD, 2.22% on VSS | release-1.0, 1810706 |
+| clock slew at TT | at most 60 ps | 48.3 ps on the worst of 9,257 clock pins | release-1.0, 1810706 |
+| DRC, LVS, antennas | clean | router 0 violations, sign-off DRC and LVS PASS, antenna N/A (no rules in the kit) | release-1.0, 1810706 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make handoff` and read back in OpenROAD and OpenSTA, slack equal to sign-off's within 0.01 ps | release-1.0, 1810706 |
 
 ## Closed and open
 
