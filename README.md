@@ -156,8 +156,8 @@ NumPy runs the reference model.
 | `python3 model/make_cases.py` | writes `tests/cases/` |
 | `python3 model/dbe_model.py --selftest` | checks the model's widths and the round trip |
 
-`make ci` took 8 min 46 s from an empty build folder at commit 6592afe on the
-15-core machine, with an 8-thread flow running beside it, against the
-20 minutes that CI aims at. `make signoff` from an empty build folder takes
+`.ci/run` (`make ci`) took 9 min 28 s from a clean clone with an empty
+build folder and an empty HOME at commit 643ccf4 on the 15-core machine,
+against the 20 minutes that CI aims at. `make signoff` from an empty build folder takes
 about 95 minutes at 8 threads. `build/` holds every result and may be a link
 to a cache folder.
