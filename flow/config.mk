@@ -33,6 +33,5 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The project's synthesis script flattens first, so that flops keep their RTL names.
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export SYNTH_REPEATABLE_BUILD = 1

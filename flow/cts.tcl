@@ -311,6 +311,58 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# output skid registers two tree levels earlier
+# The stream outputs' ready inputs reach the output skid registers within one cycle, and
+# the free-register branch carries the delay buffers that balance it against the gated
+# branches, so those paths are the block's worst. The lowest tree buffer above all output
+# skid registers is moved two levels up when they are most of its sinks.
+proc tree_chain {pin} {
+  set chain {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {![llength [$net getBTerms]]} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      break
+    }
+    set chain [linsert $chain 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+set skid_patterns {u_out.* m0_axis_* m1_axis_* output_count_*}
+set skid_pins {}
+set free_pins [dict get [registers_by_branch] clk]
+foreach pin $free_pins {
+  set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+  foreach pattern $skid_patterns {
+    if {[string match $pattern $name]} {
+      lappend skid_pins $pin
+      break
+    }
+  }
+}
+set chains [lmap pin $skid_pins {tree_chain $pin}]
+set common [lindex $chains 0]
+foreach chain $chains {
+  set length 0
+  while {$length < [llength $common] && $length < [llength $chain] && [lindex $common $length] eq [lindex $chain $length]} {
+    incr length
+  }
+  set common [lrange $common 0 [expr {$length - 1}]]
+}
+set lowest [lindex $common end]
+set below [llength [lmap pin $free_pins {expr {$lowest in [tree_chain $pin] ? 1 : [continue]}}]]
+puts [format "output skid registers %d, lowest common tree buffer %s with %d free registers below, %d levels from the root" \
+  [llength $skid_pins] [$lowest getName] $below [llength $common]]
+if {[llength $common] >= 3 && [llength $skid_pins] >= 0.8 * $below} {
+  set above [[[lindex $common end-2] findITerm A] getNet]
+  set input [$lowest findITerm A]
+  $input disconnect
+  $input connect $above
+  puts "[$lowest getName] now driven from [$above getName]"
+  estimate_parasitics -placement
+}
+
 # timing repair at SS and FF
 # Setup is repaired to a small margin, since global routing moves it by a few ps either way.
 # Hold keeps a margin at every corner, for the parasitics that the router adds and for the

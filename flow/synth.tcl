@@ -3,10 +3,8 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # flatten before any optimisation
-# Flop names then follow the RTL as a flat reading of it names them: a register on a module
-# port takes the name that the flattened netlist keeps for its net, and an unpacked array of
-# registers is mapped to one flop per entry under its declared index, not kept as a memory
-# and renumbered.
+# An unpacked array of registers is then mapped to one flop per entry under its declared
+# index, not kept as a memory and renumbered.
 yosys proc
 flatten
 opt_clean
@@ -18,15 +16,41 @@ opt_clean
 # and dropped constant ones, and the comparison with the RTL lost their partners.
 setattr -set keep 1 t:\$*dff* t:\$*DFF*
 
+# A flop's output net often has a second name, a wire that only copies the register (an
+# alias such as a port or a tap of a delay line). Where the usual order of names would pick
+# the alias, the register's own wire carries this mark and is kept as the net's name.
+setattr -set dbe_register 1 t:\$*dff* %co1:+\[Q\] w:* %i
+
 # coarse and fine synthesis
+# The stock script's steps, written out so that every optimisation keeps don't-care bits.
+# Without -keepdc, a flop with a constant D input and no reset, which the RTL leaves unknown
+# until its first load, became a constant, and the comparison with the RTL lost it.
 # The stock adder map builds ripple adders, too slow for the solver at 889 ps, so adders go
 # to ABC, with the platform's Kogge-Stone map for carry chains.
-set synth_args [list {*}$::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -top $::env(DESIGN_NAME) -flatten -run coarse:fine {*}$synth_args
-synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
+hierarchy -check
+check
 chformal -remove
 delete t:\$print
-opt -purge
+opt -purge -keepdc
 
 # flops keep the names of the nets they drive
 splitnets
@@ -34,7 +58,7 @@ yosys rename -wire t:\$_*DFF*_ t:\$_DLATCH*_
 
 # flops
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
-opt
+opt -keepdc
 setundef -zero
 
 # logic

@@ -18,10 +18,8 @@ if {[info exists ::env(TIMING_SPEF)]} {
 # stall endpoints
 # Every clock-gate enable, SRAM ce_in and register input that the stall replicas reach through
 # logic, found by tracing their fan-out to the first register, clock gate or macro.
-# The four replicas drive the ports of the stall unit, so synthesis names them after the
-# nets that they drive at the top level.
 set block [ord::get_db_block]
-set replica_names {stall_west stall_centre stall_south_east stall_north_east}
+set replica_names {u_stall.stall_west u_stall.stall_centre u_stall.stall_south_east u_stall.stall_north_east}
 set replicas {}
 foreach name $replica_names {
   set found [lmap inst [$block getInsts] {
