@@ -14,29 +14,10 @@ if {$::env(SCAN_STEP) eq "swap"} {
   }]
 
   # synchronizer stages
-  # Synthesis names a synchronizer's last stage after the net that it drives outside the
-  # module, so a flop fed by a named stage, directly or through one buffer or inverter, is
-  # taken as a stage too. The search stops there, one stage past the named ones.
-  set named [dict create]
+  # Synthesis names every stage after its own register inside the synchronizer module.
+  set synchronizer [dict create]
   foreach inst $flops {
     if {[regexp {(^|[./])u_\w+_sync[./]} [$inst getName]]} {
-      dict set named [$inst getName] 1
-    }
-  }
-  proc driver_of {iterm} {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-      return NULL
-    }
-    return [[$net getFirstOutput] getInst]
-  }
-  set synchronizer $named
-  foreach inst $flops {
-    set driver [driver_of [$inst findITerm D]]
-    if {$driver ne "NULL" && [regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
-      set driver [driver_of [$driver findITerm A]]
-    }
-    if {$driver ne "NULL" && [dict exists $named [$driver getName]]} {
       dict set synchronizer [$inst getName] 1
     }
   }
