@@ -58,6 +58,14 @@ puts [format "outline %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2, macro
 
 odb::dbDoubleProperty_create $block synth_cell_area_um2 $cell_area
 
+# tie cells, one for each load
+# Synthesis leaves one tie cell of each kind for the whole block, and the flops that load a
+# constant (SRAM write data above the used width, among others) gave its net over 300 loads.
+foreach {tie_cell tie_port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set tie_library [get_name [get_property [lindex [get_lib_cell $tie_cell] 0] library]]
+  repair_tie_fanout -separation 0 $tie_library/$tie_cell/$tie_port
+}
+
 # positions in the core
 proc core_x {share} {
   return [expr {$::margin + $share * $::core_width}]

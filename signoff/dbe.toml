@@ -164,7 +164,7 @@ reason = "the busy level, clk to hclk"
 # parameter set
 [[crossing]]
 scheme = "qualified"
-from = ["shadow_params*"]
+from = ["u_regs.shadow_params*"]
 reason = "the shadow set is held still while its swap request is out and is captured only on the synchronized request"
 
 [power]
