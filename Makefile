@@ -30,7 +30,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all views synth floorplan scan_swap pdn global_place scan_stitch place timing congestion cts global_route route eco final checks checks-bad signoff check check-bad ci ci-sources ci-layout ci-early clean FORCE
+.PHONY: all views synth floorplan scan_swap pdn global_place scan_stitch place timing congestion cts global_route route eco final checks checks-bad signoff check check-bad check-stitch check-stitch-bad ci ci-sources ci-layout ci-early clean FORCE
 all: place timing check
 
 # Each stage reruns when the hash of its scripts, settings and input files changes, so a
@@ -193,6 +193,15 @@ check-bad: $(RESULTS)/3_3_place.odb
 	else \
 		echo "check_floorplan rejected the macro in the keep-out, as it must"; \
 	fi
+
+# scan stitching changes no connection but SI pins, scan port buffers and scan_out ties
+# It stands in for the rtl item of sign-off on the stitched netlist (signoff/pending).
+STITCH = STITCH_BEFORE=$(RESULTS)/3_1_global_place.odb STITCH_AFTER=$(RESULTS)/3_2_scan_stitch.odb
+check-stitch: $(RESULTS)/3_2_scan_stitch.odb
+	$(STITCH) $(OPENROAD) scripts/check_stitch.tcl
+
+check-stitch-bad: $(RESULTS)/3_2_scan_stitch.odb
+	! STITCH_BAD=1 $(STITCH) $(OPENROAD) scripts/check_stitch.tcl
 
 # continuous integration: the sources' sign-off checks beside the flow through placement,
 # then placed timing, early sign-off and the floorplan check side by side
