@@ -10,12 +10,13 @@ Causes
 ------
 
 A Yosys trace of the nine registers through the stock coarse and fine steps
-showed each one still present, and still carrying the keep attribute, until
-an ``opt_dff`` pass replaced it by a constant. Each of them loads a constant
+showed each one still present, and still carrying the keep attribute, until an
+``opt_dff`` pass replaced it by a constant. Each of them loads a constant
 (``height_less_1_q[0]`` loads the inverse of the height's lowest bit, which
-the register block always writes as 0) and has no reset, so the RTL leaves it unknown until its
-first load. Without ``-keepdc`` the pass resolves that unknown to the constant
-and removes the flop, whatever its keep attribute says.
+the register block always writes as 0) and has no reset, so the RTL leaves it
+unknown until its first load. Without ``-keepdc`` the pass resolves that
+unknown to the constant and removes the flop, whatever its keep attribute
+says.
 
 With ``-keepdc`` on every optimisation, one RTL register stayed unpaired,
 ``u_box_coef.token_q[12][1]``. Its output net has a second name,
@@ -79,5 +80,7 @@ are in runs/synthesis-3/rtl-summary.txt.
      - 9,638
 
 The flops that ``opt_dff`` had removed return, with the logic that loads
-them. The whole flow on this synthesis is the closing run, recorded in its
-own file.
+them. 339 of them load a constant, which put them all on the one tie cell of
+each kind that synthesis leaves, so the floorplan stage now gives each load a
+tie cell of its own. The whole flow on this synthesis is run release-1.1
+(runs/release-1.1.rst).
