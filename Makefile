@@ -165,7 +165,7 @@ checks: $(CHECK_DB)
 
 checks-bad: $(CHECK_DB)
 	! scripts/check_slvt $(CHECK_DB) --limit 1
-	! scripts/four_state --db $(CHECK_DB) --without-reset 'output_count_0[0]$$_SDFF_PN0_'
+	! scripts/four_state --db $(CHECK_DB) --without-reset 'u_out.count_0[0]$$_SDFF_PN0_'
 	! scripts/scan_shift --db $(CHECK_DB) --chains $(REPORTS)/scan_chains.txt --cut 3
 	! STALL_REQUIRED_PS=500 TIMING_DB=6_final.odb TIMING_SPEF=$(RESULTS)/6_final.spef $(OPENROAD) flow/timing.tcl
 	! scripts/macro_power_view $(VIEWS)/fakeram7_256x256.lib $(WORK_HOME)/bad/fakeram7_256x256.lib
