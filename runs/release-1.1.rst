@@ -33,7 +33,7 @@ Passes
        the crossing entry renamed. ``make signoff THREADS=8
        SIGNOFF_FLAGS=--record`` from a second clean clone in the project's
        usual place with an empty build folder, 95 minutes.
-       ``SIGNOFF FAIL dbe (not signed off): 26 passed; failed: clocks; open: rtl``. Setup +6.4 ps, hold +12.3 ps, IR drop 2.31%, power 42.1 mW. clocks failed on port skew at SS, 44.8 ps against a limit of 44.45 ps, at ``u_out.g_output[0].end_transfer_q``, which the skid branch move clocks 44.8 ps before the mean. The own checks' results of this pass were not read before the session ended.
+       ``SIGNOFF FAIL dbe (not signed off): 26 passed; failed: clocks; open: rtl``. Setup +6.4 ps, hold +12.3 ps, IR drop 2.31%, power 42.1 mW. clocks failed on port skew at SS, 44.8 ps against a limit of 44.45 ps, at ``u_out.g_output[0].end_transfer_q``, which the skid branch move clocks 44.8 ps before the mean. The own checks passed, and every bad input was rejected, four_state's only because its register name no longer existed (fixed in 9ac0464, after which four_state rejected the bypassed reset on this database).
 
 Flow
 ----
@@ -59,6 +59,22 @@ Figures from the flow's own reports of pass 2, setup at SS and hold at FF.
      - +5.3
      - +9.6
      - no overflow, 728 hold buffers
+   * - detailed route, extracted
+     - +5.0
+     - -6.9 at SS, -2.8 at FF
+     - 0 violations
+   * - ECO, shift mode
+     - -
+     - +15.3 (shift)
+     - 2 hold buffers
+   * - ECO, functional, whole block routed again
+     - +6.4
+     - +12.3
+     - 2,661 hold buffers, 0 violations
+   * - final database
+     - +6.4
+     - +12.3
+     - 22,765 um2 with macros
 
 
 The rtl item
@@ -80,7 +96,70 @@ with one flop's D input moved to another net. The row in signoff/pending is a
 Sign-off
 --------
 
-The verdict lines of pass 2 are in runs/release-1.1/signoff-summary.txt. The plain and release runs after recording were not run.
+The verdict lines of pass 2 are in runs/release-1.1/signoff-summary.txt. Lock
+was compared and passed. Record was not applicable, since the run wrote
+runs/signoff.csv. The plain run against those figures and the ``--release``
+run were not made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-1.0
+     - release-1.1 pass 2
+     - limit
+   * - setup slack, worst mode and corner
+     - +10.6 ps
+     - +6.4 ps
+     - 0
+   * - hold slack, worst mode and corner
+     - +10.5 ps
+     - +12.3 ps
+     - 0
+   * - static IR drop, VDD
+     - 2.24%
+     - 2.31%
+     - 2.5%
+   * - static IR drop, VSS
+     - 2.22%
+     - 2.22%
+     - 2.5%
+   * - clock slew at TT, worst pin
+     - 48.3 ps
+     - 41.9 ps
+     - 60 ps
+   * - port skew of clk at SS
+     - met
+     - 44.8 ps
+     - 44.45 ps
+   * - power, workload at SS
+     - 41.7 mW
+     - 42.1 mW
+     - -
+   * - cells in the synthesized netlist
+     - 53,419
+     - 54,770
+     - -
+   * - scan flops
+     - 9,234
+     - 9,615
+     - -
+   * - placed cells
+     - 61,957
+     - 64,187
+     - -
+   * - SLVT share
+     - 9.3%
+     - 6.9%
+     - 35%
+   * - rtl, registers reported
+     - 75
+     - 1
+     - 0
+
+check-stitch, run by hand on pass 2's databases, compared 59,123 cells, found
+9,615 SI pins and 16 port buffers added and no other pin moved, and rejected
+the copy with one D input moved.
 
 Stall endpoints
 ---------------
@@ -89,16 +168,60 @@ flow/timing.tcl on the final database with its extracted parasitics at SS with
 5% OCV. An endpoint's slack is its worst path from any start, a stall path's
 only the paths from the four stall replicas.
 
-The stall table of pass 2 is in the log of its own checks and was not copied here.
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - worst endpoint (ps)
+     - worst stall path (ps)
+   * - clock-gate enables
+     - 18
+     - +302.3
+     - +406.5
+   * - SRAM enables
+     - 8
+     - +401.3
+     - +401.3
+   * - pipeline register enables
+     - 20
+     - +233.8
+     - +514.2
+   * - skid entries
+     - 342
+     - +32.1
+     - +176.5
 
 Row budgets
 -----------
 
-Bench row budgets of pass 2 were not copied here.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - limit
+   * - decompose row, 1,024 pixels
+     - 512 cycles
+     - 528
+   * - reconstruct row, 1,024 pixels
+     - 512 cycles
+     - 528
+   * - decompose strip overhead
+     - 3,117 cycles
+     - stated in doc/spec.rst
+
+The bench item passed all its runs on the RTL, the random-backpressure runs
+bit-exact among them, and gatesim passed all 24 runs on the synthesized and
+final netlists.
 
 Output skid registers
 ---------------------
 
 The clock tree stage moved the lowest tree buffer above the 216 output skid
 registers (226 free registers below it) two levels up, to the net of the last
-delay buffer of the free-register branch. It cost the port skew item of clocks 0.36 ps at one output register. The fix, a branch move that leaves that register on its branch, is open.
+delay buffer of the free-register branch. In pass 1's global-route report
+the ready inputs' worst path had +9.4 ps, and the worst path, +3.0 ps, ran
+into ``s0_axis_tready``. The move cost the port skew item of clocks 0.36 ps
+at one output register. Keeping that register off the moved branch is the
+open fix.

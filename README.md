@@ -19,21 +19,35 @@ monitor keep-out (dark red) off centre, and the signal wiring over the logic.
 
 ## Release 1.1 and sign-off
 
-**The block is not signed off.** Run release-1.1 pass 2 ended `SIGNOFF FAIL dbe (not signed off): 26 passed; failed: clocks; open: rtl`.
+**The block is not signed off.** Release 1.1 is the design at the commit
+that adds runs/release-1.1.rst, built by run release-1.1, pass 2. `make
+signoff THREADS=8 SIGNOFF_FLAGS=--record` ran in one piece from a clean
+checkout of commit 3aacef7 with an empty build folder: the whole flow, the
+whole of `signoff run signoff/dbe.toml` and the project's own checks.
+Sign-off ended `SIGNOFF FAIL dbe (not signed off): 26 passed; failed:
+clocks; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults,
+record`. Record was not applicable because the run wrote runs/signoff.csv. A
+plain run that would compare against those figures, and the `--release` run,
+were not made.
 
-Release 1.1 is the design at the commit that adds runs/release-1.1.rst,
-built by run release-1.1 (pass 2 of that record). `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` ran in one piece from a clean checkout of commit
-3aacef7 with an empty build folder: the whole flow, the whole of `signoff run
-signoff/dbe.toml` and the project's own checks. Setup +6.4 ps, hold +12.3 ps, IR drop 2.31%, power 42.1 mW at SS. clocks failed on port skew by 0.36 ps (44.8 ps against 44.45 ps) at `u_out.g_output[0].end_transfer_q`, an effect of the skid branch move.
+Two items are not passed, and both are in signoff/pending.
 
-The one item not passed is rtl, the register-by-register comparison of the
-final netlist with the RTL. It passes on every database of the run before
-scan stitching and reports one register, `u_resample.token_q[0]`, on every
-database from stitching on, although stitching changes no connection but the
-SI pins that sign-off holds out and the scan port buffers. It stays in
-signoff/pending as a `tool:` row, and `make check-stitch`, which shows that
-stitching moved no other pin, stands in for it (runs/release-1.1.rst).
+- clocks fails on port skew at SS. The register
+  `u_out.g_output[0].end_transfer_q` is clocked 44.8 ps before the port
+  registers' mean arrival, and the limit is 44.45 ps. It is an effect of the
+  skid branch move in the clock tree stage and is not fixed.
+- rtl, the register-by-register comparison of the final netlist with the RTL,
+  reports one register, `u_resample.token_q[0]`. It passes on every database
+  of release-1.1's first pass before scan stitching and reports that register
+  on every database from stitching on, although stitching changes no
+  connection but the SI pins that sign-off holds out and the scan port
+  buffers. It is a `tool:` row, and `make check-stitch`, which shows that
+  stitching moved no other pin, stands in for it (runs/release-1.1.rst).
+
+The own checks passed on the final database of pass 2, and each bad input was
+rejected, four_state's only for a register name that no longer exists. With
+the name corrected (9ac0464), four_state rejected that bad input on pass 2's
+database for the right cause.
 
 The RTL was frozen at commit b51254b and changed once since, at 7a5abca, for
 the failing short-fabric-reset case (doc/design_review.rst, R3-1 and R3-2).
@@ -43,11 +57,32 @@ The outline is frozen at a die of 259.2 x 162.0 um and a core of
 ## Targets and results
 
 Every figure below is from run release-1.1 (runs/release-1.1.rst), pass 2,
-with the RTL of commit 7a5abca and the flow of commit 3aacef7. Later commits
-changed no flow, RTL or constraint file, and added check-stitch and the
-records.
+with the RTL of commit 7a5abca and the flow of commit 3aacef7, unless its row
+names another run. Later commits changed no flow, RTL or constraint file. They
+added check-stitch and the records, and renamed the register of four_state's
+bad input (9ac0464), whose run in pass 2 had failed only because the old name
+matched no instance.
 
-The full table of release 1.0 is in runs/release-1.0.rst. Release 1.1 pass 2: setup +6.4 ps, hold +12.3 ps, IR 2.31%, power 42.1 mW, clock slew 41.9 ps, 51,954 logic cells, utilisation 56.6%, rows 512 cycles.
+| target | specification | measured | run, commit |
+| --- | --- | --- | --- |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup met by 6.4 ps, worst mode and corner (sign-off, extracted) | release-1.1 pass 2, 3aacef7 |
+| hold at every corner | met | met by 12.3 ps, worst mode and corner (sign-off, extracted) | release-1.1 pass 2, 3aacef7 |
+| stall paths by endpoint class | setup met at SS | clock-gate enables +406.5 ps, SRAM enables +401.3 ps, pipeline registers +514.2 ps, skid entries +176.5 ps (flow/timing.tcl, extracted) | release-1.1 pass 2, 3aacef7 |
+| decompose row, 1,024 pixels | at most 528 cycles | 512 cycles | release-1.1 pass 2, 3aacef7 (bench) |
+| reconstruct row, 1,024 pixels | at most 528 cycles | 512 cycles | release-1.1 pass 2, 3aacef7 (bench) |
+| decompose strip overhead | stated in doc/spec.rst | 3,117 cycles | release-1.1 pass 2, 3aacef7 (bench) |
+| bit-exact with random backpressure and starvation | required | all bench runs on the RTL, 24 of 24 gate-level runs on the synthesized and final netlists | release-1.1 pass 2, 3aacef7 |
+| size | about 50,000 cells, ceiling 100,000 | 51,954 logic cells, 54,770 in the synthesized netlist with buffers and ties | release-1.1 pass 2, 3aacef7 |
+| SLVT share | at most 35% of cells | 6.9% | release-1.1 pass 2, 3aacef7 (check_slvt) |
+| outline | frozen at RTL freeze | die 259.2 x 162.0 um (41,990.4 um2), core 254.88 x 157.68 um | release-1.1 pass 2, 3aacef7 |
+| starting utilisation | 53% at freeze | 52.9% with the synthesis of this run | release-1.1 pass 2, 3aacef7 (check_floorplan) |
+| routing overflow | none | 0 at global route | release-1.1 pass 2, 3aacef7 |
+| power at SS, workload | reported | 42.1 mW | release-1.1 pass 2, 3aacef7 |
+| static IR drop per rail at SS | 2.5% | 2.31% on VDD, 2.22% on VSS | release-1.1 pass 2, 3aacef7 |
+| clock slew at TT | at most 60 ps | 41.9 ps | release-1.1 pass 2, 3aacef7 |
+| port skew of clk at SS | at most 44.45 ps | 44.8 ps at one output register, not met | release-1.1 pass 2, 3aacef7 |
+| DRC, LVS, antennas | clean | router 0 violations, sign-off DRC and LVS PASS, antenna N/A (no rules in the kit) | release-1.1 pass 2, 3aacef7 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | not rebuilt from this run; release-1.0's views read back within 0.01 ps | release-1.0, 1810706 |
 
 ## Closed and open
 
@@ -76,7 +111,10 @@ Open:
 
 - rtl, as above: a `tool:` row in signoff/pending with check-stitch standing
   in.
-- clocks: port skew 0.36 ps over its limit at one output register after the skid branch move (release-1.1 pass 2).
+- clocks, as above: port skew 0.36 ps over its limit at one output register
+  after the skid branch move (release-1.1 pass 2).
+- The plain sign-off run against the renewed runs/signoff.csv, the
+  `--release` run and the hand-off views of release 1.1 were not made.
 - Mutant 6 (a strip-end bit of output 0's first skid entry not cleared by a
   core reset) survives every bench run, the case of a core reset while
   that entry holds a strip end included. An entry is only read while it holds
@@ -133,8 +171,8 @@ NumPy runs the reference model.
 | `python3 model/make_cases.py` | writes `tests/cases/` |
 | `python3 model/dbe_model.py --selftest` | checks the model's widths and the round trip |
 
-`.ci/run` (`make ci`) took 9 min 28 s from a clean clone with an empty
-build folder and an empty HOME at commit 643ccf4 on the 15-core machine,
+`.ci/run` (`make ci`) took 8 min 13 s from a clean clone with an empty
+build folder and an empty HOME at commit bee3bee on the 15-core machine,
 against the 20 minutes that CI aims at. `make signoff` from an empty build folder takes
-about 95 minutes at 8 threads. `build/` holds every result and may be a link
+about 95 minutes at 8 threads (95 min 23 s for release-1.1 pass 2). `build/` holds every result and may be a link
 to a cache folder.
