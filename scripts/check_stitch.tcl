@@ -1,5 +1,5 @@
 # Scan stitching may only add SI connections, the scan port buffers and the nets of outputs
-# that were unloaded, and remove the tie cells of scan_out. Every other pin of every cell keeps
+# that were unloaded, and remove tie cells. Every other pin of every cell keeps
 # its net. The check compares the placed database before stitching with the one after it.
 # STITCH_BAD = 1 moves one flop's D input to another net first, which the check must reject.
 
@@ -18,11 +18,11 @@ proc connections {path} {
     }
     dict set result [$inst getName] [list [[$inst getMaster] getName] $pins]
   }
-  return [list $db $result]
+  return $result
 }
 
-lassign [connections $::env(STITCH_BEFORE)] before_db before
-lassign [connections $::env(STITCH_AFTER)] after_db after
+set before [connections $::env(STITCH_BEFORE)]
+set after [connections $::env(STITCH_AFTER)]
 
 # bad input
 if {[info exists ::env(STITCH_BAD)] && $::env(STITCH_BAD) eq "1"} {
