@@ -311,11 +311,15 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# output skid registers two tree levels earlier
+# output skid registers up to two tree levels earlier
 # The stream outputs' ready inputs reach the output skid registers within one cycle, and
 # the free-register branch carries the delay buffers that balance it against the gated
 # branches, so those paths are the block's worst. The lowest tree buffer above all output
-# skid registers is moved two levels up when they are most of its sinks.
+# skid registers is moved up when they are most of its sinks, two levels or else one, as
+# far as every register below it stays within 36 ps of the mean late arrival of the core
+# registers at SS. These are port registers, which sign-off holds within 44.45 ps of that
+# mean (5% of the period). Routed parasitics put the earliest of them 3.8 ps further out
+# than this estimate in release-1.1, where a move of two levels failed that limit by 0.36 ps.
 proc tree_chain {pin} {
   set chain {}
   set net [[sta::sta_to_db_pin $pin] getNet]
@@ -351,15 +355,32 @@ foreach chain $chains {
   set common [lrange $common 0 [expr {$length - 1}]]
 }
 set lowest [lindex $common end]
-set below [llength [lmap pin $free_pins {expr {$lowest in [tree_chain $pin] ? 1 : [continue]}}]]
+set below_pins [lmap pin $free_pins {expr {$lowest in [tree_chain $pin] ? $pin : [continue]}}]
 puts [format "output skid registers %d, lowest common tree buffer %s with %d free registers below, %d levels from the root" \
-  [llength $skid_pins] [$lowest getName] $below [llength $common]]
-if {[llength $common] >= 3 && [llength $skid_pins] >= 0.8 * $below} {
-  set above [[[lindex $common end-2] findITerm A] getNet]
+  [llength $skid_pins] [$lowest getName] [llength $below_pins] [llength $common]]
+if {[llength $common] >= 3 && [llength $skid_pins] >= 0.8 * [llength $below_pins]} {
   set input [$lowest findITerm A]
-  $input disconnect
-  $input connect $above
-  puts "[$lowest getName] now driven from [$above getName]"
+  set original [$input getNet]
+  foreach level {2 1 0} {
+    $input disconnect
+    if {$level == 0} {
+      $input connect $original
+      puts "[$lowest getName] left in place"
+      break
+    }
+    set above [[[lindex $common end-$level] findITerm A] getNet]
+    $input connect $above
+    estimate_parasitics -placement
+    set core_pins [concat {*}[dict values [dict remove [registers_by_branch] hclk]]]
+    set target [mean [lmap pin $core_pins {get_property $pin arrival_max_rise}]]
+    set earliest [tcl::mathfunc::min {*}[lmap pin $below_pins {get_property $pin arrival_max_rise}]]
+    set lead [expr {$target - $earliest}]
+    puts [format "%s driven from %s, %d levels up: earliest register below %.1f ps before the mean" \
+      [$lowest getName] [$above getName] $level $lead]
+    if {$lead <= 36} {
+      break
+    }
+  }
   estimate_parasitics -placement
 }
 

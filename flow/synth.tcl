@@ -52,6 +52,14 @@ chformal -remove
 delete t:\$print
 opt -purge -keepdc
 
+# unread registers
+# The keep mark also held registers that nothing reads, 139 of them. Scan stitching then
+# gave each one a reader, and the comparison with the RTL, which drops them, found them
+# unpaired. They are removed here, and the remaining registers marked again.
+setattr -unset keep t:\$*dff* t:\$*DFF*
+opt_clean
+setattr -set keep 1 t:\$*dff* t:\$*DFF*
+
 # flops keep the names of the nets they drive
 splitnets
 yosys rename -wire t:\$_*DFF*_ t:\$_DLATCH*_
