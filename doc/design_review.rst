@@ -5,9 +5,9 @@ The plan of the engine was reviewed before design work, from the requirements an
 The review worked concrete cases through the plan step by step, recomputed its budgets, and
 reported only faults that it could show with a failing case. The plan was then fixed as listed
 below. Rows R2-1 to R2-4 are four further cases in the swap and reset protocol, settled when the
-specification was written, and held to the same standard. Rows R3-1 and R3-2 are changes to the
-RTL after freeze. R3-1 answers a failing bench case, and R3-2 the same hazard in the other
-direction.
+specification was written, and held to the same standard. Rows R3-1 to R3-3 are changes to the
+RTL after freeze. R3-1 answers a failing bench case, R3-2 the same hazard in the other
+direction, and R3-3 a failing gate-level reset check.
 
 Every row names what covers it. A bench run is named by its plusarg (``+test=NAME``) and passes
 when it prints ``BENCH PASS``. The floorplan check is ``scripts/check_floorplan.tcl``, which CI
@@ -189,3 +189,13 @@ every full run, and their figures are kept in runs/.
      - The core holds its copy of the fabric reset four ``clk`` cycles after release.
      - None. The RTL and netlist simulations carry no path delay, so no bench run can show it.
        The hold follows from the crossing's bound of one ``clk`` period in the constraints.
+   * - R3-3
+     - serious
+     - The gate-level reset check (``scripts/four_state``) on the synthesized netlist of commit
+       610ed71, with both streams idle. The active set's MODE bit had no reset, and the resampler
+       takes its token from one of two sources by that bit, so 35 ns after the core reset's
+       release ``m0_axis_tvalid``, ``m1_axis_tvalid`` and their ``tlast`` and ``tuser`` read
+       unknown. The bench runs on the RTL passed.
+     - The active set's MODE bit resets to decompose with the core reset, and the active set's
+       clock gate is open during the reset.
+     - ``scripts/four_state`` on the synthesized and final netlists

@@ -619,7 +619,8 @@ Where requests meet
        STRIP_COUNT then both keep their values, so software waits for DONE before it resets the
        core
    * - strip start after a core reset
-     - none until a set has been committed after the reset, even if a TUSER beat is held
+     - none until a set has been committed after the reset, even if a TUSER beat is held. Until
+       then the active set's mode is decompose and both outputs keep ``tvalid`` low
    * - core reset while DONE is 1
      - DONE, ``irq_done``, STRIP_COUNT, DONE_ENABLE and the shadow set keep their values
    * - shadow write or read while CORE_RESET is 1

@@ -384,6 +384,144 @@ if {[llength $common] >= 3 && [llength $skid_pins] >= 0.8 * [llength $below_pins
   estimate_parasitics -placement
 }
 
+# port register leaves
+# Sign-off holds every register on a port path within 44.45 ps of the mean late arrival of
+# the core registers at SS. The input registers' leaf buffers stood up to 30 ps of wire away
+# from their driver, a trunk buffer that feeds a dozen leaves across the block, and reached
+# 51 ps after the mean once routed. Free-branch leaves whose port registers are late get a
+# copy of their driver of their own, placed in their middle on the driver's input net.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match scan_* [$bterm getName]]} {
+      continue
+    }
+    set direction [$bterm getIoType]
+    set todo [list $net]
+    set seen {}
+    while {[llength $todo]} {
+      set todo [lassign $todo net]
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [$iterm getIoType] ne $direction} {
+          continue
+        }
+        if {[$inst findITerm CLK] ne "NULL"} {
+          dict set found [$inst getName] 1
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net ne "NULL" && [$other getIoType] ne $direction && [$other_net getSigType] eq "SIGNAL"} {
+            lappend todo $other_net
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+proc free_tree_net {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+proc port_offsets {core_pins target} {
+  set offsets {}
+  foreach name [port_registers] {
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin ne "" && $pin in $core_pins} {
+      dict set offsets $pin [expr {[get_property $pin arrival_max_rise] - $target}]
+    }
+  }
+  return $offsets
+}
+
+set block [ord::get_db_block]
+set core_pins [concat {*}[dict values [dict remove [registers_by_branch] hclk]]]
+set target [mean [lmap pin $core_pins {get_property $pin arrival_max_rise}]]
+set offsets [port_offsets $core_pins $target]
+set late_leaves {}
+dict for {pin offset} $offsets {
+  set leaf [[sta::sta_to_db_pin $pin] getNet]
+  if {$offset > 15 && [free_tree_net $leaf]} {
+    set worst [expr {[dict exists $late_leaves $leaf] ? max([dict get $late_leaves $leaf], $offset) : $offset}]
+    dict set late_leaves $leaf $worst
+  }
+}
+
+# A driver with a leaf over 25 ps takes all its leaves over 15 ps into the copy, since the
+# copy's load on the trunk makes the driver's other leaves later.
+set groups {}
+set latest {}
+dict for {leaf worst} $late_leaves {
+  set buffer [[$leaf getFirstOutput] getInst]
+  set driver [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    dict lappend groups $driver $buffer
+    dict set latest $driver [expr {[dict exists $latest $driver] ? max([dict get $latest $driver], $worst) : $worst}]
+  }
+  puts [format "%s: port registers %.1f ps late, input %.1f ps after its driver's output" [$leaf getName] $worst \
+    [expr {[get_property [get_pins [$buffer getName]/A] arrival_max_rise] - [get_property [get_pins [$driver getName]/Y] arrival_max_rise]}]]
+}
+set groups [dict filter $groups script {driver buffers} {expr {[dict get $latest $driver] > 25}}]
+set index 0
+dict for {driver buffers} $groups {
+  while {[$block findInst clock_port_$index] ne "NULL"} {
+    incr index
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] clock_port_$index]
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set net [odb::dbNet_create $block clock_port_net_$index]
+  $net setSigType CLOCK
+  [$copy findITerm Y] connect $net
+  foreach buffer $buffers {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+  }
+  $copy setLocation {*}[centre [lmap buffer $buffers {$buffer findITerm A}]]
+  $copy setPlacementStatus PLACED
+
+  # The copy's own input wire is long too, so it climbs the trunk until the leaves' port
+  # registers are within 25 ps of the mean.
+  set leaves [lmap buffer $buffers {[$buffer findITerm Y] getNet}]
+  set source [[$driver findITerm A] getNet]
+  for {set level 0} {$level < 3} {incr level} {
+    [$copy findITerm A] disconnect
+    [$copy findITerm A] connect $source
+    estimate_parasitics -placement
+    set group [dict values [dict filter [port_offsets $core_pins $target] script {pin offset} {
+      expr {[[sta::sta_to_db_pin $pin] getNet] in $leaves}
+    }]]
+    set latest [tcl::mathfunc::max {*}$group]
+    puts [format "clock_port_%d: copy of %s for %d leaf buffers on %s, port registers from %+.1f to %+.1f ps" $index \
+      [$driver getName] [llength $buffers] [$source getName] [tcl::mathfunc::min {*}$group] $latest]
+    set above [[$source getFirstOutput] getInst]
+    if {$latest <= 25 || ![string match BUF* [[$above getMaster] getName]]} {
+      break
+    }
+    set source [[$above findITerm A] getNet]
+  }
+}
+estimate_parasitics -placement
+set offsets [dict values [port_offsets $core_pins $target]]
+puts [format "port registers %d, from %+.1f to %+.1f ps about the mean" [llength $offsets] \
+  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+
 # timing repair at SS and FF
 # Setup is repaired to a small margin, since global routing moves it by a few ps either way.
 # Hold keeps a margin at every corner, for the parasitics that the router adds and for the

@@ -90,13 +90,17 @@ module dbe_ctrl
   // active set, loaded from the pending set at a strip start
   dbe_clock_gate u_active_gate (
     .clk       (clk),
-    .enable    (start & pending_valid),
+    .enable    ((start & pending_valid) | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (active_clk)
   );
 
+  // The mode selects the resampler's token source, so it resets to decompose.
   always_ff @(posedge active_clk) begin
     active_params <= pending_params;
+    if (!rst_n) begin
+      active_params.mode <= 1'b0;
+    end
   end
 
   // centre copy for the solver

@@ -105,6 +105,11 @@ reason = "registers are word-aligned, so haddr[1:0] are ignored, and a transfer 
 
 [[allow]]
 what = "unread_input"
+names = ["s0_axis_tdata[13]", "s0_axis_tdata[14]", "s0_axis_tdata[15]", "s0_axis_tdata[29]", "s0_axis_tdata[30]", "s0_axis_tdata[31]", "s1_axis_tdata[12]", "s1_axis_tdata[13]", "s1_axis_tdata[14]", "s1_axis_tdata[15]", "s1_axis_tdata[28]", "s1_axis_tdata[29]", "s1_axis_tdata[30]", "s1_axis_tdata[31]"]
+reason = "the engine reads bits [11:0] of a pixel half and bits [12:0] of a band half and ignores the other bits (doc/interface.rst, Beat format), so synthesis removes the input registers of those bits, which nothing reads"
+
+[[allow]]
+what = "unread_input"
 names = ["s0_axis_tlast", "s1_axis_tlast"]
 reason = "rows are counted from the active WIDTH and HEIGHT, so the input streams' tlast is not used (doc/interface.rst, Streams)"
 
