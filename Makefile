@@ -195,7 +195,7 @@ check-bad: $(RESULTS)/3_3_place.odb
 	fi
 
 # scan stitching changes no connection but SI pins, scan port buffers and scan_out ties
-# It stands in for the rtl item of sign-off on the stitched netlist (signoff/pending).
+# It runs by hand, since make signoff does not include it.
 STITCH = STITCH_BEFORE=$(RESULTS)/3_1_global_place.odb STITCH_AFTER=$(RESULTS)/3_2_scan_stitch.odb
 check-stitch: $(RESULTS)/3_2_scan_stitch.odb
 	$(STITCH) $(OPENROAD) scripts/check_stitch.tcl

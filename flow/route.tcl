@@ -30,17 +30,18 @@ if {$::env(ROUTE_STEP) eq "global"} {
   report_worst_slack -min
 
   # repair with global-route parasitics
-  # Only the nets of moved or added cells are routed again. Extracted wires came out up to
-  # 25 ps slower in slew on long nets than these estimates (route-1), so the slew repair
-  # keeps that much clear. Each hold buffer here reroutes its nets at once, so hold keeps
-  # the tree stage's margin and the ECO round takes what routing adds.
-  global_route -start_incremental
+  # Extracted wires came out up to 25 ps slower in slew on long nets than these estimates
+  # (route-1), so the slew repair keeps that much clear. Hold keeps the tree stage's margin
+  # and the ECO round takes what routing adds. The block is routed globally again in full
+  # afterwards, since incremental global routing stopped with GRT-0228 (an edge usage of
+  # 65535 at the east edge) in release-1.2's second pass, and the legalizer gets a wider
+  # window for the hold buffers beside the SRAM pins, where 57 cells found no site.
   repair_design -slew_margin 20
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_timing -hold -hold_margin 10
-  detailed_placement
+  detailed_placement -max_displacement {2000 400}
   check_placement -verbose
-  if {[catch {global_route -end_incremental -congestion_report_file $congestion} message]} {
+  if {[catch {global_route -congestion_report_file $congestion} message]} {
     write_db $::env(RESULTS_DIR)/5_1_grt_overflow.odb
     error "global routing overflows after repair, see $congestion: $message"
   }
