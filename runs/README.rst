@@ -5,7 +5,7 @@ Each row is one run of the flow, named by its record in this folder. Slack is
 in ps at SS with 5% OCV for setup and at FF for hold, with estimated
 parasitics, except route-2 and final-1, whose figures are on extracted
 parasitics from the flow's own report, and final-2, whose figures are the
-sign-off run's worst over all modes and corners, as are final-3's, release-1.0's and release-1.1's. Route-1's are after detailed
+sign-off run's worst over all modes and corners, as are final-3's and those of the release runs. Route-1's are after detailed
 routing with estimated parasitics. Area is the design area that the stage reports
 (standard cells, taps included) less the 13,279 um2 of SRAM macros; for
 synthesis it is the Liberty area less the macros. A dash marks a figure that the
@@ -149,3 +149,12 @@ run did not reach.
      - 0
      - 0
      - 9,486
+   * - release-1.2 pass 1
+     - 7a5abca
+     - whole flow of 610ed71 from an empty build folder, sign-off FAIL (structure, clocks), four_state FAIL
+     - +10.4
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 9,264

@@ -17,51 +17,41 @@ mesh: the pixel stack pair in the north-west, the coefficient stack pair in the
 south-east, the band-delay and reduced-row macros along the north edge, the
 monitor keep-out (dark red) off centre, and the signal wiring over the logic.
 
-## Release 1.1 and sign-off
+## Release 1.2 and sign-off
 
-**The block is not signed off.** Release 1.1 is the design at the commit
-that adds runs/release-1.1.rst, built by run release-1.1, pass 2. `make
-signoff THREADS=8 SIGNOFF_FLAGS=--record` ran in one piece from a clean
-checkout of commit 3aacef7 with an empty build folder: the whole flow, the
-whole of `signoff run signoff/dbe.toml` and the project's own checks.
-Sign-off ended `SIGNOFF FAIL dbe (not signed off): 26 passed; failed:
-clocks; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults,
-record`. Record was not applicable because the run wrote runs/signoff.csv. A
-plain run that would compare against those figures, and the `--release` run,
-were not made.
+**The block is not signed off.** Run release-1.2 (runs/release-1.2.rst) is the
+closing run after synthesis stopped keeping registers that nothing reads.
 
-Two items are not passed, and both are in signoff/pending.
+Pass 1, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout
+of commit 610ed71 with an empty build folder, ended `SIGNOFF FAIL dbe (not
+signed off): 26 passed; failed: structure, clocks`. The rtl item passed, with
+every register of the final netlist paired, so the `tool:` row of release 1.1
+is gone. structure listed 14 input data bits that the beat format ignores,
+clocks failed on port skew at SS (input registers 51.4 ps after the mean
+against 44.45 ps), and the own check four_state found both outputs' valid
+unknown after reset. Commit d87a75c answers the three: the bits are listed
+under `[[allow]]`, late port-register leaves get a trunk buffer copy of their
+own, and the active mode resets to decompose (doc/design_review.rst, R3-3).
 
-- clocks fails on port skew at SS. The register
-  `u_out.g_output[0].end_transfer_q` is clocked 44.8 ps before the port
-  registers' mean arrival, and the limit is 44.45 ps. It is an effect of the
-  skid branch move in the clock tree stage and is not fixed.
-- rtl, the register-by-register comparison of the final netlist with the RTL,
-  reports one register, `u_resample.token_q[0]`. It passes on every database
-  of release-1.1's first pass before scan stitching and reports that register
-  on every database from stitching on, although stitching changes no
-  connection but the SI pins that sign-off holds out and the scan port
-  buffers. It is a `tool:` row, and `make check-stitch`, which shows that
-  stitching moved no other pin, stands in for it (runs/release-1.1.rst).
+Pass 2 of d87a75c stopped at global route with GRT-0228 inside the
+incremental router. Commit 87dd4d5 routes the block again in full after the
+stage's repairs, and pass 2 went on from global route in the same build
+folder. Its outcome is not yet in this commit.
 
-The own checks passed on the final database of pass 2, and each bad input was
-rejected, four_state's only for a register name that no longer exists. With
-the name corrected (9ac0464), four_state rejected that bad input on pass 2's
-database for the right cause.
-
-The RTL was frozen at commit b51254b and changed once since, at 7a5abca, for
-the failing short-fabric-reset case (doc/design_review.rst, R3-1 and R3-2).
-The outline is frozen at a die of 259.2 x 162.0 um and a core of
-254.88 x 157.68 um.
+The RTL was frozen at commit b51254b and changed twice since, at 7a5abca for
+the failing short-fabric-reset case (R3-1 and R3-2) and at d87a75c for the
+active mode's reset (R3-3). The outline is frozen at a die of 259.2 x 162.0 um
+and a core of 254.88 x 157.68 um.
 
 ## Targets and results
 
-Every figure below is from run release-1.1 (runs/release-1.1.rst), pass 2,
-with the RTL of commit 7a5abca and the flow of commit 3aacef7, unless its row
-names another run. Later commits changed no flow, RTL or constraint file. They
-added check-stitch and the records, and renamed the register of four_state's
-bad input (9ac0464), whose run in pass 2 had failed only because the old name
-matched no instance.
+Release 1.1's pass 2 is the last run whose own checks all passed. Every
+figure below is from that run (runs/release-1.1.rst), with the RTL of commit
+7a5abca and the flow of commit 3aacef7, unless its row names another run.
+Later commits changed the synthesis, the clock tree and global route stages,
+the RTL (R3-3) and the sign-off configuration, so these figures describe
+release 1.1, not the present commit. Release-1.2 pass 1's figures are in
+runs/release-1.2.rst.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -95,13 +85,16 @@ Closed:
   by a bench run, the short fabric reset (R3-1, R3-2) among them: a done or
   acknowledge in flight from before a fabric reset changes no register.
 - Synthesis that keeps every register under its RTL name
-  (runs/synthesis-3.rst). The rtl item went from 75 registers reported in
-  release 1.0 to none on the synthesized netlist.
+  (runs/synthesis-3.rst) and removes the 139 registers that nothing reads.
+  The rtl item went from 75 registers reported in release 1.0 to one in
+  release 1.1 and to none on the final netlist of release-1.2 pass 1.
 - Floorplan, scan, clock tree, routing, ECO and GDS of run release-1.1, with
   every timing, layout, power and IR item of sign-off passing at the frozen
   outline.
-- The output skid registers hang two clock tree levels higher, so the ready
-  inputs are no longer the block's worst paths (runs/release-1.1.rst).
+- The output skid registers hang up to two clock tree levels higher, as far
+  as the port skew limit allows (one level in release-1.2), so the ready
+  inputs are no longer the block's worst paths (runs/release-1.1.rst,
+  runs/release-1.2.rst).
 - The project's own checks on the final database (floorplan and scan targets,
   SLVT share, scan shift through all eight chains, four-state reset, stall
   paths by endpoint class), each seen to fail on its bad input, and
@@ -109,12 +102,12 @@ Closed:
 
 Open:
 
-- rtl, as above: a `tool:` row in signoff/pending with check-stitch standing
-  in.
-- clocks, as above: port skew 0.36 ps over its limit at one output register
-  after the skid branch move (release-1.1 pass 2).
-- The plain sign-off run against the renewed runs/signoff.csv, the
-  `--release` run and the hand-off views of release 1.1 were not made.
+- Release-1.2 pass 2, the run that checks the fixes of d87a75c and 87dd4d5
+  from global route on, is not recorded in this commit.
+- The `--release` run and the hand-off views of release 1.1 and 1.2 were not
+  made.
+- `make signoff` runs the own checks as one make target, so a failing check
+  stops the ones after it (pass 1 of release-1.2 stopped at four_state).
 - Mutant 6 (a strip-end bit of output 0's first skid entry not cleared by a
   core reset) survives every bench run, the case of a core reset while
   that entry holds a strip end included. An entry is only read while it holds
@@ -130,7 +123,7 @@ Open:
   layout (doc/integration.rst).
 - doc/integration.rst still gives the figures of release 1.0 (pins, clock
   insertion, port windows, power, scan chains and the read-back of the
-  views). The hand-off views were not rebuilt from release-1.1.
+  views). The hand-off views were not rebuilt since.
 
 ## Layout of the repository
 
