@@ -85,7 +85,8 @@ foreach inst [$block getInsts] {
 if {[llength $placed]} {
   set_placement_padding -instances $placed -left 1 -right 1
 }
-detailed_placement
+# In release-1.2's second pass, 61 of 2,167 hold buffers found no site in the default window.
+detailed_placement -max_displacement {2000 400}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
