@@ -158,3 +158,12 @@ run did not reach.
      - 0
      - 0
      - 9,264
+   * - release-1.2 pass 2
+     - d87a75c
+     - whole flow of d87a75c to the tree, then 87dd4d5 from global route through detailed route; stopped in the ECO stage (DPL-0036)
+     - +0.8
+     - 0
+     - -5.6
+     - 0
+     - 0
+     - 9,156

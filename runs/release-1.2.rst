@@ -46,7 +46,12 @@ Passes
        With a full global route after the repairs and a wider legalizing
        window (87dd4d5) the stage ended with setup -2.0 ps at SS, hold +6.5
        ps at FF and no overflow. The run then went on from global route in
-       the same build folder.
+       the same build folder. Detailed routing ended with 0 violations, setup
+       +0.8 ps at SS and hold -5.6 ps at FF on extracted parasitics. The ECO
+       stage inserted 2,167 hold buffers and stopped in detailed placement,
+       where 61 of them found no site (DPL-0036). Commit b685218 gives that
+       legalization the same wider window, and the ECO stage was started
+       again from the routed database. Its outcome is not in this record.
 
 Pass 1
 ------

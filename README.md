@@ -36,7 +36,11 @@ own, and the active mode resets to decompose (doc/design_review.rst, R3-3).
 Pass 2 of d87a75c stopped at global route with GRT-0228 inside the
 incremental router. Commit 87dd4d5 routes the block again in full after the
 stage's repairs, and pass 2 went on from global route in the same build
-folder. Its outcome is not yet in this commit.
+folder. Detailed routing ended with no violations, setup +0.8 ps at SS and
+hold -5.6 ps at FF, which the ECO stage repairs. That stage stopped when 61
+of its 2,167 hold buffers found no legal site. Commit b685218 widens the
+legalizing window, and the ECO stage was started again. Its outcome and the
+sign-off of pass 2 are not in this commit.
 
 The RTL was frozen at commit b51254b and changed twice since, at 7a5abca for
 the failing short-fabric-reset case (R3-1 and R3-2) and at d87a75c for the
@@ -102,8 +106,9 @@ Closed:
 
 Open:
 
-- Release-1.2 pass 2, the run that checks the fixes of d87a75c and 87dd4d5
-  from global route on, is not recorded in this commit.
+- Release-1.2 pass 2, the run that checks the fixes of d87a75c, 87dd4d5 and
+  b685218, has no sign-off verdict in this commit. Its detailed route had
+  setup +0.8 ps at SS, a thin margin for the ECO's hold buffers.
 - The `--release` run and the hand-off views of release 1.1 and 1.2 were not
   made.
 - `make signoff` runs the own checks as one make target, so a failing check
