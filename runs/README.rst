@@ -160,10 +160,10 @@ run did not reach.
      - 9,264
    * - release-1.2 pass 2
      - d87a75c
-     - whole flow of d87a75c to the tree, then 87dd4d5 from global route through detailed route; stopped in the ECO stage (DPL-0036)
-     - +0.8
+     - whole flow, d87a75c to the tree, 87dd4d5 to detailed route, b685218 from the ECO stage, sign-off FAIL (slack)
+     - -10.7
+     - -26.9
+     - -6.0
      - 0
-     - -5.6
      - 0
-     - 0
-     - 9,156
+     - 9,315

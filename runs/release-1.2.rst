@@ -50,8 +50,113 @@ Passes
        +0.8 ps at SS and hold -5.6 ps at FF on extracted parasitics. The ECO
        stage inserted 2,167 hold buffers and stopped in detailed placement,
        where 61 of them found no site (DPL-0036). Commit b685218 gives that
-       legalization the same wider window, and the ECO stage was started
-       again from the routed database. Its outcome is not in this record.
+       legalization the same wider window, and ``make signoff THREADS=8
+       SIGNOFF_FLAGS=--record`` went on from the ECO stage, 52 minutes.
+       ``SIGNOFF FAIL dbe (not signed off): 27 passed; failed: slack``.
+       Setup -10.7 ps at SS (4 endpoints), removal -6.0 ps at FF in shift
+       mode (2 endpoints), IR drop 2.18%, power 41.4 mW, port skew 27.9 ps.
+       rtl, structure and clocks passed. Every own check passed, and every
+       bad input was rejected.
+
+Pass 2 results
+--------------
+
+Figures from the sign-off run and flow/timing.tcl of pass 2 on the final
+database with its extracted parasitics. The tool's summary lines of both
+passes are in runs/release-1.2/signoff-summary.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-1.1 pass 2
+     - release-1.2 pass 2
+     - limit
+   * - setup slack, worst mode and corner
+     - +6.4 ps
+     - -10.7 ps (func, SS)
+     - 0
+   * - hold and removal slack, worst mode and corner
+     - +12.3 ps
+     - -6.0 ps (removal, shift, FF)
+     - 0
+   * - static IR drop, VDD and VSS
+     - 2.31%, 2.22%
+     - 2.16%, 2.18%
+     - 2.5%
+   * - clock slew at TT, worst pin
+     - 41.9 ps
+     - 36.4 ps
+     - 60 ps
+   * - port skew of clk, worst corner
+     - 44.8 ps
+     - 27.9 ps
+     - 44.45 ps
+   * - power, workload at SS
+     - 42.1 mW
+     - 41.4 mW
+     - -
+   * - cells in the synthesized netlist
+     - 54,770
+     - 53,879
+     - -
+   * - placed cells
+     - 64,187
+     - 62,849
+     - -
+   * - scan flops
+     - 9,615
+     - 9,476
+     - -
+   * - SLVT share
+     - 6.9%
+     - 4.5%
+     - 35%
+   * - rtl, registers reported
+     - 1
+     - 0
+     - 0
+
+Stall endpoints at SS with 5% OCV, extracted. An endpoint's slack is its worst
+path from any start, a stall path's only the paths from the four stall
+replicas.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - worst endpoint (ps)
+     - worst stall path (ps)
+   * - clock-gate enables
+     - 18
+     - +257.6
+     - +338.1
+   * - SRAM enables
+     - 8
+     - +332.3
+     - +345.5
+   * - pipeline register enables
+     - 20
+     - +309.6
+     - +465.2
+   * - skid entries
+     - 322
+     - +25.3
+     - +151.3
+
+The bench item passed all its runs on the RTL, the random-backpressure runs
+bit-exact among them, with 512 cycles for a 1,024-pixel row in both passes
+(limit 528) and a decompose strip overhead of 3,117 cycles. gatesim passed
+all 24 runs on the synthesized and final netlists.
+
+Both misses are in signoff/pending. The setup miss starts at
+``u_box_pixel.odd_bank_q[0]``, whose fan-out ran through 27 BUFx2 rebuffer
+cells on the clock tree stage's database. Setup at SS was +0.8 ps after
+detailed routing and -10.7 ps after the ECO stage's hold buffers. The removal
+miss is on ``rst_n`` into the reset synchronizer in shift mode at FF and was
+not analysed. runs/signoff.csv was renewed from this run, and no plain run
+compared against it.
 
 Pass 1
 ------

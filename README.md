@@ -12,8 +12,7 @@ ASAP7 with about 50,650 logic cells and eight single-port SRAMs.
 
 ![Layout of dbe](runs/layout.png)
 
-The picture shows the final database of run release-1.1 without its supply
-mesh: the pixel stack pair in the north-west, the coefficient stack pair in the
+The picture shows the final database of run release-1.2, pass 2: the pixel stack pair in the north-west, the coefficient stack pair in the
 south-east, the band-delay and reduced-row macros along the north edge, the
 monitor keep-out (dark red) off centre, and the signal wiring over the logic.
 
@@ -34,13 +33,16 @@ under `[[allow]]`, late port-register leaves get a trunk buffer copy of their
 own, and the active mode resets to decompose (doc/design_review.rst, R3-3).
 
 Pass 2 of d87a75c stopped at global route with GRT-0228 inside the
-incremental router. Commit 87dd4d5 routes the block again in full after the
-stage's repairs, and pass 2 went on from global route in the same build
-folder. Detailed routing ended with no violations, setup +0.8 ps at SS and
-hold -5.6 ps at FF, which the ECO stage repairs. That stage stopped when 61
-of its 2,167 hold buffers found no legal site. Commit b685218 widens the
-legalizing window, and the ECO stage was started again. Its outcome and the
-sign-off of pass 2 are not in this commit.
+incremental router, and then in the ECO stage, where 61 hold buffers found no
+legal site. Commits 87dd4d5 and b685218 answer the two, and pass 2 went on
+from each stopped stage in the same build folder. It ended `SIGNOFF FAIL dbe
+(not signed off): 27 passed; failed: slack`. rtl, structure and clocks passed
+(port skew 27.9 ps), and the own checks all passed, each bad input rejected.
+Setup misses by 10.7 ps at SS on four endpoints in `u_box_pixel`, and the
+removal check of `rst_n` into the reset synchronizer misses by 6.0 ps at FF in
+shift mode. Both are in signoff/pending with their causes as far as known.
+The plain run against the renewed runs/signoff.csv, the `--release` run and
+the hand-off views were not made.
 
 The RTL was frozen at commit b51254b and changed twice since, at 7a5abca for
 the failing short-fabric-reset case (R3-1 and R3-2) and at d87a75c for the
@@ -49,33 +51,29 @@ and a core of 254.88 x 157.68 um.
 
 ## Targets and results
 
-Release 1.1's pass 2 is the last run whose own checks all passed. Every
-figure below is from that run (runs/release-1.1.rst), with the RTL of commit
-7a5abca and the flow of commit 3aacef7, unless its row names another run.
-Later commits changed the synthesis, the clock tree and global route stages,
-the RTL (R3-3) and the sign-off configuration, so these figures describe
-release 1.1, not the present commit. Release-1.2 pass 1's figures are in
-runs/release-1.2.rst.
+Every figure below is from run release-1.2 pass 2 (runs/release-1.2.rst),
+with the RTL of commit d87a75c and the flow of commit b685218, unless its row
+names another run. Later commits changed only the records.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup met by 6.4 ps, worst mode and corner (sign-off, extracted) | release-1.1 pass 2, 3aacef7 |
-| hold at every corner | met | met by 12.3 ps, worst mode and corner (sign-off, extracted) | release-1.1 pass 2, 3aacef7 |
-| stall paths by endpoint class | setup met at SS | clock-gate enables +406.5 ps, SRAM enables +401.3 ps, pipeline registers +514.2 ps, skid entries +176.5 ps (flow/timing.tcl, extracted) | release-1.1 pass 2, 3aacef7 |
-| decompose row, 1,024 pixels | at most 528 cycles | 512 cycles | release-1.1 pass 2, 3aacef7 (bench) |
-| reconstruct row, 1,024 pixels | at most 528 cycles | 512 cycles | release-1.1 pass 2, 3aacef7 (bench) |
-| decompose strip overhead | stated in doc/spec.rst | 3,117 cycles | release-1.1 pass 2, 3aacef7 (bench) |
-| bit-exact with random backpressure and starvation | required | all bench runs on the RTL, 24 of 24 gate-level runs on the synthesized and final netlists | release-1.1 pass 2, 3aacef7 |
-| size | about 50,000 cells, ceiling 100,000 | 51,954 logic cells, 54,770 in the synthesized netlist with buffers and ties | release-1.1 pass 2, 3aacef7 |
-| SLVT share | at most 35% of cells | 6.9% | release-1.1 pass 2, 3aacef7 (check_slvt) |
-| outline | frozen at RTL freeze | die 259.2 x 162.0 um (41,990.4 um2), core 254.88 x 157.68 um | release-1.1 pass 2, 3aacef7 |
-| starting utilisation | 53% at freeze | 52.9% with the synthesis of this run | release-1.1 pass 2, 3aacef7 (check_floorplan) |
-| routing overflow | none | 0 at global route | release-1.1 pass 2, 3aacef7 |
-| power at SS, workload | reported | 42.1 mW | release-1.1 pass 2, 3aacef7 |
-| static IR drop per rail at SS | 2.5% | 2.31% on VDD, 2.22% on VSS | release-1.1 pass 2, 3aacef7 |
-| clock slew at TT | at most 60 ps | 41.9 ps | release-1.1 pass 2, 3aacef7 |
-| port skew of clk at SS | at most 44.45 ps | 44.8 ps at one output register, not met | release-1.1 pass 2, 3aacef7 |
-| DRC, LVS, antennas | clean | router 0 violations, sign-off DRC and LVS PASS, antenna N/A (no rules in the kit) | release-1.1 pass 2, 3aacef7 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup missed by 10.7 ps on 4 endpoints, func at SS (sign-off, extracted), not met | release-1.2 pass 2, b685218 |
+| hold at every corner | met | hold met, removal of `rst_n` in shift mode at FF missed by 6.0 ps, not met | release-1.2 pass 2, b685218 |
+| stall paths by endpoint class | setup met at SS | clock-gate enables +338.1 ps, SRAM enables +345.5 ps, pipeline registers +465.2 ps, skid entries +151.3 ps (flow/timing.tcl, extracted) | release-1.2 pass 2, b685218 |
+| decompose row, 1,024 pixels | at most 528 cycles | 512 cycles | release-1.2 pass 2, b685218 (bench) |
+| reconstruct row, 1,024 pixels | at most 528 cycles | 512 cycles | release-1.2 pass 2, b685218 (bench) |
+| decompose strip overhead | stated in doc/spec.rst | 3,117 cycles | release-1.2 pass 2, b685218 (bench) |
+| bit-exact with random backpressure and starvation | required | all bench runs on the RTL, 24 of 24 gate-level runs on the synthesized and final netlists | release-1.2 pass 2, b685218 |
+| size | about 50,000 cells, ceiling 100,000 | 51,144 logic cells, 53,879 in the synthesized netlist with buffers and ties | release-1.2 pass 2, b685218 |
+| SLVT share | at most 35% of cells | 4.5% | release-1.2 pass 2, b685218 (check_slvt) |
+| outline | frozen at RTL freeze | die 259.2 x 162.0 um (41,990.4 um2), core 254.88 x 157.68 um | release-1.2 pass 2, b685218 |
+| starting utilisation | 53% at freeze | 52.6% with the synthesis of this run | release-1.2 pass 2, b685218 (check_floorplan) |
+| routing overflow | none | 0 at global route | release-1.2 pass 2, b685218 |
+| power at SS, workload | reported | 41.4 mW | release-1.2 pass 2, b685218 |
+| static IR drop per rail at SS | 2.5% | 2.16% on VDD, 2.18% on VSS | release-1.2 pass 2, b685218 |
+| clock slew at TT | at most 60 ps | 36.4 ps | release-1.2 pass 2, b685218 |
+| port skew of clk | at most 44.45 ps | 27.9 ps, worst corner | release-1.2 pass 2, b685218 |
+| DRC, LVS, antennas | clean | router 0 violations, sign-off DRC and LVS PASS, antenna N/A (no rules in the kit) | release-1.2 pass 2, b685218 |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | not rebuilt from this run; release-1.0's views read back within 0.01 ps | release-1.0, 1810706 |
 
 ## Closed and open
@@ -92,9 +90,9 @@ Closed:
   (runs/synthesis-3.rst) and removes the 139 registers that nothing reads.
   The rtl item went from 75 registers reported in release 1.0 to one in
   release 1.1 and to none on the final netlist of release-1.2 pass 1.
-- Floorplan, scan, clock tree, routing, ECO and GDS of run release-1.1, with
-  every timing, layout, power and IR item of sign-off passing at the frozen
-  outline.
+- Floorplan, scan, clock tree, routing, ECO and GDS of run release-1.2 at the
+  frozen outline, with every item of sign-off but slack passing, rtl,
+  structure and clocks among them.
 - The output skid registers hang up to two clock tree levels higher, as far
   as the port skew limit allows (one level in release-1.2), so the ready
   inputs are no longer the block's worst paths (runs/release-1.1.rst,
@@ -106,9 +104,12 @@ Closed:
 
 Open:
 
-- Release-1.2 pass 2, the run that checks the fixes of d87a75c, 87dd4d5 and
-  b685218, has no sign-off verdict in this commit. Its detailed route had
-  setup +0.8 ps at SS, a thin margin for the ECO's hold buffers.
+- slack, in signoff/pending: setup -10.7 ps at SS on four `u_box_pixel`
+  endpoints, whose start drives a chain of rebuffer cells, and removal -6.0
+  ps of `rst_n` into the reset synchronizer at FF in shift mode (release-1.2
+  pass 2).
+- Pass 2 resumed from its stopped stages in the same build folder, so no
+  single `make signoff` from an empty folder has run at b685218.
 - The `--release` run and the hand-off views of release 1.1 and 1.2 were not
   made.
 - `make signoff` runs the own checks as one make target, so a failing check
