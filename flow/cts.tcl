@@ -428,36 +428,29 @@ proc port_registers {} {
   return [dict keys $found]
 }
 
-proc free_tree_net {net} {
-  while {![llength [$net getBTerms]]} {
-    set driver [[$net getFirstOutput] getInst]
-    if {![string match BUF* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 1
-}
-
-proc port_offsets {core_pins target} {
+proc port_offsets {port_pins target} {
   set offsets {}
-  foreach name [port_registers] {
-    set pin [get_pins -quiet $name/CLK]
-    if {$pin ne "" && $pin in $core_pins} {
-      dict set offsets $pin [expr {[get_property $pin arrival_max_rise] - $target}]
-    }
+  foreach pin $port_pins {
+    dict set offsets $pin [expr {[get_property $pin arrival_max_rise] - $target}]
   }
   return $offsets
 }
 
-set block [ord::get_db_block]
+# Tree edits below move only clock pins, so the port registers are found once.
 set core_pins [concat {*}[dict values [dict remove [registers_by_branch] hclk]]]
 set target [mean [lmap pin $core_pins {get_property $pin arrival_max_rise}]]
-set offsets [port_offsets $core_pins $target]
+set port_pins {}
+foreach name [port_registers] {
+  set pin [get_pins -quiet $name/CLK]
+  if {$pin ne "" && $pin in $core_pins} {
+    lappend port_pins $pin
+  }
+}
+set offsets [port_offsets $port_pins $target]
 set late_leaves {}
 dict for {pin offset} $offsets {
   set leaf [[sta::sta_to_db_pin $pin] getNet]
-  if {$offset > 15 && [free_tree_net $leaf]} {
+  if {$offset > 15 && [branch_of $pin] eq "clk"} {
     set worst [expr {[dict exists $late_leaves $leaf] ? max([dict get $late_leaves $leaf], $offset) : $offset}]
     dict set late_leaves $leaf $worst
   }
@@ -504,7 +497,7 @@ dict for {driver buffers} $groups {
     [$copy findITerm A] disconnect
     [$copy findITerm A] connect $source
     estimate_parasitics -placement
-    set group [dict values [dict filter [port_offsets $core_pins $target] script {pin offset} {
+    set group [dict values [dict filter [port_offsets $port_pins $target] script {pin offset} {
       expr {[[sta::sta_to_db_pin $pin] getNet] in $leaves}
     }]]
     set latest [tcl::mathfunc::max {*}$group]
@@ -518,7 +511,7 @@ dict for {driver buffers} $groups {
   }
 }
 estimate_parasitics -placement
-set offsets [dict values [port_offsets $core_pins $target]]
+set offsets [dict values [port_offsets $port_pins $target]]
 puts [format "port registers %d, from %+.1f to %+.1f ps about the mean" [llength $offsets] \
   [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
