@@ -53,7 +53,8 @@ and a core of 254.88 x 157.68 um.
 
 Every figure below is from run release-1.2 pass 2 (runs/release-1.2.rst),
 with the RTL of commit d87a75c and the flow of commit b685218, unless its row
-names another run. Later commits changed only the records.
+names another run. Later commits changed the records, and d1d56eb tidied the clock tree
+stage's port-register step, which printed the same moves and slacks on this run's placement.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -170,8 +171,8 @@ NumPy runs the reference model.
 | `python3 model/make_cases.py` | writes `tests/cases/` |
 | `python3 model/dbe_model.py --selftest` | checks the model's widths and the round trip |
 
-`.ci/run` (`make ci`) took 8 min 13 s from a clean clone with an empty
-build folder and an empty HOME at commit bee3bee on the 15-core machine,
-against the 20 minutes that CI aims at. `make signoff` from an empty build folder takes
+`.ci/run` (`make ci`) took 8 min 59 s from a clean clone with an empty
+build folder and an empty HOME at commit ed3ebda on the 15-core machine, beside
+the ECO stage of release-1.2 pass 2 at 8 threads, against the 20 minutes that CI aims at. `make signoff` from an empty build folder takes
 about 95 minutes at 8 threads (95 min 23 s for release-1.1 pass 2). `build/` holds every result and may be a link
 to a cache folder.
