@@ -361,6 +361,7 @@ puts [format "output skid registers %d, lowest common tree buffer %s with %d fre
 if {[llength $common] >= 3 && [llength $skid_pins] >= 0.8 * [llength $below_pins]} {
   set input [$lowest findITerm A]
   set original [$input getNet]
+  set lead_limit 36
   foreach level {2 1 0} {
     $input disconnect
     if {$level == 0} {
@@ -377,7 +378,7 @@ if {[llength $common] >= 3 && [llength $skid_pins] >= 0.8 * [llength $below_pins
     set lead [expr {$target - $earliest}]
     puts [format "%s driven from %s, %d levels up: earliest register below %.1f ps before the mean" \
       [$lowest getName] [$above getName] $level $lead]
-    if {$lead <= 36} {
+    if {$lead <= $lead_limit} {
       break
     }
   }
@@ -447,10 +448,12 @@ foreach name [port_registers] {
   }
 }
 set offsets [port_offsets $port_pins $target]
+set late_offset 15
+set late_limit 25
 set late_leaves {}
 dict for {pin offset} $offsets {
   set leaf [[sta::sta_to_db_pin $pin] getNet]
-  if {$offset > 15 && [branch_of $pin] eq "clk"} {
+  if {$offset > $late_offset && [branch_of $pin] eq "clk"} {
     set worst [expr {[dict exists $late_leaves $leaf] ? max([dict get $late_leaves $leaf], $offset) : $offset}]
     dict set late_leaves $leaf $worst
   }
@@ -470,7 +473,7 @@ dict for {leaf worst} $late_leaves {
   puts [format "%s: port registers %.1f ps late, input %.1f ps after its driver's output" [$leaf getName] $worst \
     [expr {[get_property [get_pins [$buffer getName]/A] arrival_max_rise] - [get_property [get_pins [$driver getName]/Y] arrival_max_rise]}]]
 }
-set groups [dict filter $groups script {driver buffers} {expr {[dict get $latest $driver] > 25}}]
+set groups [dict filter $groups script {driver buffers} {expr {[dict get $latest $driver] > $late_limit}}]
 set index 0
 dict for {driver buffers} $groups {
   while {[$block findInst clock_port_$index] ne "NULL"} {
@@ -504,7 +507,7 @@ dict for {driver buffers} $groups {
     puts [format "clock_port_%d: copy of %s for %d leaf buffers on %s, port registers from %+.1f to %+.1f ps" $index \
       [$driver getName] [llength $buffers] [$source getName] [tcl::mathfunc::min {*}$group] $latest]
     set above [[$source getFirstOutput] getInst]
-    if {$latest <= 25 || ![string match BUF* [[$above getMaster] getName]]} {
+    if {$latest <= $late_limit || ![string match BUF* [[$above getMaster] getName]]} {
       break
     }
     set source [[$above findITerm A] getNet]
@@ -520,6 +523,35 @@ puts [format "port registers %d, from %+.1f to %+.1f ps about the mean" [llength
 # Hold keeps a margin at every corner, for the parasitics that the router adds and for the
 # few ps that flat timing at the top level loses against the block alone.
 repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# rebuffer chains
+# Setup repair can string buffers in series on a register output. On release-1.2's
+# placement it put 27 BUFx2 rebuffer cells, each driving only the next, between
+# u_box_pixel.odd_bank_q[0] and one of its mux inputs, about 550 ps, and that path failed
+# setup once hold repair and legalization had run. A rebuffer cell whose only load is
+# another rebuffer cell is such a link. The links are removed and setup is repaired again
+# without new buffers. remove_buffers strips every buffer when its list matches nothing,
+# so the list is checked first.
+set links {}
+foreach inst [$block getInsts] {
+  if {[string match rebuffer* [$inst getName]]} {
+    set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}
+    }]
+    if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} {
+      lappend links [$inst getName]
+    }
+  }
+}
+puts "rebuffer chain links: [llength $links]"
+if {[llength $links]} {
+  set link_cells [get_cells $links]
+  if {[llength $link_cells] != [llength $links]} {
+    error "rebuffer chain links: [llength $links] names matched [llength $link_cells] cells"
+  }
+  remove_buffers {*}$link_cells
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering
+}
 repair_timing -hold -hold_margin 10
 detailed_placement
 optimize_mirroring
