@@ -48,12 +48,14 @@ remove_fillers
 global_route -start_incremental
 
 # repairs
-# Only violations are repaired, with hold kept 15 ps clear for flat timing at the top and
-# for the full detailed route below. With 10 ps, that route took the closing run's worst
-# hold at FF to +0.9 ps, and 20 ps took 6,130 buffers. The hold buffers leave setup 15 ps
-# clear, since the same route moved setup by 3 ps.
+# Hold is kept 15 ps clear for flat timing at the top and for the full detailed route
+# below. With 10 ps, that route took the closing run's worst hold at FF to +0.9 ps, and
+# 20 ps took 6,130 buffers. Setup is repaired to 20 ps, and the hold buffers leave it 15 ps
+# clear: with violations alone repaired, the hold buffers and the new route took the worst
+# setup at SS from +0.8 ps on the routed block to -10.7 ps at sign-off (release-1.2 pass 2).
+# On that routed block the 20 ps took 23 threshold swaps.
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 15 -setup_margin 15
 
 # Hold repair can leave a few endpoints in each round. Each gets a buffer of its own.
@@ -85,8 +87,7 @@ foreach inst [$block getInsts] {
 if {[llength $placed]} {
   set_placement_padding -instances $placed -left 1 -right 1
 }
-# In release-1.2's second pass, 61 of 2,167 hold buffers found no site in the default window.
-detailed_placement -max_displacement {2000 400}
+detailed_placement -max_displacement $legal_window
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -17,6 +17,24 @@ foreach corner {slow fast} {
 read_sdc $::env(PROJECT_DIR)/constraints/dbe_shift.sdc
 report_checks -path_delay min -group_path_count 5 -format end
 remove_fillers
+
+# removal at the reset synchronizer
+# rst_n runs some 140 um from its port to the synchronizer, and hold repair put its delay in
+# the middle of that wire, where the estimate of the new nets read 29 ps more than the block
+# routed again in the ECO round (release-1.2: +22.8 ps here, -6.0 ps at sign-off). The delay
+# goes into buffers beside the synchronizer instead, ahead of both RESETN pins, until the
+# removal checks are 15 ps clear.
+set reset_pins [get_pins u_reset_sync.stage_*/RESETN]
+proc reset_removal_slack {pins} {
+  return [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_min}]]
+}
+set index 0
+while {[reset_removal_slack $reset_pins] < 15 && $index < 6} {
+  puts [format "reset synchronizer removal slack %.1f ps" [reset_removal_slack $reset_pins]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $reset_pins -buffer_name reset_removal_$index -net_name reset_removal_$index
+  incr index
+}
+puts [format "reset synchronizer removal slack %.1f ps after %d buffers" [reset_removal_slack $reset_pins] $index]
 repair_timing -hold -hold_margin 15 -setup_margin 15
 detailed_placement
 check_placement -verbose
