@@ -157,18 +157,22 @@ views: $(MACROS:%=$(VIEWS)/%.lib)
 # own checks on the final database, each also shown to fail on a bad input
 CHECK_DB ?= $(RESULTS)/6_final.odb
 checks: $(CHECK_DB)
-	$(OPENROAD) -db $(CHECK_DB) scripts/check_floorplan.tcl
-	scripts/check_slvt $(CHECK_DB)
-	scripts/four_state --db $(CHECK_DB)
-	scripts/scan_shift --db $(CHECK_DB) --chains $(REPORTS)/scan_chains.txt
-	TIMING_DB=6_final.odb TIMING_SPEF=$(RESULTS)/6_final.spef $(OPENROAD) flow/timing.tcl
+	status=0; \
+	$(OPENROAD) -db $(CHECK_DB) scripts/check_floorplan.tcl || status=1; \
+	scripts/check_slvt $(CHECK_DB) || status=1; \
+	scripts/four_state --db $(CHECK_DB) || status=1; \
+	scripts/scan_shift --db $(CHECK_DB) --chains $(REPORTS)/scan_chains.txt || status=1; \
+	TIMING_DB=6_final.odb TIMING_SPEF=$(RESULTS)/6_final.spef $(OPENROAD) flow/timing.tcl || status=1; \
+	exit $$status
 
 checks-bad: $(CHECK_DB)
-	! scripts/check_slvt $(CHECK_DB) --limit 1
-	! scripts/four_state --db $(CHECK_DB) --without-reset 'u_out.count_0[0]$$_SDFF_PN0_'
-	! scripts/scan_shift --db $(CHECK_DB) --chains $(REPORTS)/scan_chains.txt --cut 3
-	! STALL_REQUIRED_PS=500 TIMING_DB=6_final.odb TIMING_SPEF=$(RESULTS)/6_final.spef $(OPENROAD) flow/timing.tcl
-	! scripts/macro_power_view $(VIEWS)/fakeram7_256x256.lib $(WORK_HOME)/bad/fakeram7_256x256.lib
+	status=0; \
+	! scripts/check_slvt $(CHECK_DB) --limit 1 || status=1; \
+	! scripts/four_state --db $(CHECK_DB) --without-reset 'u_out.count_0[0]$$_SDFF_PN0_' || status=1; \
+	! scripts/scan_shift --db $(CHECK_DB) --chains $(REPORTS)/scan_chains.txt --cut 3 || status=1; \
+	! STALL_REQUIRED_PS=500 TIMING_DB=6_final.odb TIMING_SPEF=$(RESULTS)/6_final.spef $(OPENROAD) flow/timing.tcl || status=1; \
+	! scripts/macro_power_view $(VIEWS)/fakeram7_256x256.lib $(WORK_HOME)/bad/fakeram7_256x256.lib || status=1; \
+	exit $$status
 
 # the whole sign-off: every check of the sign-off tool, then the project's own
 # The own checks run even when the sign-off tool fails, and the target fails if either did.
@@ -177,7 +181,9 @@ SIGNOFF_FLAGS ?=
 signoff: final views
 	status=0; \
 	signoff run signoff/dbe.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/dbe || status=1; \
-	$(MAKE) checks checks-bad check-bad || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) checks-bad || status=1; \
+	$(MAKE) check-bad || status=1; \
 	exit $$status
 
 # floorplan and scan targets on the placed database

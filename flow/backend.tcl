@@ -3,6 +3,12 @@ source $::env(FLOW_DIR)/libraries.tcl
 # The stages after placement run at 8 threads, whatever THREADS says.
 set_thread_count 8
 
+# legalizing window for repair and hold buffers
+# In release-1.2's second pass the default window left 57 buffers beside the SRAM pins
+# without a site at global route, and 61 of 2,167 hold buffers in the ECO round. The window
+# is given in microns and is larger than the die, so it sets no bound.
+set legal_window {2000 400}
+
 # cells kept out of repair, as in placement
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 

@@ -34,12 +34,11 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # (route-1), so the slew repair keeps that much clear. Hold keeps the tree stage's margin
   # and the ECO round takes what routing adds. The block is routed globally again in full
   # afterwards, since incremental global routing stopped with GRT-0228 (an edge usage of
-  # 65535 at the east edge) in release-1.2's second pass, and the legalizer gets a wider
-  # window for the hold buffers beside the SRAM pins, where 57 cells found no site.
+  # 65535 at the east edge) in release-1.2's second pass.
   repair_design -slew_margin 20
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_timing -hold -hold_margin 10
-  detailed_placement -max_displacement {2000 400}
+  detailed_placement -max_displacement $legal_window
   check_placement -verbose
   if {[catch {global_route -congestion_report_file $congestion} message]} {
     write_db $::env(RESULTS_DIR)/5_1_grt_overflow.odb
