@@ -18,6 +18,12 @@ read_sdc $::env(PROJECT_DIR)/constraints/dbe_shift.sdc
 report_checks -path_delay min -group_path_count 5 -format end
 remove_fillers
 
+# The functional ECO routes the block again on the kept guides and gives new guides only to
+# the nets that change in its own session, so the nets that this repair adds or moves get
+# theirs here. Without them, the 17 nets of this repair were left open in release-1.3's
+# first pass.
+global_route -start_incremental
+
 # removal at the reset synchronizer
 # rst_n runs some 140 um from its port to the synchronizer, and hold repair put its delay in
 # the middle of that wire, where the estimate of the new nets read 29 ps more than the block
@@ -38,5 +44,6 @@ puts [format "reset synchronizer removal slack %.1f ps after %d buffers" [reset_
 repair_timing -hold -hold_margin 15 -setup_margin 15
 detailed_placement
 check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_shift_congestion.rpt
 report_shift_hold
 write_db $::env(RESULTS_DIR)/5_2_route_shift.odb
