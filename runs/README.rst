@@ -167,3 +167,30 @@ run did not reach.
      - 0
      - 0
      - 9,315
+   * - release-1.3 rehearsal
+     - d87a75c
+     - whole flow of e08c341 from an empty build folder, sign-off OPEN (slack), the figures of release-1.2 pass 2 again
+     - -10.7
+     - -26.9
+     - -6.0
+     - 0
+     - 0
+     - 9,171
+   * - release-1.3 pass 1
+     - d87a75c
+     - whole flow of 0407c0b from an empty build folder, sign-off FAIL (routing, lvs, parasitics on 17 open nets, slack on two pending rows that no longer failed)
+     - +21.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 9,169
+   * - release-1.3 pass 2
+     - d87a75c
+     - whole flow of 59a86b3 from an empty build folder, SIGNOFF PASS
+     - +17.5
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 9,169

@@ -12,37 +12,31 @@ ASAP7 with about 50,650 logic cells and eight single-port SRAMs.
 
 ![Layout of dbe](runs/layout.png)
 
-The picture shows the final database of run release-1.2, pass 2: the pixel stack pair in the north-west, the coefficient stack pair in the
-south-east, the band-delay and reduced-row macros along the north edge, the
-monitor keep-out (dark red) off centre, and the signal wiring over the logic.
+The picture shows the final database of run release-1.3, pass 2: the pixel
+stack pair in the north-west, the coefficient stack pair in the south-east,
+the band-delay and reduced-row macros along the north edge, the monitor
+keep-out (dark red) off centre, and the signal wiring over the logic.
 
-## Release 1.2 and sign-off
+## Release 1.3 and sign-off
 
-**The block is not signed off.** Run release-1.2 (runs/release-1.2.rst) is the
-closing run after synthesis stopped keeping registers that nothing reads.
+**The block is signed off.** Run release-1.3 pass 2 (runs/release-1.3.rst),
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of
+commit 59a86b3 in the project's usual place with an empty build folder, ended
+`SIGNOFF PASS dbe: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record`, and the project's own checks passed on its final
+database, each bad input rejected. signoff/pending is empty.
 
-Pass 1, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout
-of commit 610ed71 with an empty build folder, ended `SIGNOFF FAIL dbe (not
-signed off): 26 passed; failed: structure, clocks`. The rtl item passed, with
-every register of the final netlist paired, so the `tool:` row of release 1.1
-is gone. structure listed 14 input data bits that the beat format ignores,
-clocks failed on port skew at SS (input registers 51.4 ps after the mean
-against 44.45 ps), and the own check four_state found both outputs' valid
-unknown after reset. Commit d87a75c answers the three: the bits are listed
-under `[[allow]]`, late port-register leaves get a trunk buffer copy of their
-own, and the active mode resets to decompose (doc/design_review.rst, R3-3).
+Release 1.3 answers the two slack misses of release 1.2. The clock tree stage
+removes the chains of rebuffer cells that setup repair strings (ca0b36e), the
+ECO round repairs setup to 20 ps before its hold buffers and new route, and the
+removal delay of `rst_n` sits in buffers beside the reset synchronizer rather
+than in the middle of its 140 um wire (ad76d6f). Pass 1 at 0407c0b met setup
+(+21.0 ps) and removal, but left the 17 nets of the shift-mode repair
+unrouted, so routing, lvs and parasitics failed. The shift-mode repair now
+routes its changes globally (59a86b3).
 
-Pass 2 of d87a75c stopped at global route with GRT-0228 inside the
-incremental router, and then in the ECO stage, where 61 hold buffers found no
-legal site. Commits 87dd4d5 and b685218 answer the two, and pass 2 went on
-from each stopped stage in the same build folder. It ended `SIGNOFF FAIL dbe
-(not signed off): 27 passed; failed: slack`. rtl, structure and clocks passed
-(port skew 27.9 ps), and the own checks all passed, each bad input rejected.
-Setup misses by 10.7 ps at SS on four endpoints in `u_box_pixel`, and the
-removal check of `rst_n` into the reset synchronizer misses by 6.0 ps at FF in
-shift mode. Both are in signoff/pending with their causes as far as known.
 The plain run against the renewed runs/signoff.csv, the `--release` run and
-the hand-off views were not made.
+the hand-off views of this run had not reported at this commit.
 
 The RTL was frozen at commit b51254b and changed twice since, at 7a5abca for
 the failing short-fabric-reset case (R3-1 and R3-2) and at d87a75c for the
@@ -51,31 +45,30 @@ and a core of 254.88 x 157.68 um.
 
 ## Targets and results
 
-Every figure below is from run release-1.2 pass 2 (runs/release-1.2.rst),
-with the RTL of commit d87a75c and the flow of commit b685218, unless its row
-names another run. Later commits changed the records, and d1d56eb tidied the clock tree
-stage's port-register step, which printed the same moves and slacks on this run's placement.
+Every figure below is from run release-1.3 pass 2 (runs/release-1.3.rst),
+with the RTL of commit d87a75c and the flow of commit 59a86b3, unless its row
+names another run. Later commits changed only the records.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup missed by 10.7 ps on 4 endpoints, func at SS (sign-off, extracted), not met | release-1.2 pass 2, b685218 |
-| hold at every corner | met | hold met, removal of `rst_n` in shift mode at FF missed by 6.0 ps, not met | release-1.2 pass 2, b685218 |
-| stall paths by endpoint class | setup met at SS | clock-gate enables +338.1 ps, SRAM enables +345.5 ps, pipeline registers +465.2 ps, skid entries +151.3 ps (flow/timing.tcl, extracted) | release-1.2 pass 2, b685218 |
-| decompose row, 1,024 pixels | at most 528 cycles | 512 cycles | release-1.2 pass 2, b685218 (bench) |
-| reconstruct row, 1,024 pixels | at most 528 cycles | 512 cycles | release-1.2 pass 2, b685218 (bench) |
-| decompose strip overhead | stated in doc/spec.rst | 3,117 cycles | release-1.2 pass 2, b685218 (bench) |
-| bit-exact with random backpressure and starvation | required | all bench runs on the RTL, 24 of 24 gate-level runs on the synthesized and final netlists | release-1.2 pass 2, b685218 |
-| size | about 50,000 cells, ceiling 100,000 | 51,144 logic cells, 53,879 in the synthesized netlist with buffers and ties | release-1.2 pass 2, b685218 |
-| SLVT share | at most 35% of cells | 4.5% | release-1.2 pass 2, b685218 (check_slvt) |
-| outline | frozen at RTL freeze | die 259.2 x 162.0 um (41,990.4 um2), core 254.88 x 157.68 um | release-1.2 pass 2, b685218 |
-| starting utilisation | 53% at freeze | 52.6% with the synthesis of this run | release-1.2 pass 2, b685218 (check_floorplan) |
-| routing overflow | none | 0 at global route | release-1.2 pass 2, b685218 |
-| power at SS, workload | reported | 41.4 mW | release-1.2 pass 2, b685218 |
-| static IR drop per rail at SS | 2.5% | 2.16% on VDD, 2.18% on VSS | release-1.2 pass 2, b685218 |
-| clock slew at TT | at most 60 ps | 36.4 ps | release-1.2 pass 2, b685218 |
-| port skew of clk | at most 44.45 ps | 27.9 ps, worst corner | release-1.2 pass 2, b685218 |
-| DRC, LVS, antennas | clean | router 0 violations, sign-off DRC and LVS PASS, antenna N/A (no rules in the kit) | release-1.2 pass 2, b685218 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | not rebuilt from this run; release-1.0's views read back within 0.01 ps | release-1.0, 1810706 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup met, +17.5 ps worst, func at SS (sign-off, extracted) | release-1.3 pass 2, 59a86b3 |
+| hold at every corner | met | hold and removal met, +5.3 ps worst, shift at FF | release-1.3 pass 2, 59a86b3 |
+| stall paths by endpoint class | setup met at SS | clock-gate enables +337.8 ps, SRAM enables +326.2 ps, pipeline registers +439.7 ps, skid entries +148.3 ps (flow/timing.tcl, extracted) | release-1.3 pass 2, 59a86b3 |
+| decompose row, 1,024 pixels | at most 528 cycles | 512 cycles | release-1.3 pass 2, 59a86b3 (bench) |
+| reconstruct row, 1,024 pixels | at most 528 cycles | 512 cycles | release-1.3 pass 2, 59a86b3 (bench) |
+| decompose strip overhead | stated in doc/spec.rst | 3,117 cycles | release-1.3 pass 2, 59a86b3 (bench) |
+| bit-exact with random backpressure and starvation | required | all bench runs on the RTL, 24 of 24 gate-level runs on the synthesized and final netlists | release-1.3 pass 2, 59a86b3 |
+| size | about 50,000 cells, ceiling 100,000 | 51,144 logic cells, 53,879 in the synthesized netlist with buffers and ties | release-1.3 pass 2, 59a86b3 |
+| SLVT share | at most 35% of cells | 4.6% | release-1.3 pass 2, 59a86b3 (check_slvt) |
+| outline | frozen at RTL freeze | die 259.2 x 162.0 um (41,990.4 um2), core 254.88 x 157.68 um | release-1.3 pass 2, 59a86b3 |
+| starting utilisation | 53% at freeze | 52.6% with the synthesis of this run, 56.2% at the end | release-1.3 pass 2, 59a86b3 (check_floorplan, sign-off) |
+| routing overflow | none | 0 at global route | release-1.3 pass 2, 59a86b3 |
+| power at SS, workload | reported | 41.4 mW | release-1.3 pass 2, 59a86b3 |
+| static IR drop per rail at SS | 2.5% | 2.16% on VDD, 2.18% on VSS | release-1.3 pass 2, 59a86b3 |
+| clock slew at TT | at most 60 ps | 37.3 ps | release-1.3 pass 2, 59a86b3 |
+| port skew of clk | at most 44.45 ps | 27.9 ps, worst corner | release-1.3 pass 2, 59a86b3 |
+| DRC, LVS, antennas | clean | router 0 violations, sign-off DRC and LVS PASS, antenna N/A (no rules in the kit) | release-1.3 pass 2, 59a86b3 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | not yet rebuilt from this run; release-1.0's views read back within 0.01 ps | release-1.0, 1810706 |
 
 ## Closed and open
 
@@ -88,33 +81,23 @@ Closed:
   by a bench run, the short fabric reset (R3-1, R3-2) among them: a done or
   acknowledge in flight from before a fabric reset changes no register.
 - Synthesis that keeps every register under its RTL name
-  (runs/synthesis-3.rst) and removes the 139 registers that nothing reads.
-  The rtl item went from 75 registers reported in release 1.0 to one in
-  release 1.1 and to none on the final netlist of release-1.2 pass 1.
-- Floorplan, scan, clock tree, routing, ECO and GDS of run release-1.2 at the
-  frozen outline, with every item of sign-off but slack passing, rtl,
-  structure and clocks among them.
+  (runs/synthesis-3.rst) and removes the 139 registers that nothing reads, so
+  that the rtl item pairs every register of the final netlist.
+- Floorplan, scan, clock tree, routing, ECO and GDS of run release-1.3 at the
+  frozen outline, signed off with every item passing.
 - The output skid registers hang up to two clock tree levels higher, as far
-  as the port skew limit allows (one level in release-1.2), so the ready
-  inputs are no longer the block's worst paths (runs/release-1.1.rst,
-  runs/release-1.2.rst).
+  as the port skew limit allows, so the ready inputs are no longer the block's
+  worst paths (runs/release-1.1.rst, runs/release-1.2.rst).
 - The project's own checks on the final database (floorplan and scan targets,
   SLVT share, scan shift through all eight chains, four-state reset, stall
   paths by endpoint class), each seen to fail on its bad input, and
-  check-stitch on the stitched database.
+  check-stitch on the stitched database. `make signoff` now runs every own
+  check and every bad input even when one fails.
 
 Open:
 
-- slack, in signoff/pending: setup -10.7 ps at SS on four `u_box_pixel`
-  endpoints, whose start drives a chain of rebuffer cells, and removal -6.0
-  ps of `rst_n` into the reset synchronizer at FF in shift mode (release-1.2
-  pass 2).
-- Pass 2 resumed from its stopped stages in the same build folder, so no
-  single `make signoff` from an empty folder has run at b685218.
-- The `--release` run and the hand-off views of release 1.1 and 1.2 were not
-  made.
-- `make signoff` runs the own checks as one make target, so a failing check
-  stops the ones after it (pass 1 of release-1.2 stopped at four_state).
+- The plain run, the `--release` run and the hand-off views of release 1.3
+  had not reported at this commit.
 - Mutant 6 (a strip-end bit of output 0's first skid entry not cleared by a
   core reset) survives every bench run, the case of a core reset while
   that entry holds a strip end included. An entry is only read while it holds
@@ -128,9 +111,15 @@ Open:
 - The SRAM views are the kit's typical-only timing under a 10% derate, and the
   GDS holds the eight SRAMs as empty cells, since the kit ships no SRAM
   layout (doc/integration.rst).
-- doc/integration.rst still gives the figures of release 1.0 (pins, clock
-  insertion, port windows, power, scan chains and the read-back of the
-  views). The hand-off views were not rebuilt since.
+- No flow stage counts unrouted signal nets before sign-off. Pass 1's 17 open
+  nets were found only by sign-off's routing, lvs and parasitics items and by
+  the hand-off read-back.
+- The worst setup paths of the block start at the `odd_bank_q` select copies
+  of `u_box_pixel` and `u_box_coef` on the control-gate branches. The worst,
+  from `u_box_pixel.odd_bank_q[0]` to `total_5[11]` at +17.5 ps, launches 410
+  ps after the clock edge and captures at 322 ps (early arrival), so it loses
+  67 ps to skew after pessimism removal. The ECO round's threshold swaps close
+  these paths, and no step of the flow moves those leaves earlier.
 
 ## Layout of the repository
 
@@ -171,8 +160,11 @@ NumPy runs the reference model.
 | `python3 model/make_cases.py` | writes `tests/cases/` |
 | `python3 model/dbe_model.py --selftest` | checks the model's widths and the round trip |
 
-`.ci/run` (`make ci`) took 8 min 59 s from a clean clone with an empty
-build folder and an empty HOME at commit ed3ebda on the 15-core machine, beside
-the ECO stage of release-1.2 pass 2 at 8 threads, against the 20 minutes that CI aims at. `make signoff` from an empty build folder takes
-about 95 minutes at 8 threads (95 min 23 s for release-1.1 pass 2). `build/` holds every result and may be a link
+`.ci/run` (`make ci`) passed in 12 min 53 s from a clean clone with an empty
+build folder and an empty HOME at commit 59a86b3 on the 15-core machine, beside
+the clock tree and routing stages of release-1.3 pass 2 at 8 threads, against
+the 20 minutes that CI aims at (8 min 59 s at ed3ebda beside a lighter load).
+`make signoff` from an empty build folder takes 95 to 120 minutes at 8 threads
+(119 minutes to the verdict for release-1.3 pass 2, with CI and the hand-off
+views beside it). `build/` holds every result and may be a link
 to a cache folder.
