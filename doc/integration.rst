@@ -8,10 +8,11 @@ the fabric clock ``hclk`` at 4 ns. The ports, registers and stream protocol are 
 doc/interface.rst, and the arithmetic, floorplan and clocking in doc/spec.rst. These notes give
 what the SoC needs to place, connect, supply, clock and test the block.
 
-Every figure below names the run that made it. The present figures come from run release-1.0
-(runs/release-1.0.rst), the closing run. Its sign-off ended OPEN with 27 checks passed and one
-open, the register-by-register comparison of the final netlist with the RTL, so the block is not
-signed off (README.md).
+Every figure below names the run that made it. The present figures come from run release-1.3
+(runs/release-1.3.rst), the closing run. Its sign-off ended ``SIGNOFF PASS dbe: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record``, and the project's own checks on the
+final database passed, so the block is signed off. The worst setup slack is +17.5 ps at SS and the
+worst hold slack +5.3 ps at FF.
 
 Outline and orientation
 -----------------------
@@ -38,7 +39,7 @@ SoC's power and thermal maps, and to the merge of the SRAM layouts (see Hand-off
 The netlist is synthesized flat, so an instance name carries the RTL hierarchy with '.' as the
 separator inside one name (an escaped identifier in Verilog), and these notes use that form.
 
-.. list-table:: SRAM macros (release-1.0)
+.. list-table:: SRAM macros (release-1.3)
    :header-rows: 1
    :widths: 18 22 12 24 24
 
@@ -95,7 +96,7 @@ Each bus lies in bit order along its edge. The block was timed with every input 
 equivalent of a ``BUFx2_ASAP7_75t_L`` and every output driving 3 fF. These values are the
 integration assumption, and the SoC's real drivers and loads must be checked against them.
 
-The tables below hold the pins of the release-1.0 database. The command below, run from the
+The tables below hold the pins of the release-1.3 database. The command below, run from the
 repository's root, writes them again from a final database::
 
    openroad -no_init -no_splash -exit -threads 2 \
@@ -445,12 +446,12 @@ Keep-out
 
 The ISP's process and thermal monitor needs a keep-out inside the block. It is centred at 60% of
 the core width and 45% of its height and spans 12% by 15% of the core, with its south and north
-edges moved to the middle of a cell row. In release-1.0 it covers x 139.795 to 170.381 um and y
+edges moved to the middle of a cell row. In release-1.3 it covers x 139.795 to 170.381 um and y
 61.425 to 84.915 um (30.586 by 23.490 um).
 
 The block keeps the keep-out free of cells and macros and of every shape on M1 to M7, supply
 straps included. The floorplan cuts the rows there and sets a placement blockage and routing
-blockages on M1 to M7. On the release-1.0 database no instance overlaps the keep-out, and no signal
+blockages on M1 to M7. On the release-1.3 database no instance overlaps the keep-out, and no signal
 wire, via or supply shape on M1 to M7 lies in it. The M8 and M9 supply straps cross it.
 
 The abstract obstructs M1 to M7 over the whole block, so an SoC router puts nothing in the keep-out
@@ -487,18 +488,18 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The block's clock trees delay each clock from its port to the registers. The table gives that
-delay at each corner, measured on the release-1.0 database with its sign-off parasitics in the
+delay at each corner, measured on the release-1.3 database with its sign-off parasitics in the
 ``func`` mode, under the constraints' 5% OCV derates and with each clock port driven by a
 ``BUFx2_ASAP7_75t_L``. The delays count from the edge at that driver's input. At SS that edge
-reaches the ``clk`` pin 9.2 ps (early) to 11.8 ps (late) later and the ``hclk`` pin 27.2 to
-31.1 ps later. A register's arrival is taken midway between its early and late arrival, as
+reaches the ``clk`` pin 13.4 ps (early) to 16.4 ps (late) later and the ``hclk`` pin 26.3 to
+30.1 ps later. A register's arrival is taken midway between its early and late arrival, as
 sign-off takes it, and the mean equals sign-off's ``clock_arrival`` figure of the same run. The
 port skew is sign-off's figure for the registers at the ports, the largest distance of one of them
 from the mean, with a limit in the ``func`` mode of 44.45 ps on ``clk`` and 200 ps on ``hclk``.
 The ``shift`` mode uses the same trees and has the same figures. The load at the clock pins is
-3.1 to 3.7 fF on ``clk`` and 8.9 to 9.2 fF on ``hclk`` (SS, release-1.0).
+4.5 to 5.0 fF on ``clk`` and 8.6 to 8.9 fF on ``hclk`` (SS, release-1.3).
 
-.. list-table:: Clock insertion delay (release-1.0)
+.. list-table:: Clock insertion delay (release-1.3)
    :header-rows: 1
    :widths: 10 9 12 22 14 33
 
@@ -510,40 +511,40 @@ The ``shift`` mode uses the same trees and has the same figures. The load at the
      - Reference register, early and late (ps)
    * - ``clk``
      - SS
-     - 361.2
-     - 336.4 to 404.8
-     - 21.6
-     - 334.8 and 387.6
+     - 364.0
+     - 335.4 to 411.6
+     - 27.9
+     - 336.6 and 391.3
    * - ``clk``
      - TT
-     - 272.6
-     - 252.6 to 316.3
-     - 24.5
-     - 252.6 and 292.7
+     - 274.0
+     - 253.0 to 312.5
+     - 21.6
+     - 254.8 and 293.2
    * - ``clk``
      - FF
-     - 221.9
-     - 204.2 to 266.5
-     - 26.6
-     - 206.5 and 237.2
+     - 222.6
+     - 206.3 to 255.7
+     - 23.1
+     - 207.2 and 238.0
    * - ``hclk``
      - SS
-     - 134.6
-     - 130.1 to 148.6
-     - 14.1
-     - 125.0 and 144.6
+     - 134.0
+     - 129.4 to 146.6
+     - 12.6
+     - 124.9 and 143.2
    * - ``hclk``
      - TT
-     - 99.4
-     - 95.5 to 111.7
-     - 12.2
-     - 92.3 and 106.6
+     - 99.0
+     - 95.8 to 109.5
+     - 10.4
+     - 92.0 and 106.2
    * - ``hclk``
      - FF
-     - 79.9
-     - 76.2 to 90.8
-     - 10.9
-     - 74.2 and 85.5
+     - 79.4
+     - 76.7 to 88.5
+     - 9.1
+     - 73.8 and 84.9
 
 Port budgets
 ~~~~~~~~~~~~
@@ -556,7 +557,7 @@ the windows below, counted from the clock edge as the insertion delay counts it.
 reference register's late and early arrival from the table above, T is the clock period, and
 27 ps and 8 ps are the setup and hold uncertainty.
 
-.. list-table:: Windows at the pins (release-1.0, ps after the clock edge)
+.. list-table:: Windows at the pins (release-1.3, ps after the clock edge)
    :header-rows: 1
    :widths: 34 22 12 12 12
 
@@ -567,50 +568,50 @@ reference register's late and early arrival from the table above, T is the clock
      - FF
    * - ``s*_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``, ``scan_in[6:0]`` (in)
      - arrive by L + 400
-     - 787.6
-     - 692.7
-     - 637.2
+     - 791.3
+     - 693.2
+     - 638.0
    * - ``m*_axis_tready`` (in)
      - arrive by L + 445
-     - 832.6
-     - 737.7
-     - 682.2
+     - 836.3
+     - 738.2
+     - 683.0
    * - every ``clk`` input above
      - held until E
-     - 334.8
-     - 252.6
-     - 206.5
+     - 336.6
+     - 254.8
+     - 207.2
    * - ``m*_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``, ``s*_axis_tready``, ``scan_out[6:0]``
        (out)
      - valid by T + L - 356 - 27
-     - 893.6
-     - 798.7
-     - 743.2
+     - 897.3
+     - 799.2
+     - 744.0
    * - every ``clk`` output above
      - held until E + 8
-     - 342.8
-     - 260.6
-     - 214.5
+     - 344.6
+     - 262.8
+     - 215.2
    * - AHB-Lite inputs, ``hresetn``, ``scan_in[7]`` (in)
      - arrive by L + 2000
-     - 2144.6
-     - 2106.6
-     - 2085.5
+     - 2143.2
+     - 2106.2
+     - 2084.9
    * - every ``hclk`` input above
      - held until E
-     - 125.0
-     - 92.3
-     - 74.2
+     - 124.9
+     - 92.0
+     - 73.8
    * - ``hrdata``, ``hreadyout``, ``hresp``, ``irq_done``, ``scan_out[7]`` (out)
      - valid by T + L - 2000 - 27
-     - 2117.6
-     - 2079.6
-     - 2058.5
+     - 2116.2
+     - 2079.2
+     - 2057.9
    * - every ``hclk`` output above
      - held until E + 8
-     - 133.0
-     - 100.3
-     - 82.2
+     - 132.9
+     - 100.0
+     - 81.8
 
 The SoC keeps the whole of each budget on its own side when it clocks its interface registers at
 the block's reference arrival, that is, when it delivers each clock to the block's pin earlier
@@ -682,7 +683,7 @@ strap of the block at both its south and its north end, for instance by continui
 across the edges at their width and place. A grid that feeds fewer or other points needs the
 block's drop analysed again with those points (the power sources in signoff/dbe.toml).
 
-.. list-table:: Power and static IR drop at SS, workload run (release-1.0)
+.. list-table:: Power and static IR drop at SS, workload run (release-1.3)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -690,7 +691,7 @@ block's drop analysed again with those points (the power sources in signoff/dbe.
      - Value
      - Limit
    * - power, standard cells and SRAMs
-     - 41.7 mW
+     - 41.4 mW
      -
    * - of which SRAMs
      - 14.1 mW
@@ -699,15 +700,15 @@ block's drop analysed again with those points (the power sources in signoff/dbe.
      - 66 mA
      -
    * - static IR drop, ``VDD``
-     - 2.24% (14.1 mV)
+     - 2.16% (13.6 mV)
      - 2.5% (15.75 mV)
    * - static IR drop, ``VSS``
-     - 2.22% (14.0 mV)
+     - 2.18% (13.7 mV)
      - 2.5% (15.75 mV)
 
 The power is that of the testbench's workload run on the final netlist, computed with the SS
 Liberty and the extracted parasitics. The SRAMs count at the specification's 2.5 mW for each
-256x256 macro and 1.0 mW for each smaller one, 14 mW in all, plus 0.10 mW of switching on their
+256x256 macro and 1.0 mW for each smaller one, 14 mW in all, plus 0.11 mW of switching on their
 output nets. The current is the power over 0.63 V.
 
 The 2.5% limit is the block's own share of the supply drop, measured from the feed points. The
@@ -751,12 +752,14 @@ full-frame result, and any blending across the overlap is left to the SoC.
 Scan and test
 -------------
 
-Of the block's 9,257 flops, 9,234 are scan flops, stitched into 8 chains by location. The other
-23 belong to the reset and crossing synchronizers. The scan stage keeps 21 of them plain as
-synchronizer stages, and the two stages of the ``rst_n`` synchronizer clear asynchronously, which
-no scan flop of the kit can. No chain mixes the two clocks, so no lockup latch is needed.
+Of the block's 9,499 flops in release-1.3, 9,476 are scan flops, stitched into 8 chains by
+location. The other 23 belong to the reset and crossing synchronizers. The scan stage keeps 21 of
+them plain, the synchronizer stages with the reset synchronizer's release flop and stretch
+counter, and the two stages of the ``rst_n`` synchronizer clear asynchronously, which no scan flop
+of the kit can. No chain mixes the two clocks, so no lockup
+latch is needed.
 
-.. list-table:: Scan chains (release-1.0)
+.. list-table:: Scan chains (release-1.3)
    :header-rows: 1
    :widths: 14 14 18 27 27
 
@@ -765,19 +768,14 @@ no scan flop of the kit can. No chain mixes the two clocks, so no lockup latch i
      - Flops
      - Input
      - Output
-   * - 0
+   * - 0 to 6
      - ``clk``
-     - 1,303
-     - ``scan_in[0]``
-     - ``scan_out[0]``
-   * - 1 to 6
-     - ``clk``
-     - 1,304 each
-     - ``scan_in[1]`` to ``scan_in[6]``
-     - ``scan_out[1]`` to ``scan_out[6]``
+     - 1,338 each
+     - ``scan_in[0]`` to ``scan_in[6]``
+     - ``scan_out[0]`` to ``scan_out[6]``
    * - 7
      - ``hclk``
-     - 107
+     - 110
      - ``scan_in[7]``
      - ``scan_out[7]``
 
@@ -791,7 +789,7 @@ each chain is written by the stitch stage to build/flow/reports/asap7/dbe/base/s
 In the ``shift`` mode the scan ports keep the budgets of their clock's functional ports (400 ps in
 and 356 ps out on ``clk``, 2.0 ns each way on ``hclk``), and ``rst_n`` has a 2.0 ns input budget
 on ``clk``. The block's constraints have no separate capture mode. The project's scan shift
-simulation passed through all eight chains (9,234 flops) on the release-1.0 database.
+simulation passed through all eight chains (9,476 flops) on the release-1.3 database.
 
 Hand-off views
 --------------
@@ -845,7 +843,7 @@ them back. The views are build results and none is committed.
        ``FF`` before the file is read
 
 The kit has one extraction rule set, so the three SPEF files hold the same parasitics, as
-sign-off's three extractions of release-1.0 do.
+sign-off's three extractions of release-1.3 do.
 
 The read-back takes the views as an integrator does. OpenROAD reads the abstract with the kit's
 technology, checks its outline, obstructions and supply pins, compares its signal pins with the
@@ -857,12 +855,14 @@ clock-to-output delays must fall from SS to TT to FF. ``make handoff-bad`` passe
 read-back fails on each of three faulty sets of views, one without ``dbe_SS.lib``, one with
 ``dbe_SS.spef`` cut after 20,000 nets and one with the core clock 10 ps faster in ``dbe_func.sdc``.
 
-In the read-back of release-1.0 the worst setup slack at SS is that of the ``func`` mode and the
-worst hold slack at FF that of the ``shift`` mode (table below), and both equal sign-off's within
-0.01 ps. The longest clock-to-output delay of each model at 3 fF is 788.7 ps at SS, 578.8 ps at TT
-and 467.0 ps at FF.
+In the read-back of release-1.3 the abstract passed its checks and the trial route reached all
+253 signal pins without a violation. Each Liberty model was read in its shell, and its longest
+clock-to-output delay at 3 fF is 806.7 ps at SS, 589.5 ps at TT and 469.6 ps at FF, which fall in
+the required order. The worst setup slack at SS is that of the ``func`` mode and the worst hold
+slack at FF that of the ``shift`` mode (table below), both equal to sign-off's within 0.01 ps.
+``make handoff-bad`` passed, because the read-back rejected each of the three faulty sets of views.
 
-.. list-table:: Read-back and sign-off slack (release-1.0, ps)
+.. list-table:: Read-back and sign-off slack (release-1.3, ps)
    :header-rows: 1
    :widths: 12 10 19 19 20 20
 
@@ -874,34 +874,35 @@ and 467.0 ps at FF.
      - Hold, sign-off
    * - ``func``
      - SS
-     - +10.59
-     - +10.59
-     - +22.38
-     - +22.38
+     - +17.48
+     - +17.48
+     - +20.19
+     - +20.19
    * - ``func``
      - FF
-     - +189.68
-     - +189.68
-     - +11.17
-     - +11.17
+     - +208.46
+     - +208.46
+     - +11.12
+     - +11.12
    * - ``shift``
      - SS
-     - +269.04
-     - +269.04
-     - +46.90
-     - +22.38
+     - +289.31
+     - +289.30
+     - +21.95
+     - +20.19
    * - ``shift``
      - FF
-     - +536.23
-     - +536.23
-     - +10.52
-     - +10.52
+     - +540.89
+     - +540.89
+     - +5.30
+     - +5.30
 
 In the ``shift`` mode OpenSTA, reading the kit's clock-gate Liberty, leaves the registers behind
-the clock gates untimed, while sign-off times them. An integrator therefore reads another
-shift-mode hold slack at SS than sign-off, whose worst path there ends at a register behind the
-solver's clock gate. At FF both find the same worst path, the removal of ``rst_n`` at the reset
-synchronizer, which no clock gate drives.
+the clock gates untimed, while sign-off times them. In release-1.3 the read-back therefore gave
+another shift-mode hold slack at SS than sign-off, whose worst path there ends at the read-data
+capture register of ``u_ab_even``, behind that wrapper's clock gate. The read-back's +21.95 ps
+equals sign-off's removal slack of ``rst_n`` at the reset synchronizer at SS. At FF both found the
+same worst path, that removal of ``rst_n``, whose flops no clock gate drives.
 
 What rests on estimates
 -----------------------
@@ -912,7 +913,7 @@ What rests on estimates
   such path inside the Liberty models, is therefore an estimate.
 - The SRAM power is the specification's 2.5 mW for each 256x256 macro and 1.0 mW for each smaller
   one, because the kit's macro Liberty carries only a placeholder energy, which the views for
-  power and IR leave out. The 41.7 mW and both IR drop figures of release-1.0 rest on it.
+  power and IR leave out. The 41.4 mW and both IR drop figures of release-1.3 rest on it.
 - The eight fakeram macros are empty cells in the GDS, because the kit ships no SRAM layout, so
-  no DRC or LVS of release-1.0 covers their interiors.
+  no DRC or LVS of release-1.3 covers their interiors.
 - The kit has no antenna rules, so sign-off did not check antennas.
