@@ -50,6 +50,13 @@ Passes
        so its 17 nets keep their guides. ``SIGNOFF PASS dbe: 28 passed; not
        applicable: frozen, antenna, rebuilt, levels, faults, record``.
        signoff/pending is empty.
+   * - plain and release
+     - c1f9bb1
+     - On pass 2's database, after runs/signoff.csv was renewed from it, the
+       plain run ``signoff run signoff/dbe.toml -j 8`` and the release run
+       with ``--release``, each with its own ``--out``, side by side. Both
+       ended ``SIGNOFF PASS dbe: 29 passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults``, with record passing (18 of 18 figures).
 
 Pass 2 stages
 -------------
@@ -210,3 +217,28 @@ buffer and the synchronizer sit near (131, 39) um. The shift-mode hold repair
 put its buffer in the middle of that wire, where the estimate of the two new
 nets gave +22.8 ps and the block routed again in the ECO round gave -6.0 ps at
 sign-off. Buffers ahead of the RESETN pins carry the delay in cells instead.
+
+Hand-off views
+--------------
+
+``make handoff THREADS=4`` built the views from pass 2's final database in the
+same build folder and read them back, once runs/signoff.csv held pass 2's
+figures. ``make handoff-bad`` then ran the read-back on three bad view sets.
+
+::
+
+   trial route: 253 nets to the block's pins, no violation
+   dbe_SS.lib: 253 pins, clock to output at most 806.7 ps at 3 fF
+   dbe_TT.lib: 253 pins, clock to output at most 589.5 ps at 3 fF
+   dbe_FF.lib: 253 pins, clock to output at most 469.6 ps at 3 fF
+   setup  SS       17.48      17.48    -0.00  match
+   hold   FF        5.30       5.30    -0.00  match
+   clock to output in the models: SS 806.7, TT 589.5, FF 469.6 ps, in order
+   the read-back rejected the missing dbe_SS.lib, as it must
+   the read-back rejected the truncated dbe_SS.spef, as it must
+   the read-back rejected dbe_func.sdc with a faster core clock, as it must
+
+The read-back compares only setup at SS and hold at FF with the record. In
+shift mode at SS it reads hold +21.95 ps where sign-off reads +20.19 ps, since
+the netlist timing leaves the ``u_ab_even`` read-data capture registers behind
+their clock gate untimed. That difference is not checked.

@@ -35,8 +35,14 @@ than in the middle of its 140 um wire (ad76d6f). Pass 1 at 0407c0b met setup
 unrouted, so routing, lvs and parasitics failed. The shift-mode repair now
 routes its changes globally (59a86b3).
 
-The plain run against the renewed runs/signoff.csv, the `--release` run and
-the hand-off views of this run had not reported at this commit.
+On the same database, after runs/signoff.csv was renewed (c1f9bb1), the plain
+run `signoff run signoff/dbe.toml` and the release run with `--release` both
+ended `SIGNOFF PASS dbe: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`, with the record item passing. `make handoff` built the
+integration views from that database and read them back with the sign-off
+slack, and `make handoff-bad` rejected each bad view set. This is release 1.3,
+the first that signs off. Releases 1.0 to 1.2 were closing runs that did not
+(runs/release-1.0.rst to runs/release-1.2.rst).
 
 The RTL was frozen at commit b51254b and changed twice since, at 7a5abca for
 the failing short-fabric-reset case (R3-1 and R3-2) and at d87a75c for the
@@ -68,7 +74,7 @@ names another run. Later commits changed only the records.
 | clock slew at TT | at most 60 ps | 37.3 ps | release-1.3 pass 2, 59a86b3 |
 | port skew of clk | at most 44.45 ps | 27.9 ps, worst corner | release-1.3 pass 2, 59a86b3 |
 | DRC, LVS, antennas | clean | router 0 violations, sign-off DRC and LVS PASS, antenna N/A (no rules in the kit) | release-1.3 pass 2, 59a86b3 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | not yet rebuilt from this run; release-1.0's views read back within 0.01 ps | release-1.0, 1810706 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make handoff` and read back in OpenROAD and OpenSTA, setup +17.48 ps at SS and hold +5.30 ps at FF, equal to sign-off's; `make handoff-bad` rejected its three bad views | release-1.3 pass 2, 59a86b3 |
 
 ## Closed and open
 
@@ -96,8 +102,6 @@ Closed:
 
 Open:
 
-- The plain run, the `--release` run and the hand-off views of release 1.3
-  had not reported at this commit.
 - Mutant 6 (a strip-end bit of output 0's first skid entry not cleared by a
   core reset) survives every bench run, the case of a core reset while
   that entry holds a strip end included. An entry is only read while it holds
