@@ -1,5 +1,5 @@
 Release 1.3: the closing run after the setup and removal fixes
-=============================================================
+==============================================================
 
 This run answers the two slack misses of release 1.2. The clock tree stage
 removes the chains of rebuffer cells that setup repair strings, the ECO round
