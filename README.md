@@ -166,8 +166,10 @@ NumPy runs the reference model.
 
 `.ci/run` (`make ci`) passed in 12 min 53 s from a clean clone with an empty
 build folder and an empty HOME at commit 59a86b3 on the 15-core machine, beside
-the clock tree and routing stages of release-1.3 pass 2 at 8 threads, against
-the 20 minutes that CI aims at (8 min 59 s at ed3ebda beside a lighter load).
+the clock tree and routing stages of release-1.3 pass 2 at 8 threads, and in
+15 min 2 s at ee203e3 with the machine otherwise idle, against the 20 minutes
+that CI aims at (8 min 59 s at ed3ebda). What makes the times differ this much
+was not measured.
 `make signoff` from an empty build folder takes 95 to 120 minutes at 8 threads
 (119 minutes to the verdict for release-1.3 pass 2, with CI and the hand-off
 views beside it). `build/` holds every result and may be a link
