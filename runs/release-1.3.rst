@@ -102,7 +102,8 @@ Results
 
 Figures from the sign-off run of pass 2 on the final database with its
 extracted parasitics, and from the project's own checks on that database. The
-tool's summary lines of both passes are in runs/release-1.3/signoff-summary.txt.
+tool's summary lines of the rehearsal, both passes and the plain and release
+runs are in runs/release-1.3/signoff-summary.txt.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,7 @@ the detail and writes the band and the next level. A reconstruct pass
 upsamples the coarser result and adds the band, which returns the input
 exactly at unity gain. The block runs two pixels a cycle on AXI4-Stream ports
 at 1.125 GHz, takes its parameters over AHB-Lite, and is implemented flat on
-ASAP7 with about 50,650 logic cells and eight single-port SRAMs.
+ASAP7 with 51,144 logic cells (release 1.3) and eight single-port SRAMs.
 
 ![Layout of dbe](runs/layout.png)
 
