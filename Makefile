@@ -190,7 +190,8 @@ signoff: final views
 check: $(RESULTS)/3_3_place.odb
 	$(OPENROAD) -db $(RESULTS)/3_3_place.odb scripts/check_floorplan.tcl
 
-# The check must fail on a database with a macro moved into the keep-out.
+# The check must fail on a database with a macro moved into the keep-out, and on one with
+# release 1.3's keep-out, which was measured on the core.
 check-bad: $(RESULTS)/3_3_place.odb
 	@mkdir -p $(WORK_HOME)/bad
 	MISPLACED_DB=$(WORK_HOME)/bad/macro_in_keepout.odb $(OPENROAD) -db $(RESULTS)/3_3_place.odb scripts/misplace_macro.tcl
@@ -198,6 +199,12 @@ check-bad: $(RESULTS)/3_3_place.odb
 		echo "check_floorplan passed a macro in the keep-out"; exit 1; \
 	else \
 		echo "check_floorplan rejected the macro in the keep-out, as it must"; \
+	fi
+	OLD_KEEPOUT_DB=$(WORK_HOME)/bad/core_keepout.odb $(OPENROAD) -db $(RESULTS)/3_3_place.odb scripts/core_keepout.tcl
+	@if $(OPENROAD) -db $(WORK_HOME)/bad/core_keepout.odb scripts/check_floorplan.tcl; then \
+		echo "check_floorplan passed release 1.3's keep-out"; exit 1; \
+	else \
+		echo "check_floorplan rejected release 1.3's keep-out, as it must"; \
 	fi
 
 # scan stitching changes no connection but SI pins, scan port buffers and scan_out ties
@@ -208,6 +215,21 @@ check-stitch: $(RESULTS)/3_2_scan_stitch.odb
 
 check-stitch-bad: $(RESULTS)/3_2_scan_stitch.odb
 	! STITCH_BAD=1 $(STITCH) $(OPENROAD) scripts/check_stitch.tcl
+
+# every signal net of the final database routed to each of its terminals
+.PHONY: check-routes check-routes-bad
+check-routes: $(RESULTS)/6_final.odb
+	ROUTE_CHECK=routes $(OPENROAD) -db $(RESULTS)/6_final.odb scripts/check_routes.tcl
+
+# The check must fail on a copy of the final database with one net's wires destroyed.
+check-routes-bad: $(RESULTS)/6_final.odb
+	@mkdir -p $(WORK_HOME)/bad
+	UNROUTED_DB=$(WORK_HOME)/bad/unrouted_net.odb $(OPENROAD) -db $(RESULTS)/6_final.odb scripts/unroute_net.tcl
+	@if ROUTE_CHECK=routes $(OPENROAD) -db $(WORK_HOME)/bad/unrouted_net.odb scripts/check_routes.tcl; then \
+		echo "check_routes passed a net without wires"; exit 1; \
+	else \
+		echo "check_routes rejected the net without wires, as it must"; \
+	fi
 
 # continuous integration: the sources' sign-off checks beside the flow through placement,
 # then placed timing, early sign-off and the floorplan check side by side

@@ -687,7 +687,8 @@ Outline and size
 
 The outline was derived once, at RTL freeze, and is fixed from then on. It is a rectangle 1.6 times
 as wide as tall, sized so that the synthesized standard-cell area plus the macro area fill 53% of
-the core less the keep-out. The keep-out covers 0.12 x 0.15 = 1.8% of the core, so::
+the core less the keep-out. The keep-out covers 0.12 x 0.15 = 1.8% of the outline, and the
+formula takes it as 1.8% of the core, so::
 
    A_core = (A_cells + A_macros) / (0.53 * 0.982) = 1.921 * (A_cells + A_macros)
 
@@ -738,10 +739,33 @@ keep-out.
 Keep-out
 ~~~~~~~~
 
-The process and thermal monitor of the ISP needs a keep-out centred at 60% of the core width and
-45% of its height, spanning 12% of the width and 15% of the height, so it covers x from 0.54 to
-0.66 of W_core and y from 0.375 to 0.525 of H_core. It carries a full placement blockage and
-routing blockages on M1 to M7, power straps included. M8 and M9 may cross it.
+The process and thermal monitor of the ISP needs a keep-out centred at 60% of the outline's width
+and 45% of its height, spanning 12% of the width and 15% of the height. The outline is the die,
+259.2 x 162.0 um, so the keep-out covers x from 139.968 to 171.072 um and y from 60.750 to
+85.050 um (31.104 x 24.300 um). Its edges fall on the site grid (0.054 um) and on row boundaries,
+so no rounding moves them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - Blockage
+     - Rectangle (um)
+     - Reason
+   * - routing, M1 to M7
+     - x 139.968 to 171.072, y 60.615 to 85.185
+     - half a row beyond the south and north edges, so that the supply rails on those row
+       boundaries lie wholly inside and are cut, not half inside
+   * - placement, and rows cut
+     - x 139.968 to 171.072, y 60.480 to 85.320
+     - every row that the routing blockage touches
+
+M8 and M9 may cross the keep-out. The floorplan check fails when the placement blockage or the
+routing blockage on any of M1 to M7 does not contain the rectangle derived from the die, when a
+row or an instance reaches into it, or when a supply shape below M8 does. Release 1.3 measured the
+keep-out on the core instead and moved its south and north edges inward to the middle of a row,
+which left 0.69 um on the east, 0.68 um on the south and 0.14 um on the north of the required
+area open.
 
 Macro placement
 ~~~~~~~~~~~~~~~

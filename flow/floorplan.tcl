@@ -66,26 +66,21 @@ foreach {tie_cell tie_port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   repair_tie_fanout -separation 0 $tie_library/$tie_cell/$tie_port
 }
 
-# positions in the core
-proc core_x {share} {
-  return [expr {$::margin + $share * $::core_width}]
-}
-
-proc core_y {share} {
-  return [expr {$::margin + $share * $::core_height}]
-}
-
 # keep-out for the process and thermal monitor
-# Its south and north edges are moved to the middle of their rows, at most 0.135 um, so that
-# no supply rail runs along an edge half inside it.
-proc mid_row {y} {
-  return [expr {$::margin + (floor(($y - $::margin) / 0.27) + 0.5) * 0.27}]
-}
-
-set keepout [list [core_x 0.54] [mid_row [core_y 0.375]] [core_x 0.66] [mid_row [core_y 0.525]]]
-lassign $keepout keep_x0 keep_y0 keep_x1 keep_y1
-set keepout_dbu [lmap value $keepout {um $value}]
-odb::dbBlockage_create $block {*}$keepout_dbu
+# It is derived from the die, centred at 60% of its width and 45% of its height and 12% by 15%
+# of it in size, which puts its edges on the site and row grid. The routing blockage reaches
+# half a row beyond the south and north edges, so that the supply rails on those row
+# boundaries lie wholly inside it and are cut, rather than half inside it. The placement
+# blockage and the cut rows cover every row that the routing blockage touches.
+set keep_x0 [expr {0.60 * $width - 0.06 * $width}]
+set keep_x1 [expr {0.60 * $width + 0.06 * $width}]
+set keep_y0 [expr {0.45 * $height - 0.075 * $height}]
+set keep_y1 [expr {0.45 * $height + 0.075 * $height}]
+set half_row 0.135
+set keepout_dbu [list [um $keep_x0] [um [expr {$keep_y0 - $half_row}]] [um $keep_x1] [um [expr {$keep_y1 + $half_row}]]]
+set placement_dbu [list [um $keep_x0] [um [expr {$keep_y0 - 2 * $half_row}]] [um $keep_x1] [um [expr {$keep_y1 + 2 * $half_row}]]]
+puts [format "keep-out x %.3f to %.3f um, y %.3f to %.3f um" $keep_x0 $keep_x1 $keep_y0 $keep_y1]
+odb::dbBlockage_create $block {*}$placement_dbu
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout_dbu
 }
@@ -116,7 +111,7 @@ proc cut_rows_at {x0 y0 x1 y1} {
   }
 }
 
-cut_rows_at {*}$keepout_dbu
+cut_rows_at {*}$placement_dbu
 
 # macros by bank
 # Macro pins lie on the left edge in M4. Each pair faces across a channel, the west bank
@@ -194,7 +189,7 @@ foreach inst $macros {
   if {[lindex $box 0] < [lindex $core 0] || [lindex $box 1] < [lindex $core 1] || [lindex $box 2] > [lindex $core 2] || [lindex $box 3] > [lindex $core 3]} {
     error "[$inst getName] lies outside the core"
   }
-  if {[overlap $box $keepout_dbu]} {
+  if {[overlap $box $placement_dbu]} {
     error "[$inst getName] overlaps the keep-out"
   }
   foreach other $macros {

@@ -39,36 +39,47 @@ foreach name {die core} {
   }
 }
 
-# keep-out, from the core: centre at 60% and 45%, 12% by 15%
-# The floorplan moves its south and north edges to the middle of a row, 0.135 um at most.
-set keepout [list [expr {$core_x0 + 0.54 * $core_width}] [expr {$core_y0 + 0.375 * $core_height}] \
-                  [expr {$core_x0 + 0.66 * $core_width}] [expr {$core_y0 + 0.525 * $core_height}]]
-set row_slack [expr {round(0.135 * $dbu) + 1}]
+# keep-out, from the die: centre at 60% and 45%, 12% by 15%
+# The placement blockage and the routing blockage on each of M1 to M7 must each contain it.
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set keepout [list [expr {round($die_x0 + 0.54 * $die_width)}] [expr {round($die_y0 + 0.375 * $die_height)}] \
+                  [expr {round($die_x0 + 0.66 * $die_width)}] [expr {round($die_y0 + 0.525 * $die_height)}]]
 set keepout_area [expr {[um [expr {[lindex $keepout 2] - [lindex $keepout 0]}]] * [um [expr {[lindex $keepout 3] - [lindex $keepout 1]}]]}]
+lassign [lmap value $keepout {um $value}] x0 y0 x1 y1
+puts [format "keep-out x %.3f to %.3f um, y %.3f to %.3f um" $x0 $x1 $y0 $y1]
 
-set blocked 0
+proc contains {outer inner} {
+  lassign $outer ox0 oy0 ox1 oy1
+  lassign $inner ix0 iy0 ix1 iy1
+  return [expr {$ox0 <= $ix0 && $oy0 <= $iy0 && $ox1 >= $ix1 && $oy1 >= $iy1}]
+}
+
+set blocked {}
 foreach blockage [$block getBlockages] {
-  lassign [corners [$blockage getBBox]] x0 y0 x1 y1
-  if {![$blockage isSoft] && $x0 <= [lindex $keepout 0] + 1 && $x1 >= [lindex $keepout 2] - 1 &&
-      $y0 <= [lindex $keepout 1] + $row_slack && $y1 >= [lindex $keepout 3] - $row_slack} {
-    set blocked 1
-    set keepout [list $x0 $y0 $x1 $y1]
+  set box [corners [$blockage getBBox]]
+  if {![$blockage isSoft] && [contains $box $keepout]} {
+    set blocked $box
   }
 }
-expect {$blocked} "no placement blockage covers the keep-out"
+expect {[llength $blocked]} "no placement blockage contains the keep-out"
 
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   set covered 0
   foreach obstruction [$block getObstructions] {
-    if {[[[$obstruction getBBox] getTechLayer] getName] eq $layer} {
-      lassign [corners [$obstruction getBBox]] x0 y0 x1 y1
-      if {$x0 <= [lindex $keepout 0] && $x1 >= [lindex $keepout 2] && $y0 <= [lindex $keepout 1] && $y1 >= [lindex $keepout 3]} {
-        set covered 1
-      }
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq $layer && [contains [corners [$obstruction getBBox]] $keepout]} {
+      set covered 1
     }
   }
-  expect {$covered} "no routing blockage covers the keep-out on $layer"
+  expect {$covered} "no routing blockage on $layer contains the keep-out"
 }
+
+foreach row [$block getRows] {
+  if {[overlap [corners [$row getBBox]] $keepout]} {
+    lappend failures "row [$row getName] reaches into the keep-out"
+  }
+}
+incr checked
 
 foreach inst [$block getInsts] {
   if {[$inst isPlaced] && [overlap [corners [$inst getBBox]] $keepout]} {
