@@ -120,13 +120,13 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.key
 cts: $(RESULTS)/4_cts.odb
 
 # global route, which stops on overflow or on timing too far from met
-$(eval $(call stage_key,global_route,$(BACKEND) flow/route.tcl $(RESULTS)/4_cts.odb))
+$(eval $(call stage_key,global_route,$(BACKEND) flow/route.tcl scripts/check_routes.tcl $(RESULTS)/4_cts.odb))
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.key
 	$(call openroad_stage,flow/route.tcl,5_1_grt,ROUTE_STEP=global)
 global_route: $(RESULTS)/5_1_grt.odb
 
 # detailed route and antennas
-$(eval $(call stage_key,route,$(BACKEND) flow/route.tcl $(RESULTS)/5_1_grt.odb))
+$(eval $(call stage_key,route,$(BACKEND) flow/route.tcl scripts/check_routes.tcl $(RESULTS)/5_1_grt.odb))
 $(RESULTS)/5_2_route.odb: $(STAMPS)/route.key
 	$(call openroad_stage,flow/route.tcl,5_2_route,ROUTE_STEP=detail)
 route: $(RESULTS)/5_2_route.odb
@@ -135,14 +135,14 @@ route: $(RESULTS)/5_2_route.odb
 # a new route of the whole block
 # The functional session reads the routed parasitics, whose nets at the shift buffers draw
 # warnings that a pin is not connected.
-$(eval $(call stage_key,eco,$(BACKEND) flow/eco_shift.tcl flow/eco.tcl $(RESULTS)/5_2_route.odb))
+$(eval $(call stage_key,eco,$(BACKEND) flow/eco_shift.tcl flow/eco.tcl scripts/check_routes.tcl $(RESULTS)/5_2_route.odb))
 $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.key
 	$(call openroad_stage,flow/eco_shift.tcl,5_3_eco_shift)
 	$(call openroad_stage,flow/eco.tcl,5_3_eco,ECO_SOURCE=5_2_route_shift.odb ECO_SPEF_SLOW=$(RESULTS)/5_2_route.spef ECO_SPEF_FAST=$(RESULTS)/5_2_route.spef)
 eco: $(RESULTS)/5_3_eco.odb
 
 # fill, final database, DEF, netlist, GDS, parasitics and picture
-$(eval $(call stage_key,final,$(BACKEND) flow/final.tcl $(RESULTS)/5_3_eco.odb))
+$(eval $(call stage_key,final,$(BACKEND) flow/final.tcl scripts/check_routes.tcl $(RESULTS)/5_3_eco.odb))
 $(RESULTS)/6_final.odb: $(STAMPS)/final.key
 	$(call openroad_stage,flow/final.tcl,6_final,FINAL_SOURCE=5_3_eco.odb)
 final: $(RESULTS)/6_final.odb
@@ -184,6 +184,7 @@ signoff: final views
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks-bad || status=1; \
 	$(MAKE) check-bad || status=1; \
+	$(MAKE) check-routes-bad || status=1; \
 	exit $$status
 
 # floorplan and scan targets on the placed database

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/backend.tcl
+source $::env(PROJECT_DIR)/scripts/check_routes.tcl
 
 # A timing ECO round on a routed database, 5_2_route.odb unless ECO_SOURCE names another.
 # Its result, 5_3_eco.odb, goes to final.tcl for fill, GDS and netlist.
@@ -120,6 +121,9 @@ foreach name [dict keys $changed] {
 puts "nets routed again: [dict size $changed]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
 
+# guides for every signal net
+check_routes guides
+
 # detailed route and antennas
 # A pin beside a new cell can lose its access points, and the router then stops on that
 # net (DRT-1231). The net loses its wires and guides are kept, and the route runs again.
@@ -166,6 +170,9 @@ if {[dict size $changed]} {
   }
   puts "detailed route violations: [drt::detailed_route_num_drvs]"
 }
+
+# a complete route for every signal net
+check_routes routes
 write_db $::env(RESULTS_DIR)/5_3_eco.odb
 
 # extracted timing, after the database is written

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/backend.tcl
+source $::env(PROJECT_DIR)/scripts/check_routes.tcl
 read_db $::env(RESULTS_DIR)/5_2_route.odb
 set_parasitic_models
 set_dont_use $dont_use
@@ -47,3 +48,7 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_shift_congestion.rpt
 report_shift_hold
 write_db $::env(RESULTS_DIR)/5_2_route_shift.odb
+
+# guides for every signal net
+# The check follows the write, so that a database that fails it is kept for inspection.
+check_routes guides

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/backend.tcl
+source $::env(PROJECT_DIR)/scripts/check_routes.tcl
 
 # The routed database comes from detailed routing, or from an ECO round on it.
 set source 5_2_route.odb
@@ -25,6 +26,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# a complete route for every signal net
+check_routes routes
 
 # database, DEF and netlist
 # These are written before extraction, which drops the router's patches from the database.

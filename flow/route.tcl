@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/backend.tcl
+source $::env(PROJECT_DIR)/scripts/check_routes.tcl
 
 if {$::env(ROUTE_STEP) eq "global"} {
   read_db $::env(RESULTS_DIR)/4_cts.odb
@@ -52,6 +53,10 @@ if {$::env(ROUTE_STEP) eq "global"} {
     repair_antennas -iterations 5
     check_placement -verbose
   }
+
+  # guides for every signal net
+  check_routes guides
+
   report_stage 5_1_grt
 
   # Detailed routing starts only from a global route with setup near met at SS and hold
@@ -82,6 +87,9 @@ while {[check_antennas] && $rounds < 3} {
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_route_antennas.rpt
 
 puts "detailed route violations: [drt::detailed_route_num_drvs]"
+
+# a complete route for every signal net
+check_routes routes
 write_db $::env(RESULTS_DIR)/5_2_route.odb
 
 # extracted timing
