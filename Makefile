@@ -30,7 +30,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all views synth floorplan scan_swap pdn global_place scan_stitch place timing congestion cts global_route route eco final checks checks-bad signoff check check-bad check-stitch check-stitch-bad ci ci-sources ci-layout ci-early clean FORCE
+.PHONY: census all views synth floorplan scan_swap pdn global_place scan_stitch place timing congestion cts global_route route eco final checks checks-bad signoff check check-bad check-stitch check-stitch-bad ci ci-sources ci-layout ci-early clean FORCE
 all: place timing check
 
 # Each stage reruns when the hash of its scripts, settings and input files changes, so a
@@ -207,6 +207,12 @@ check-bad: $(RESULTS)/3_3_place.odb
 	else \
 		echo "check_floorplan rejected release 1.3's keep-out, as it must"; \
 	fi
+
+# hold buffers by path class, power by group and clock arrival by branch, on the final database
+# with sign-off's SS parasitics, power and figures
+census: $(CHECK_DB)
+	CENSUS_DB=$(CHECK_DB) CENSUS_SPEF=build/signoff/dbe/parasitics/SS.spef CENSUS_SIGNOFF=build/signoff/dbe \
+		CENSUS_OUT=$(REPORTS)/census.txt $(OPENROAD) scripts/census.tcl
 
 # scan stitching changes no connection but SI pins, scan port buffers and scan_out ties
 # It runs by hand, since make signoff does not include it.
