@@ -260,8 +260,10 @@ clean:
 HANDOFF ?= $(CURDIR)/build/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
 HANDOFF_VIEWS := dbe.gds dbe.lef dbe.v dbe_supply.v $(HANDOFF_CORNERS:%=dbe_%.lib) $(HANDOFF_CORNERS:%=dbe_%.spef) dbe_func.sdc dbe_shift.sdc
 HANDOFF_TOLERANCE_PS ?= 2
+HANDOFF_SIGNOFF_REPORT ?= $(CURDIR)/build/signoff/dbe/report.json
 STA := sta -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: handoff handoff-bad
@@ -299,40 +301,56 @@ $(HANDOFF)/dbe_func.sdc $(HANDOFF)/dbe_shift.sdc &: $(HANDOFF_CORNERS:%=$(HANDOF
 $(HANDOFF)/dbe_%.lib: $(RESULTS)/6_final.odb flow/handoff.tcl $(HANDOFF)/dbe_func.sdc
 	$(call handoff_step,liberty,liberty_$*,HANDOFF_CORNER=$*)
 
+# what the final database leaves untimed in each mode, in a session of its own
+$(HANDOFF_WORK)/reference_%.txt: $(RESULTS)/6_final.odb scripts/check_handoff.tcl $(SDC)
+	@mkdir -p $(@D)
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_CHECK=reference HANDOFF_MODE=$* $(OPENROAD) scripts/check_handoff.tcl 2>&1 | tee $(HANDOFF_WORK)/reference_$*.log
+	@if grep -E "WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(HANDOFF_WORK)/reference_$*.log; then exit 1; fi
+
 # handoff_read_back FOLDER: the abstract in OpenROAD, each model and the netlist with its
-# parasitics and constraints in OpenSTA, then the slack against sign-off's recorded figures
+# parasitics and constraints in OpenSTA in every mode and corner, then the slack against
+# sign-off's report of the same database and the untimed objects against the final database's
 handoff_read_back = HANDOFF_DIR=$(1) HANDOFF_CHECK=lef $(OPENROAD) scripts/check_handoff.tcl \
 	$(foreach corner,$(HANDOFF_CORNERS),&& HANDOFF_DIR=$(1) HANDOFF_CHECK=liberty HANDOFF_CORNER=$(corner) $(STA) scripts/check_handoff.tcl) \
-	$(foreach corner,SS FF,$(foreach mode,func shift,&& HANDOFF_DIR=$(1) HANDOFF_CHECK=timing HANDOFF_CORNER=$(corner) HANDOFF_MODE=$(mode) $(STA) scripts/check_handoff.tcl)) \
-	&& HANDOFF_DIR=$(1) HANDOFF_CHECK=compare HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) $(STA) scripts/check_handoff.tcl
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),&& HANDOFF_DIR=$(1) HANDOFF_CHECK=timing HANDOFF_CORNER=$(corner) HANDOFF_MODE=$(mode) HANDOFF_REFERENCE=$(HANDOFF_WORK) $(STA) scripts/check_handoff.tcl)) \
+	&& HANDOFF_DIR=$(1) HANDOFF_CHECK=compare HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) HANDOFF_SIGNOFF_REPORT=$(HANDOFF_SIGNOFF_REPORT) $(STA) scripts/check_handoff.tcl
 
-$(HANDOFF_WORK)/read_back.txt: $(HANDOFF_VIEWS:%=$(HANDOFF)/%) scripts/check_handoff.tcl runs/signoff.csv
+$(HANDOFF_WORK)/read_back.txt: $(HANDOFF_VIEWS:%=$(HANDOFF)/%) $(HANDOFF_MODES:%=$(HANDOFF_WORK)/reference_%.txt) scripts/check_handoff.tcl runs/signoff.csv $(HANDOFF_SIGNOFF_REPORT)
 	( $(call handoff_read_back,$(HANDOFF)) ) 2>&1 | tee $(HANDOFF_WORK)/read_back.log
 
-# handoff_rejects FOLDER, WHAT: the read-back of FOLDER must fail
+# handoff_rejects FOLDER, WHAT, REASON: the read-back of FOLDER must fail, and its log name REASON
 define handoff_rejects
 	@if ( $(call handoff_read_back,$(1)) ) > $(1)/read_back.log 2>&1; then \
 		echo "the read-back passed $(2)"; exit 1; \
+	elif ! grep -q "$(3)" $(1)/read_back.log; then \
+		tail -n 1 $(1)/read_back.log; echo "the read-back rejected $(2), but not for $(3)"; exit 1; \
 	else \
 		tail -n 1 $(1)/read_back.log; echo "the read-back rejected $(2), as it must"; \
 	fi
 endef
 
-# The read-back must fail on a missing view, on a truncated one and on one that times
-# differently: the SS model left out, the SS parasitics cut after 20,000 nets, and the
-# functional constraints with the core clock 10 ps faster.
+# The read-back must fail on a missing view, on a truncated one and on ones that time
+# differently: the SS model left out, the SS parasitics cut after 20,000 nets, the functional
+# constraints with the core clock 10 ps faster, and the shift constraints as release 1.3 wrote
+# them, which leave the registers behind the clock gates untimed.
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 handoff-bad: $(HANDOFF_WORK)/read_back.txt
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)
 	for view in $(HANDOFF_VIEWS); do ln -s $(HANDOFF)/$$view $(HANDOFF_BAD)/$$view; done
 	rm $(HANDOFF_BAD)/dbe_SS.lib
-	$(call handoff_rejects,$(HANDOFF_BAD),the missing dbe_SS.lib)
+	$(call handoff_rejects,$(HANDOFF_BAD),the missing dbe_SS.lib,view dbe_SS.lib is missing)
 	ln -s $(HANDOFF)/dbe_SS.lib $(HANDOFF_BAD)/dbe_SS.lib
 	rm $(HANDOFF_BAD)/dbe_SS.spef
 	awk '/^\*D_NET/ && ++count > 20000 {exit} {print}' $(HANDOFF)/dbe_SS.spef > $(HANDOFF_BAD)/dbe_SS.spef
-	$(call handoff_rejects,$(HANDOFF_BAD),the truncated dbe_SS.spef)
+	$(call handoff_rejects,$(HANDOFF_BAD),the truncated dbe_SS.spef,has no parasitics for)
 	ln -sf $(HANDOFF)/dbe_SS.spef $(HANDOFF_BAD)/dbe_SS.spef
 	rm $(HANDOFF_BAD)/dbe_func.sdc
 	sed 's/-period 889 /-period 879 /' $(HANDOFF)/dbe_func.sdc > $(HANDOFF_BAD)/dbe_func.sdc
-	$(call handoff_rejects,$(HANDOFF_BAD),dbe_func.sdc with a faster core clock)
+	$(call handoff_rejects,$(HANDOFF_BAD),dbe_func.sdc with a faster core clock,setup slack of func at SS differs)
+	ln -sf $(HANDOFF)/dbe_func.sdc $(HANDOFF_BAD)/dbe_func.sdc
+	rm $(HANDOFF_BAD)/dbe_shift.sdc
+	mkdir -p $(HANDOFF_BAD)/work
+	for corner in $(HANDOFF_CORNERS); do ln -sf $(HANDOFF_WORK)/arrival_$$corner.txt $(HANDOFF_BAD)/work/; done
+	HANDOFF_DIR=$(HANDOFF_BAD) HANDOFF_STEP=constraints HANDOFF_WITHOUT_GATE_CASE=1 $(OPENROAD) flow/handoff.tcl > $(HANDOFF_BAD)/work/constraints.log 2>&1
+	$(call handoff_rejects,$(HANDOFF_BAD),dbe_shift.sdc as release 1.3 wrote it,untimed registers of shift)

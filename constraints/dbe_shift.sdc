@@ -16,6 +16,12 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# clock gates
+# SE is taken as 0 at the clock gates alone, because with SE held at 1 the timer keeps only the
+# kit ICG's falling arc and leaves every register behind a gate untimed, while the gate passes
+# every edge in shift. The timer warns at each gate that the value differs from the propagated 1.
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3 [all_outputs]

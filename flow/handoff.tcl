@@ -133,6 +133,9 @@ if {$::env(HANDOFF_STEP) eq "arrival"} {
 }
 
 # constraints of each mode, without the sign-off helper
+# HANDOFF_WITHOUT_GATE_CASE = 1 writes the shift constraints alone, without their clock-gate
+# section, as release 1.3 wrote them. They leave every register behind a clock gate untimed in
+# shift, and serve only as a bad view set that the read-back must reject.
 if {$::env(HANDOFF_STEP) eq "constraints"} {
   set table {}
   foreach corner {SS TT FF} {
@@ -141,10 +144,19 @@ if {$::env(HANDOFF_STEP) eq "constraints"} {
     close $channel
   }
 
-  foreach mode {func shift} {
+  set without_gate_case [expr {[info exists ::env(HANDOFF_WITHOUT_GATE_CASE)] && $::env(HANDOFF_WITHOUT_GATE_CASE)}]
+  foreach mode [expr {$without_gate_case ? "shift" : "func shift"}] {
     set channel [open $::env(PROJECT_DIR)/constraints/dbe_$mode.sdc]
     set lines [split [string trimright [read $channel]] \n]
     close $channel
+    if {$without_gate_case} {
+      set first [lsearch -exact $lines "# clock gates"]
+      set last [lsearch -exact -start [expr {max($first, 0)}] $lines ""]
+      if {$first < 0 || $last < 0} {
+        error "dbe_$mode.sdc has no clock-gate section to leave out"
+      }
+      set lines [lreplace $lines $first $last]
+    }
 
     set edges {}
     set view {}

@@ -35,6 +35,39 @@ proc netlist_shell {} {
   return [list $declarations [lsort $bits]]
 }
 
+# register clock pins that no clock reaches, registers whose clock launches nothing, and
+# endpoints without a required time, as names without escapes
+# A register behind a clock gate that passes only the falling edge keeps a clock at its pin, so
+# it is found by the missing arrival at its outputs.
+proc timing_gaps {} {
+  sta::redirect_string_begin
+  check_setup -verbose -no_clock -unconstrained_endpoints
+  set report [sta::redirect_string_end]
+  set gaps {unclocked {} untimed {} unconstrained {}}
+  set kind ""
+  foreach line [split $report \n] {
+    if {[regexp {^Warning: There (?:is|are) \d+ (unclocked|unconstrained)} $line -> kind]} {
+      continue
+    }
+    if {$kind ne "" && [regexp {^  (\S+)$} $line -> name]} {
+      dict lappend gaps $kind [string map {\\ {}} $name]
+    }
+  }
+
+  set launched {}
+  foreach pin [all_registers -output_pins] {
+    set register [string map {\\ {}} [regsub {/[^/]+$} [get_full_name $pin] {}]]
+    if {![dict exists $launched $register]} {
+      dict set launched $register 0
+    }
+    if {[get_property $pin arrival_max_rise] ne "-INF" || [get_property $pin arrival_max_fall] ne "-INF"} {
+      dict set launched $register 1
+    }
+  }
+  dict set gaps untimed [dict keys [dict filter $launched value 0]]
+  return [dict map {kind names} $gaps {lsort -unique $names}]
+}
+
 # every view present, then the abstract in OpenROAD with the kit's technology
 if {$::env(HANDOFF_CHECK) eq "lef"} {
   foreach view {dbe.gds dbe.lef dbe.v dbe_supply.v dbe_SS.lib dbe_TT.lib dbe_FF.lib dbe_SS.spef dbe_TT.spef dbe_FF.spef dbe_func.sdc dbe_shift.sdc} {
@@ -188,6 +221,28 @@ if {$::env(HANDOFF_CHECK) eq "liberty"} {
   close $channel
 }
 
+# what the final database leaves untimed in one mode, in the flow's own session at SS
+# The views may leave nothing more untimed in the same mode. These sets depend on the
+# constraints and the netlist, not on the corner.
+if {$::env(HANDOFF_CHECK) eq "reference"} {
+  set mode $::env(HANDOFF_MODE)
+  set corners slow
+  source $::env(FLOW_DIR)/libraries.tcl
+  read_db $::env(RESULTS_DIR)/6_final.odb
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(PROJECT_DIR)/constraints/dbe_$mode.sdc
+
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set gaps [timing_gaps]
+  puts [format "final database, %s at SS: setup %.2f ps, hold %.2f ps, %d unclocked register pins, %d untimed registers, %d unconstrained endpoints" \
+    $mode $setup $hold {*}[lmap kind {unclocked untimed unconstrained} {llength [dict get $gaps $kind]}]]
+  set channel [open $work/reference_$mode.txt w]
+  puts $channel $gaps
+  close $channel
+}
+
 # the netlist with its parasitics and constraints, in OpenSTA at one corner and mode
 if {$::env(HANDOFF_CHECK) eq "timing"} {
   set corner $::env(HANDOFF_CORNER)
@@ -243,46 +298,97 @@ if {$::env(HANDOFF_CHECK) eq "timing"} {
   report_checks -path_delay max -group_path_count 3 > $work/timing_${corner}_$mode.rpt
   report_checks -path_delay min -group_path_count 3 >> $work/timing_${corner}_$mode.rpt
   puts [format "%s %s: worst setup slack %.2f ps, worst hold slack %.2f ps" $mode $corner $setup $hold]
+
+  # untimed beyond the final database
+  set channel [open $::env(HANDOFF_REFERENCE)/reference_$mode.txt]
+  set reference [read $channel]
+  close $channel
+  set figures [list setup [format %.3f $setup] hold [format %.3f $hold]]
+  set channel [open $work/gaps_${corner}_$mode.txt w]
+  dict for {kind names} [timing_gaps] {
+    set known {}
+    foreach name [dict get $reference $kind] {
+      dict set known $name 1
+    }
+    set extra [lmap name $names {expr {[dict exists $known $name] ? [continue] : $name}}]
+    puts [format "%s %s: %d %s, %d of them beyond the final database%s" $mode $corner [llength $names] \
+      [dict get {unclocked "unclocked register pins" untimed "untimed registers" unconstrained "unconstrained endpoints"} $kind] \
+      [llength $extra] [expr {[llength $extra] ? ", such as [lindex $extra 0]" : ""}]]
+    lappend figures $kind [llength $extra]
+    foreach name $extra {
+      puts $channel "$kind $name"
+    }
+  }
+  close $channel
   set channel [open $work/timing_${corner}_$mode.txt w]
-  puts $channel [format "setup %.3f hold %.3f" $setup $hold]
+  puts $channel $figures
   close $channel
 }
 
-# slack against sign-off's, and the models' corners in order
-# Sign-off's figures are the worst over modes and corners, setup at SS and hold at FF. In
-# shift mode the kit's clock gate Liberty passes no clock while SE is held at 1, so OpenSTA
-# leaves the registers behind the gates untimed there, which sign-off times. A model written
-# with several corners loaded gets the slow corner's clock to output, which the order of the
-# three models shows.
+# slack against sign-off's in every mode and corner, and the models' corners in order
+# Sign-off's report must be that of the database the views come from, and its worst setup and
+# hold slack those of the record. A model written with several corners loaded gets the slow
+# corner's clock to output, which the order of the three models shows.
 if {$::env(HANDOFF_CHECK) eq "compare"} {
   set tolerance $::env(HANDOFF_TOLERANCE_PS)
+  set failures {}
+
+  # sign-off's report and record
+  set report $::env(HANDOFF_SIGNOFF_REPORT)
+  if {![file exists $report]} {
+    error "no sign-off report $report"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  if {![regexp {"figures":\s*\{([^{}]*)\}} $text -> body]} {
+    error "$report has no figures"
+  }
   set signoff {}
+  foreach {line figure value} [regexp -all -inline {"(\w+)":\s*(-?[0-9.eE+-]+)} $body] {
+    dict set signoff $figure $value
+  }
+  if {![regexp {"[^"]*/6_final\.odb":\s*"([0-9a-f]+)"} $text -> signed]} {
+    error "$report names no final database"
+  }
+  set database [lindex [exec sha256sum $::env(RESULTS_DIR)/6_final.odb] 0]
+  if {$signed ne $database} {
+    error "$report is of another database than $::env(RESULTS_DIR)/6_final.odb"
+  }
   set channel [open $::env(PROJECT_DIR)/runs/signoff.csv]
   foreach line [lrange [split [string trim [read $channel]] \n] 1 end] {
     lassign [split $line ,] level figure value
-    dict set signoff $figure $value
+    if {$figure in {setup_slack_ns hold_slack_ns} && abs($value - [dict get $signoff $figure]) > 1e-6} {
+      error "runs/signoff.csv has $figure $value and the sign-off report [dict get $signoff $figure]"
+    }
   }
   close $channel
 
-  set figures {}
-  foreach corner {SS FF} {
-    foreach mode {func shift} {
-      set channel [open $work/timing_${corner}_$mode.txt]
-      dict set figures $corner $mode [read $channel]
-      close $channel
-    }
-  }
+  # slack and untimed objects, mode by mode and corner by corner
   set rows {}
-  set failed 0
-  foreach {figure corner side} {setup_slack_ns SS setup hold_slack_ns FF hold} {
-    set expected [expr {1000 * [dict get $signoff $figure]}]
-    set measured [tcl::mathfunc::min {*}[lmap mode {func shift} {dict get $figures $corner $mode $side}]]
-    set difference [expr {$measured - $expected}]
-    set verdict [expr {abs($difference) <= $tolerance ? "match" : "MISMATCH"}]
-    if {$verdict ne "match"} {
-      set failed 1
+  foreach mode {func shift} {
+    foreach corner {SS TT FF} {
+      set channel [open $work/timing_${corner}_$mode.txt]
+      set measured [read $channel]
+      close $channel
+      set row [format "%-5s  %-6s" $mode $corner]
+      foreach side {setup hold} {
+        set expected [expr {1000 * [dict get $signoff ${side}_slack_${mode}_${corner}_ns]}]
+        set difference [expr {[dict get $measured $side] - $expected}]
+        append row [format "  %8.2f  %9.2f  %6.2f" $expected [dict get $measured $side] $difference]
+        if {abs($difference) > $tolerance} {
+          lappend failures "$side slack of $mode at $corner differs by [format %.2f $difference] ps"
+        }
+      }
+      set extra [lmap kind {unclocked untimed unconstrained} {dict get $measured $kind}]
+      append row [format "  %9d  %7d  %13d" {*}$extra]
+      foreach count $extra kind {"unclocked register pins" "untimed registers" "unconstrained endpoints"} {
+        if {$count} {
+          lappend failures "$count $kind of $mode at $corner that the final database times"
+        }
+      }
+      lappend rows $row
     }
-    lappend rows [format "%-6s %-3s %10.2f %10.2f %8.2f  %s" $side $corner $expected $measured $difference $verdict]
   }
 
   set models {}
@@ -294,22 +400,21 @@ if {$::env(HANDOFF_CHECK) eq "compare"} {
   lassign $models slow typical fast
   set order [expr {$slow > $typical && $typical > $fast ? "in order" : "OUT OF ORDER"}]
   if {$order ne "in order"} {
-    set failed 1
+    lappend failures "the models' clock to output is out of order"
   }
 
   set channel [open $work/read_back.txt w]
   foreach output [list stdout $channel] {
-    puts $output "check  corner  sign-off  read-back  difference (ps, tolerance $tolerance)"
+    puts $output [format "sign-off report of 6_final.odb %s, worst setup %.2f ps and hold %.2f ps as in runs/signoff.csv" \
+      [string range $database 0 11] [expr {1000 * [dict get $signoff setup_slack_ns]}] [expr {1000 * [dict get $signoff hold_slack_ns]}]]
+    puts $output [format "%-13s  %-27s  %-27s  %s" "" "setup, ps" "hold, ps" "untimed beyond the final database"]
+    puts $output "mode   corner  sign-off  read-back    diff  sign-off  read-back    diff  unclocked  untimed  unconstrained"
     puts $output [join $rows \n]
-    foreach mode {func shift} {
-      foreach corner {SS FF} {
-        puts $output [format "%s %s: setup %.2f ps, hold %.2f ps" $mode $corner {*}[lmap side {setup hold} {dict get $figures $corner $mode $side}]]
-      }
-    }
+    puts $output "slack tolerance $tolerance ps"
     puts $output [format "clock to output in the models: SS %.1f, TT %.1f, FF %.1f ps, %s" $slow $typical $fast $order]
   }
   close $channel
-  if {$failed} {
-    error "the views do not reproduce sign-off"
+  if {[llength $failures]} {
+    error "the views do not reproduce sign-off: [join $failures {; }]"
   }
 }
