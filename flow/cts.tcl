@@ -18,10 +18,14 @@ foreach inst $macros {
 # clock tree
 # BUFx12 throughout, with LVT for every buffer that the tree or its wire repair inserts. The
 # builder balances each clock-gate branch against the free registers with delay buffers.
+# Left to choose, the builder clustered about ten registers a leaf, and its 1,061 buffers
+# drew 7.45 mW at SS on the workload, 27% of the block less its macros (release 1.3). Leaves
+# of up to 30 registers within 60 um halve the buffers.
 set other_flavours {*_ASAP7_75t_R *_ASAP7_75t_SL}
 set_dont_use $other_flavours
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -repair_clock_nets -dont_use_dummy_load
 unset_dont_use $other_flavours
 set_dont_use $dont_use
 
@@ -215,91 +219,6 @@ proc split_long_leaves {limit} {
 }
 
 split_long_leaves 80
-estimate_parasitics -placement
-
-# SRAM clocks on the register tree
-# Each macro gets a clock buffer of its own. Its tap is found by walking up the register
-# tree from the clock input of the macro's pin gate, one buffer at a time, and the buffer
-# stands beside the tap's driver, so that the long wire to the macro loads the new buffer
-# and not the tree. The fakeram inputs need 50 ps of hold, so a macro clocked with its pin
-# registers takes about five hold buffers on every input, while one clocked too early loses
-# hold from its read data to the capture registers. The level with the larger of the two
-# smaller hold slacks is kept.
-proc worst_pin_slack {inst direction side} {
-  set worst 1e30
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == $direction"] {
-    if {[get_property $pin is_clock]} {
-      continue
-    }
-    set slack [get_property $pin slack_$side]
-    if {$slack ne "INF" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-proc tap_macro {buffer net} {
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect $net
-  set driver [[$net getFirstOutput] getInst]
-  lassign [$driver getLocation] x y
-  $buffer setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
-}
-
-set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
-set taps {}
-foreach inst $macros {
-  set bank [regsub {\.u_macro$} [$inst getName] {}]
-  set buffer [odb::dbInst_create $block $buffer_master $bank.macro_clock_buffer]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $bank.macro_clock]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  [$inst findITerm clk] connect $net
-
-  # candidate taps, from the pin gate's clock net up the tree's buffers
-  set gate [$block findInst $bank.u_pin_gate.u_cell]
-  set tap [[$gate findITerm CLK] getNet]
-  set chain [list $tap]
-  while {1} {
-    set driver [[$tap getFirstOutput] getInst]
-    set above [[$driver findITerm A] getNet]
-    if {![string match BUF* [[$driver getMaster] getName]] || [$above getFirstOutput] eq "NULL"} {
-      break
-    }
-    set tap $above
-    lappend chain $tap
-  }
-  dict set taps $inst [list $buffer $chain]
-}
-
-set best {}
-set deepest [tcl::mathfunc::max {*}[lmap {inst entry} $taps {llength [lindex $entry 1]}]]
-for {set level 0} {$level < min($deepest, 6)} {incr level} {
-  dict for {inst entry} $taps {
-    lassign $entry buffer chain
-    tap_macro $buffer [lindex $chain [expr {min($level, [llength $chain] - 1)}]]
-  }
-  estimate_parasitics -placement
-  dict for {inst entry} $taps {
-    set hold [expr {min([worst_pin_slack $inst input min], [worst_pin_slack $inst output min])}]
-    set setup [expr {min([worst_pin_slack $inst input max], [worst_pin_slack $inst output max])}]
-    puts [format "%s tap level %d: worst hold %.1f ps, worst setup %.1f ps" [$inst getName] $level $hold $setup]
-    if {$setup > 100 && (![dict exists $best $inst] || $hold > [lindex [dict get $best $inst] 1])} {
-      dict set best $inst [list $level $hold]
-    }
-  }
-}
-
-dict for {inst entry} $taps {
-  lassign $entry buffer chain
-  set level [expr {[dict exists $best $inst] ? [lindex [dict get $best $inst] 0] : 0}]
-  set tap [lindex $chain [expr {min($level, [llength $chain] - 1)}]]
-  tap_macro $buffer $tap
-  puts "[$inst getName] clocked from [$tap getName], $level levels above its pin gate"
-}
 estimate_parasitics -placement
 
 # legal placement of the tree, and the branches once more
@@ -517,6 +436,296 @@ estimate_parasitics -placement
 set offsets [dict values [port_offsets $port_pins $target]]
 puts [format "port registers %d, from %+.1f to %+.1f ps about the mean" [llength $offsets] \
   [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+
+# SRAM clocks on the register tree
+# Each macro gets a clock buffer of its own. Its tap is found by walking up the register
+# tree from the clock input of the macro's pin gate, one buffer at a time, and the buffer
+# stands beside the tap's driver, so that the long wire to the macro loads the new buffer
+# and not the tree. The fakeram inputs need 50 ps of hold, so a macro clocked with its pin
+# registers takes about five hold buffers on every input, while one clocked too early loses
+# hold from its read data to the capture registers. The level with the least hold deficit,
+# summed over all the macro's pins below the repair's 10 ps margin, is kept, since that sum
+# follows the number of hold buffers that the repair will add. The macros are tapped after
+# the last balancing of the branches. Release 1.3 tapped them before it, balancing then moved
+# the pixel-stack pin gates a stage up, and those macros, clocked 17 ps after their pin
+# registers at FF, took 1,706 hold buffers on their inputs, three on nearly every one.
+proc worst_pin_slack {inst direction side} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == $direction"] {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    set slack [get_property $pin slack_$side]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc hold_deficit {inst margin} {
+  set deficit 0.0
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && $slack < $margin} {
+      set deficit [expr {$deficit + $margin - $slack}]
+    }
+  }
+  return $deficit
+}
+
+proc tap_macro {buffer net} {
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  $buffer setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+}
+
+set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set taps {}
+foreach inst $macros {
+  set bank [regsub {\.u_macro$} [$inst getName] {}]
+  set buffer [odb::dbInst_create $block $buffer_master $bank.macro_clock_buffer]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $bank.macro_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+
+  # candidate taps, from the pin gate's clock net up the tree's buffers
+  set gate [$block findInst $bank.u_pin_gate.u_cell]
+  set tap [[$gate findITerm CLK] getNet]
+  set chain [list $tap]
+  while {1} {
+    set driver [[$tap getFirstOutput] getInst]
+    set above [[$driver findITerm A] getNet]
+    if {![string match BUF* [[$driver getMaster] getName]] || [$above getFirstOutput] eq "NULL"} {
+      break
+    }
+    set tap $above
+    lappend chain $tap
+  }
+  dict set taps $inst [list $buffer $chain]
+}
+
+set best {}
+set deepest [tcl::mathfunc::max {*}[lmap {inst entry} $taps {llength [lindex $entry 1]}]]
+for {set level 0} {$level < min($deepest, 6)} {incr level} {
+  dict for {inst entry} $taps {
+    lassign $entry buffer chain
+    tap_macro $buffer [lindex $chain [expr {min($level, [llength $chain] - 1)}]]
+  }
+  estimate_parasitics -placement
+  dict for {inst entry} $taps {
+    set hold [expr {min([worst_pin_slack $inst input min], [worst_pin_slack $inst output min])}]
+    set deficit [hold_deficit $inst 10]
+    set setup [expr {min([worst_pin_slack $inst input max], [worst_pin_slack $inst output max])}]
+    puts [format "%s tap level %d: worst hold %.1f ps, hold deficit %.0f ps, worst setup %.1f ps" [$inst getName] \
+      $level $hold $deficit $setup]
+    if {$setup > 100 && (![dict exists $best $inst] || $deficit < [lindex [dict get $best $inst] 1])} {
+      dict set best $inst [list $level $deficit]
+    }
+  }
+}
+
+dict for {inst entry} $taps {
+  lassign $entry buffer chain
+  set level [expr {[dict exists $best $inst] ? [lindex [dict get $best $inst] 0] : 0}]
+  set tap [lindex $chain [expr {min($level, [llength $chain] - 1)}]]
+  tap_macro $buffer $tap
+  puts "[$inst getName] clocked from [$tap getName], $level levels above its pin gate"
+}
+estimate_parasitics -placement
+
+# pin registers a stage later
+# A macro far from the tree's trunk is clocked late by its own wire, so a higher tap does not
+# bring it earlier: the pixel-stack macros kept a deficit of one hold buffer on nearly every
+# input at their best tap. Their pin gate then gets a buffer ahead of it, which delays the pin
+# registers and leaves the macro on its tap, and a second one while the deficit stays above
+# 1,000 ps. A buffer stays where it lowers the hold deficit of the macro and of every register
+# of its bank together.
+proc bank_deficit {inst margin} {
+  set bank [regsub {\.u_macro$} [$inst getName] {}]
+  set deficit [hold_deficit $inst $margin]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" $bank.*] -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && $slack < $margin} {
+      set deficit [expr {$deficit + $margin - $slack}]
+    }
+  }
+  return $deficit
+}
+
+set pin_delay_limit 1000
+dict for {inst entry} $taps {
+  if {![dict exists $best $inst] || [lindex [dict get $best $inst] 1] < $pin_delay_limit} {
+    continue
+  }
+  set bank [regsub {\.u_macro$} [$inst getName] {}]
+  set gate [$block findInst $bank.u_pin_gate.u_cell]
+  set clock_pin [$gate findITerm CLK]
+  for {set stage 0} {$stage < 2} {incr stage} {
+    set before [bank_deficit $inst 10]
+    if {$before < $pin_delay_limit} {
+      break
+    }
+    set original [$clock_pin getNet]
+    set delay [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] $bank.clock_pin_delay_$stage]
+    set delayed [odb::dbNet_create $block $bank.clock_pin_delayed_$stage]
+    $delayed setSigType CLOCK
+    [$delay findITerm A] connect $original
+    [$delay findITerm Y] connect $delayed
+    $clock_pin disconnect
+    $clock_pin connect $delayed
+    $delay setLocation {*}[$gate getLocation]
+    $delay setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set after [bank_deficit $inst 10]
+    puts [format "%s: pin gate %d stages later, bank hold deficit %.0f ps to %.0f ps" $bank [expr {$stage + 1}] $before $after]
+    if {$after >= $before} {
+      $clock_pin disconnect
+      $clock_pin connect $original
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delayed
+      estimate_parasitics -placement
+      puts "$bank: last pin gate stage taken back"
+      break
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# scan chains by clock leaf
+# Shift paths run from each scan flop's QN to the next one's SI, and release 1.3 carried
+# 5,421 hold buffers on them, 72% of all its hold buffers, most on hops between flops of
+# different clock branches or leaves. Each chain keeps its flops, ends and domain, and is
+# ordered again so that the flops of one leaf follow each other: leaves in the order of
+# their flops' mean position in the chain as stitched, which follows location, and each
+# leaf's flops in their stitched order.
+proc chain_source {flop} {
+  set net [[$flop findITerm SI] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "SI of [$flop getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      return [list flop $inst]
+    }
+    if {[regexp {^scan_in_\d+_buffer$} [$inst getName]]} {
+      return [list port $net]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set following {}
+set heads {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lassign [chain_source $inst] kind source
+    if {$kind eq "flop"} {
+      dict set following [$source getName] $inst
+    } else {
+      dict set heads $inst $source
+    }
+  }
+}
+
+set chain_report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set chain_lines {}
+set hops_before 0
+set hops_after 0
+dict for {head head_net} $heads {
+  regexp {^scan_in_(\d+)_buffer$} [[[$head_net getFirstOutput] getInst] getName] -> index
+  set chain [list $head]
+  while {[dict exists $following [[lindex $chain end] getName]]} {
+    lappend chain [dict get $following [[lindex $chain end] getName]]
+  }
+  # The scan_out buffer can sit behind repair buffers on the tail's long wire. It is joined
+  # to the new tail directly, and the repair buffers are removed with the other unloaded ones.
+  set out_buffer [$block findInst scan_out_${index}_buffer]
+  if {$out_buffer eq "NULL"} {
+    error "chain $index has no scan_out_${index}_buffer"
+  }
+  set tail [[[[$out_buffer findITerm A] getNet] getFirstOutput] getInst]
+  while {[string match BUF* [[$tail getMaster] getName]]} {
+    set tail [[[[$tail findITerm A] getNet] getFirstOutput] getInst]
+  }
+  if {$tail ne [lindex $chain end]} {
+    error "chain $index does not end at scan_out_${index}_buffer"
+  }
+
+  # leaves by mean position
+  set positions {}
+  set leaf_of {}
+  set position 0
+  foreach flop $chain {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    dict lappend positions $leaf $position
+    dict set leaf_of $flop $leaf
+    incr position
+  }
+  set leaves [lsort -real -index 1 [lmap {leaf list} $positions {list $leaf [mean $list]}]]
+  set ordered {}
+  foreach entry $leaves {
+    foreach position [dict get $positions [lindex $entry 0]] {
+      lappend ordered [lindex $chain $position]
+    }
+  }
+  for {set i 1} {$i < [llength $chain]} {incr i} {
+    incr hops_before [expr {[dict get $leaf_of [lindex $chain $i]] ne [dict get $leaf_of [lindex $chain $i-1]]}]
+    incr hops_after [expr {[dict get $leaf_of [lindex $ordered $i]] ne [dict get $leaf_of [lindex $ordered $i-1]]}]
+  }
+
+  # stitching again
+  set net $head_net
+  foreach flop $ordered {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  [$out_buffer findITerm A] disconnect
+  [$out_buffer findITerm A] connect $net
+  dict set chain_lines $index "chain $index [llength $ordered] [lmap flop $ordered {$flop getName}]"
+}
+foreach index [lsort -integer [dict keys $chain_lines]] {
+  puts $chain_report [dict get $chain_lines $index]
+}
+close $chain_report
+puts "scan chains [dict size $heads]: hops between leaves $hops_before as stitched, $hops_after by leaf"
+
+# buffers left without load on the old shift paths
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] || [$inst findITerm Y] eq "NULL"} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0 && [$output getSigType] eq "SIGNAL"} {
+      puts "[$inst getName] left without load, removed"
+      set net_name [$output getName]
+      delete_instance [get_cells [$inst getName]]
+      delete_net [get_nets $net_name]
+      incr removed
+    }
+  }
+}
+estimate_parasitics -placement
 
 # timing repair at SS and FF
 # Setup is repaired to a small margin, since global routing moves it by a few ps either way.
