@@ -7,7 +7,9 @@ reported only faults that it could show with a failing case. The plan was then f
 below. Rows R2-1 to R2-4 are four further cases in the swap and reset protocol, settled when the
 specification was written, and held to the same standard. Rows R3-1 to R3-3 are changes to the
 RTL after freeze. R3-1 answers a failing bench case, R3-2 the same hazard in the other
-direction, and R3-3 a failing gate-level reset check.
+direction, and R3-3 a failing gate-level reset check. Rows R4-1 to R4-4 are defects that a reading
+of release 1.3's layout, hand-off views and run records found, answered in release 1.4 without an
+RTL change.
 
 Every row names what covers it. A bench run is named by its plusarg (``+test=NAME``) and passes
 when it prints ``BENCH PASS``. The floorplan check is ``scripts/check_floorplan.tcl``, which CI
@@ -199,3 +201,54 @@ every full run, and their figures are kept in runs/.
      - The active set's MODE bit resets to decompose with the core reset, and the active set's
        clock gate is open during the reset.
      - ``scripts/four_state`` on the synthesized and final netlists
+   * - R4-1
+     - serious
+     - The keep-out was measured on the core rather than on the outline, and its south and
+       north edges were moved inward to the middle of a row. Release 1.3 kept out x 139.795 to
+       170.381 um and y 61.425 to 84.915 um, which left 0.69 um on the east, 0.68 um on the
+       south and 0.14 um on the north of the required area open to cells and wires.
+     - The keep-out is derived from the die (x 139.968 to 171.072 um, y 60.750 to 85.050 um) and
+       rounded outward, the routing blockage half a row and the placement blockage a row beyond
+       the south and north edges (doc/spec.rst, Keep-out).
+     - ``scripts/check_floorplan.tcl``, which fails unless the placement blockage and the
+       routing blockage on each of M1 to M7 contain the rectangle derived from the die, and
+       ``make check-bad``, in which it rejects release 1.3's keep-out
+   * - R4-2
+     - serious
+     - The read-back of release 1.3's hand-off views found shift-mode hold at SS of +21.95 ps
+       where sign-off read +20.19 ps, because the views' netlist timing left the ``u_ab_even``
+       read-data capture registers behind their clock gate untimed. An SoC timing the block
+       from these views would not time those registers.
+     - The kit's clock-gate view gives its rising CLK to GCLK arc no condition and its falling
+       arcs conditions on SE, so with SE held at 1 the timer passed only falling edges and left
+       8,947 registers untimed in shift, in the flow's shift sessions as in the views. The shift
+       constraints take SE as 0 at the clock gates alone, which the hand-off SDC carries.
+     - ``make handoff``, whose read-back compares setup and hold in every mode and corner with
+       sign-off and fails on a register or endpoint that the final database's own timing times
+       and the views do not, and ``make handoff-bad``, in which it rejects release 1.3's views
+   * - R4-3
+     - moderate
+     - Release 1.3's first closing pass left the 17 nets of the shift-mode hold repair without
+       guides. No stage noticed, and only sign-off's routing, lvs and parasitics checks found
+       them, two hours later.
+     - ``scripts/check_routes.tcl`` runs inside the flow. It counts signal nets without guides
+       before each detailed route and nets whose wires do not join every terminal after each
+       detailed route and ECO session, and stops the stage on any.
+     - ``make check-routes-bad``, part of ``make signoff``, in which the check rejects a final
+       database with one net's wires destroyed. On release 1.3 pass 1 it names the 17 nets.
+   * - R4-4
+     - moderate
+     - The worst setup paths of release 1.3 start at the ``u_box_pixel.odd_bank_q`` select copies
+       on the control-gate branches (launch at 410 ps at SS) and end on the data-gate branch
+       (capture at 322 ps, early), and lose 67 ps to skew between the gate branches. The ECO
+       round closed them only by threshold swaps.
+     - Partly answered. The gate branches are still balanced by mean, so registers late in one
+       branch can launch into registers early in another. Moving the late launch register
+       ``u_box_coef.odd_bank_q[0]`` one tree stage earlier, tried at the clock tree stage of
+       release 1.4, lowered the worst setup slack there from +12.98 to +10.77 ps, so no such
+       step was adopted. The pin-gate delay of the pixel-stack macros moved their pin registers
+       later, which took the worst path of the trial before it (``u_box_pixel.square_sum_6[0]``
+       into ``u_ps_even``'s pin registers, 66 ps of skew) off the worst paths. The ECO round
+       repairs setup to 20 ps before its hold buffers.
+     - The setup slack at sign-off (at least +15 ps) and the clock arrival by branch in
+       ``make census``, both recorded in runs/release-1.4.rst

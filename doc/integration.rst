@@ -445,19 +445,21 @@ Keep-out
 --------
 
 The ISP's process and thermal monitor needs a keep-out inside the block. It is centred at 60% of
-the core width and 45% of its height and spans 12% by 15% of the core, with its south and north
-edges moved to the middle of a cell row. In release-1.3 it covers x 139.795 to 170.381 um and y
-61.425 to 84.915 um (30.586 by 23.490 um).
+the outline's width and 45% of its height and spans 12% by 15% of the outline, so it covers x
+139.968 to 171.072 um and y 60.750 to 85.050 um (31.104 by 24.300 um) of the 259.2 by 162.0 um
+die. Release 1.3 measured it on the core and left up to 0.69 um of that area open.
 
 The block keeps the keep-out free of cells and macros and of every shape on M1 to M7, supply
-straps included. The floorplan cuts the rows there and sets a placement blockage and routing
-blockages on M1 to M7. On the release-1.3 database no instance overlaps the keep-out, and no signal
-wire, via or supply shape on M1 to M7 lies in it. The M8 and M9 supply straps cross it.
+straps included. The routing blockages on M1 to M7 reach half a row beyond its south and north
+edges (y 60.615 to 85.185 um), so that the supply rails on those row boundaries are cut rather
+than left half inside. The placement blockage and the cut rows cover y 60.480 to 85.320 um. The
+M8 and M9 supply straps cross it. The floorplan check fails on any database whose blockages do
+not contain the rectangle derived from the die.
 
 The abstract obstructs M1 to M7 over the whole block, so an SoC router puts nothing in the keep-out
 on those layers, and the SoC's own M8 and M9 supply straps may cross it as the block's do. The
 keep-out also appears in the abstract as an obstruction rectangle of its own on each of M1 to M7,
-at the coordinates above, so that the SoC's tools and its thermal map can find it.
+that of the routing blockages above, so that the SoC's tools and its thermal map can find it.
 
 Clocks
 ------

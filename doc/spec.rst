@@ -924,8 +924,13 @@ Every flop except those of the reset and crossing synchronizers is replaced by a
 synthesis and stitched during placement into 8 chains, chains 0 to 6 on ``clk`` and chain 7 on
 ``hclk``. The chains of a domain are balanced in length, no chain mixes ``clk`` and ``hclk``, so
 no lockup latch is needed, and no chain ends on a synchronizer's first stage. ``scan_out`` is tied
-low in the RTL until the chains are stitched.
+low in the RTL until the chains are stitched. Once the clock tree is built, each chain keeps its
+flops and ends and is ordered so that the flops of one clock leaf follow each other, which keeps
+the shift paths' skew, and their hold buffers, small. The chain order of the final database is
+the one in the build's ``scan_chains.txt``.
 
 Clock gates are instantiated in the RTL behind ``dbe_clock_gate``, and ``scan_en`` drives the
-test enable (``SE``) of every one. SLVT cells are at most 35% of all cells, LVT is unrestricted,
+test enable (``SE``) of every one. In shift mode the constraints take ``SE`` as 0 at the gates
+themselves, because the kit's gate view, with ``SE`` held at 1, passes only falling edges to the
+timer and would leave every register behind a gate untimed. SLVT cells are at most 35% of all cells, LVT is unrestricted,
 and flops and clock buffers are LVT.
