@@ -194,3 +194,30 @@ run did not reach.
      - 0
      - 0
      - 9,169
+   * - release-1.4 trial A
+     - d87a75c
+     - release 1.3's scripts on the die-derived keep-out, clock tree and global route only, 3,934 hold buffers at global route, area without taps
+     - +1.7
+     - -
+     - +8.0
+     - 0
+     - -
+     - 8,910
+   * - release-1.4 trial D
+     - d87a75c
+     - the adopted clock tree changes, clock tree and global route only, 735 hold buffers at global route, area without taps
+     - +4.4
+     - -
+     - +8.1
+     - 0
+     - -
+     - 8,559
+   * - release-1.4 pass 1
+     - d87a75c
+     - whole flow of 43e1d3d from an empty build folder, SIGNOFF PASS with the record renewed
+     - +17.1
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 8,684

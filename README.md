@@ -8,40 +8,46 @@ the detail and writes the band and the next level. A reconstruct pass
 upsamples the coarser result and adds the band, which returns the input
 exactly at unity gain. The block runs two pixels a cycle on AXI4-Stream ports
 at 1.125 GHz, takes its parameters over AHB-Lite, and is implemented flat on
-ASAP7 with 51,144 logic cells (release 1.3) and eight single-port SRAMs.
+ASAP7 with 51,144 logic cells (release 1.4) and eight single-port SRAMs.
 
 ![Layout of dbe](runs/layout.png)
 
-The picture shows the final database of run release-1.3, pass 2: the pixel
+The picture shows the final database of run release-1.4, pass 1: the pixel
 stack pair in the north-west, the coefficient stack pair in the south-east,
 the band-delay and reduced-row macros along the north edge, the monitor
 keep-out (dark red) off centre, and the signal wiring over the logic.
 
-## Release 1.3 and sign-off
+## Release 1.4 and sign-off
 
-**The block is signed off.** Run release-1.3 pass 2 (runs/release-1.3.rst),
+**Release 1.4 is signed off.** Run release-1.4 pass 1 (runs/release-1.4.rst),
 `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of
-commit 59a86b3 in the project's usual place with an empty build folder, ended
+commit 43e1d3d in the project's usual place with an empty build folder, ended
 `SIGNOFF PASS dbe: 28 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults, record`, and the project's own checks passed on its final
-database, each bad input rejected. signoff/pending is empty.
+database, each bad input rejected. signoff/pending is empty, and the bench
+and its cases equal their locked copies.
 
-Release 1.3 answers the two slack misses of release 1.2. The clock tree stage
-removes the chains of rebuffer cells that setup repair strings (ca0b36e), the
-ECO round repairs setup to 20 ps before its hold buffers and new route, and the
-removal delay of `rst_n` sits in buffers beside the reset synchronizer rather
-than in the middle of its 140 um wire (ad76d6f). Pass 1 at 0407c0b met setup
-(+21.0 ps) and removal, but left the 17 nets of the shift-mode repair
-unrouted, so routing, lvs and parasitics failed. The shift-mode repair now
-routes its changes globally (59a86b3).
+Release 1.4 keeps the outline, the clock and the RTL of release 1.3. It
+derives the monitor keep-out from the die instead of the core (R4-1), makes
+the shift constraints and the hand-off views time the 8,947 registers behind
+the clock gates that they had left untimed in shift (R4-2), and checks every
+net's guides and routes after each routing session (R4-3). At the clock tree
+stage the leaves hold up to 30 registers, each scan chain is ordered by clock
+leaf, and the SRAM taps are chosen after the branches are balanced, with the
+pixel-stack pin gates a stage later. Against release 1.3 that cut the hold
+buffers from 7,540 to 2,449, power at SS on the workload from 41.4 to 38.2 mW
+and the cell area less macros from 9,169 to 8,684 um2, with setup at +17.1 ps
+and hold at +10.8 ps.
 
-On the same database, after runs/signoff.csv was renewed (c1f9bb1), the plain
+On the same database, after runs/signoff.csv was renewed (bd9a5d1), the plain
 run `signoff run signoff/dbe.toml` and the release run with `--release` both
 ended `SIGNOFF PASS dbe: 29 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults`, with the record item passing. `make handoff` built the
-integration views from that database and read them back with the sign-off
-slack, and `make handoff-bad` rejected each bad view set. This is release 1.3,
-the first that signs off. Releases 1.0 to 1.2 were closing runs that did not
+integration views from that database and read them back in every mode and
+corner, and `make handoff-bad` rejected each of its four bad view sets.
+
+Release 1.3 (runs/release-1.3.rst, commit 59a86b3) was the first release that
+signed off. Releases 1.0 to 1.2 were closing runs that did not
 (runs/release-1.0.rst to runs/release-1.2.rst).
 
 The RTL was frozen at commit b51254b and changed twice since, at 7a5abca for
@@ -51,30 +57,33 @@ and a core of 254.88 x 157.68 um.
 
 ## Targets and results
 
-Every figure below is from run release-1.3 pass 2 (runs/release-1.3.rst),
-with the RTL of commit d87a75c and the flow of commit 59a86b3, unless its row
-names another run. Later commits changed only the records.
+Every figure below is from run release-1.4 pass 1 (runs/release-1.4.rst),
+with the RTL of commit d87a75c and the flow of commit 43e1d3d, unless its row
+names another run. Later commits changed only the records and documents.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup met, +17.5 ps worst, func at SS (sign-off, extracted) | release-1.3 pass 2, 59a86b3 |
-| hold at every corner | met | hold and removal met, +5.3 ps worst, shift at FF | release-1.3 pass 2, 59a86b3 |
-| stall paths by endpoint class | setup met at SS | clock-gate enables +337.8 ps, SRAM enables +326.2 ps, pipeline registers +439.7 ps, skid entries +148.3 ps (flow/timing.tcl, extracted) | release-1.3 pass 2, 59a86b3 |
-| decompose row, 1,024 pixels | at most 528 cycles | 512 cycles | release-1.3 pass 2, 59a86b3 (bench) |
-| reconstruct row, 1,024 pixels | at most 528 cycles | 512 cycles | release-1.3 pass 2, 59a86b3 (bench) |
-| decompose strip overhead | stated in doc/spec.rst | 3,117 cycles | release-1.3 pass 2, 59a86b3 (bench) |
-| bit-exact with random backpressure and starvation | required | all bench runs on the RTL, 24 of 24 gate-level runs on the synthesized and final netlists | release-1.3 pass 2, 59a86b3 |
-| size | about 50,000 cells, ceiling 100,000 | 51,144 logic cells, 53,879 in the synthesized netlist with buffers and ties | release-1.3 pass 2, 59a86b3 |
-| SLVT share | at most 35% of cells | 4.6% | release-1.3 pass 2, 59a86b3 (check_slvt) |
-| outline | frozen at RTL freeze | die 259.2 x 162.0 um (41,990.4 um2), core 254.88 x 157.68 um | release-1.3 pass 2, 59a86b3 |
-| starting utilisation | 53% at freeze | 52.6% with the synthesis of this run, 56.2% at the end | release-1.3 pass 2, 59a86b3 (check_floorplan, sign-off) |
-| routing overflow | none | 0 at global route | release-1.3 pass 2, 59a86b3 |
-| power at SS, workload | reported | 41.4 mW | release-1.3 pass 2, 59a86b3 |
-| static IR drop per rail at SS | 2.5% | 2.16% on VDD, 2.18% on VSS | release-1.3 pass 2, 59a86b3 |
-| clock slew at TT | at most 60 ps | 37.3 ps | release-1.3 pass 2, 59a86b3 |
-| port skew of clk | at most 44.45 ps | 27.9 ps, worst corner | release-1.3 pass 2, 59a86b3 |
-| DRC, LVS, antennas | clean | router 0 violations, sign-off DRC and LVS PASS, antenna N/A (no rules in the kit) | release-1.3 pass 2, 59a86b3 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make handoff` and read back in OpenROAD and OpenSTA, setup +17.48 ps at SS and hold +5.30 ps at FF, equal to sign-off's; `make handoff-bad` rejected its three bad views | release-1.3 pass 2, 59a86b3 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup met, +17.1 ps worst, func at SS (sign-off, extracted) | release-1.4 pass 1, 43e1d3d |
+| hold at every corner | met | hold and removal met, +10.8 ps worst, func and shift at FF | release-1.4 pass 1, 43e1d3d |
+| stall paths by endpoint class | setup met at SS | clock-gate enables +343.9 ps, SRAM enables +361.0 ps, pipeline registers +477.3 ps, skid entries +147.9 ps (flow/timing.tcl, extracted) | release-1.4 pass 1, 43e1d3d |
+| decompose row, 1,024 pixels | at most 528 cycles | 512 cycles | release-1.4 pass 1, 43e1d3d (bench) |
+| reconstruct row, 1,024 pixels | at most 528 cycles | 512 cycles | release-1.4 pass 1, 43e1d3d (bench) |
+| decompose strip overhead | stated in doc/spec.rst | 3,117 cycles | release-1.4 pass 1, 43e1d3d (bench) |
+| bit-exact with random backpressure and starvation | required | all bench runs on the RTL, 24 of 24 gate-level runs on the synthesized and final netlists | release-1.4 pass 1, 43e1d3d |
+| size | about 50,000 cells, ceiling 100,000 | 51,144 logic cells, 53,879 in the synthesized netlist with buffers and ties, 57,268 placed | release-1.4 pass 1, 43e1d3d |
+| SLVT share | at most 35% of cells | 5.0% | release-1.4 pass 1, 43e1d3d (check_slvt) |
+| outline | frozen at RTL freeze | die 259.2 x 162.0 um (41,990.4 um2), core 254.88 x 157.68 um | release-1.4 pass 1, 43e1d3d |
+| keep-out | centred at 60% and 45% of the outline, 12% by 15% of it | x 139.968 to 171.072 um, y 60.750 to 85.050 um, contained by the placement blockage and the routing blockages on M1 to M7 | release-1.4 pass 1, 43e1d3d (check_floorplan) |
+| starting utilisation | 53% at freeze | 52.6% with the synthesis of this run, 55.0% at the end | release-1.4 pass 1, 43e1d3d (check_floorplan, sign-off) |
+| routing overflow | none | 0 at global route | release-1.4 pass 1, 43e1d3d |
+| power at SS, workload | release 1.4: at most 39.3 mW | 38.2 mW (release 1.3: 41.4 mW) | release-1.4 pass 1, 43e1d3d |
+| hold buffers | release 1.4: at most half of release 1.3's 7,540 | 2,449 | release-1.4 pass 1, 43e1d3d (make census) |
+| cell area less macros | release 1.4: at least 4% below release 1.3's 9,169 um2 | 8,684 um2, 5.3% below | release-1.4 pass 1, 43e1d3d |
+| static IR drop per rail at SS | 2.5% | 1.99% on VDD, 1.97% on VSS | release-1.4 pass 1, 43e1d3d |
+| clock slew at TT | at most 60 ps | 51.1 ps | release-1.4 pass 1, 43e1d3d |
+| port skew of clk | at most 44.45 ps | 22.0 ps, worst corner | release-1.4 pass 1, 43e1d3d |
+| DRC, LVS, antennas | clean | router 0 violations, sign-off DRC and LVS PASS, antenna N/A (no rules in the kit) | release-1.4 pass 1, 43e1d3d |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make handoff` and read back in both modes at SS, TT and FF, every setup and hold figure within 0.01 ps of sign-off's and no register or endpoint untimed that the final database times; `make handoff-bad` rejected its four bad view sets | release-1.4 pass 1, 43e1d3d |
 
 ## Closed and open
 
@@ -89,8 +98,17 @@ Closed:
 - Synthesis that keeps every register under its RTL name
   (runs/synthesis-3.rst) and removes the 139 registers that nothing reads, so
   that the rtl item pairs every register of the final netlist.
-- Floorplan, scan, clock tree, routing, ECO and GDS of run release-1.3 at the
-  frozen outline, signed off with every item passing.
+- Floorplan, scan, clock tree, routing, ECO and GDS of run release-1.4 at the
+  frozen outline, signed off with every item passing, and its power, hold
+  buffer and area targets met (runs/release-1.4.rst).
+- The keep-out is derived from the die, and the floorplan check fails on any
+  database whose blockages do not contain it, release 1.3's among them (R4-1).
+- The shift constraints and the hand-off SDC time the registers behind the
+  clock gates, and the read-back compares every mode and corner with sign-off
+  and fails on any register that the views leave untimed (R4-2).
+- Every detailed route and ECO session ends with a route check, and every
+  global route and ECO session with a guide check, which stop the flow on any
+  open or unguided net (R4-3).
 - The output skid registers hang up to two clock tree levels higher, as far
   as the port skew limit allows, so the ready inputs are no longer the block's
   worst paths (runs/release-1.1.rst, runs/release-1.2.rst).
@@ -115,16 +133,28 @@ Open:
 - The SRAM views are the kit's typical-only timing under a 10% derate, and the
   GDS holds the eight SRAMs as empty cells, since the kit ships no SRAM
   layout (doc/integration.rst).
-- No flow stage counts unrouted signal nets before sign-off. Pass 1's 17 open
-  nets were found only by sign-off's routing, lvs and parasitics items and by
-  the hand-off read-back.
-- The worst setup paths of the block start at the `odd_bank_q` select copies
-  of `u_box_pixel` and `u_box_coef` on the control-gate branches. The worst,
-  from `u_box_pixel.odd_bank_q[0]` to `total_5[11]` at +17.5 ps, launches 410
-  ps after the clock edge and captures at 322 ps (early arrival), so it loses
-  67 ps to skew after pessimism removal. The ECO round's threshold swaps close
-  these paths, and no step of the flow moves those leaves earlier.
-
+- R4-4 stays open. The worst setup paths still start at the `odd_bank_q`
+  select copies on the control-gate branches. The worst, from
+  `u_box_coef.odd_bank_q[2]` to `u_box_coef.column_sum_q[44]` at +17.1 ps,
+  launches 444.7 ps after the clock edge and captures at 334.7 ps (early
+  arrival), so it loses 90 ps to skew after pessimism removal. The branches
+  are balanced by their mean, and the late end of the control-gate branch is
+  not moved. Moving one such register a stage earlier made the tree stage's
+  worst slack 2.2 ps worse, so the ECO round's setup repair to 20 ps is still
+  what closes these paths.
+- The clock slew at TT rose from 37.3 to 51.1 ps with the larger leaves,
+  within its 60 ps limit.
+- The hand-off Liberty models are written in func mode only. Scan shift at the
+  SoC is timed from the netlist with dbe_shift.sdc, whose clock-gate section
+  draws one timer warning a gate (STA-1521) because the value it sets differs
+  from the propagated one.
+- The hand-off read-back needs sign-off's report of the same database in
+  build/signoff, and computes the set of timed registers at SS only (the sets
+  were equal at all three corners on release 1.3).
+- The route check does not read the router's patches, takes each pin's shapes
+  as joined inside its cell, and does not count a contact at a corner only.
+- check_stitch counts any pin that gains a net as benign, floorplan.tcl names
+  the L tie cells itself, and the Makefile's ECO stage names 5_2_route.
 ## Layout of the repository
 
 | folder | content |
@@ -136,7 +166,7 @@ Open:
 | `tests/cases/` | bench inputs and expected outputs, generated by `model/make_cases.py` |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS settings, the project's synthesis script and its own Tcl stages from floorplan to GDS and the hand-off views |
-| `scripts/` | the project's own checks (floorplan, scan shift, four-state reset, SLVT share, hand-off read-back), the macro power view generator and the pin table writer |
+| `scripts/` | the project's own checks (floorplan, scan shift, four-state reset, SLVT share, routes and guides, hand-off read-back), the census of hold buffers, power and clock arrival, the macro power view generator and the pin table writer |
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -157,20 +187,21 @@ NumPy runs the reference model.
 | `make place timing check` | synthesis, floorplan, scan, grid and placement, with placed timing and the floorplan check |
 | `make final` | the flow on to clock tree, routing, ECO and the final database, GDS, netlist and SPEF |
 | `make signoff` | everything, then `signoff run signoff/dbe.toml` and the project's own checks on the final database, each also on a bad input; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
-| `make handoff` | the integration views in build/handoff/ from the final database, read back in OpenROAD and OpenSTA and compared with runs/signoff.csv |
+| `make handoff` | the integration views in build/handoff/ from the final database, read back in OpenROAD and OpenSTA in both modes at SS, TT and FF, compared with sign-off's report of the same database and with the registers and endpoints that the final database times |
 | `make check-stitch` | compares the placed databases before and after scan stitching pin by pin; `make check-stitch-bad` must see it fail on a moved D input |
-| `make handoff-bad` | the read-back on a missing model, truncated parasitics and a faster clock, each of which it must reject |
+| `make handoff-bad` | the read-back on a missing model, truncated parasitics, a faster clock and the shift constraints as release 1.3 wrote them, each of which it must reject for its own reason |
+| `make check-routes` | the route check on the final database; `make check-routes-bad`, part of `make signoff`, must see it fail on a net whose wires were destroyed |
+| `make census` | hold buffers by path class, power by cell group and clock arrival by branch, from the final database and sign-off's results |
 | `make views` | the SRAM Liberty copies without internal and leakage power, for power and IR |
 | `python3 model/make_cases.py` | writes `tests/cases/` |
 | `python3 model/dbe_model.py --selftest` | checks the model's widths and the round trip |
 
-`.ci/run` (`make ci`) passed in 12 min 53 s from a clean clone with an empty
-build folder and an empty HOME at commit 59a86b3 on the 15-core machine, beside
-the clock tree and routing stages of release-1.3 pass 2 at 8 threads, and in
-15 min 2 s at ee203e3 with the machine otherwise idle, against the 20 minutes
-that CI aims at (8 min 59 s at ed3ebda). What makes the times differ this much
-was not measured.
-`make signoff` from an empty build folder takes 95 to 120 minutes at 8 threads
-(119 minutes to the verdict for release-1.3 pass 2, with CI and the hand-off
-views beside it). `build/` holds every result and may be a link
+`.ci/run` (`make ci`) passed in 9 min 55 s from a clean clone with an empty
+build folder and an empty HOME at commit 9812ec9 on the 15-core machine, beside
+the clock tree and global route stages of release-1.4 pass 1 at 8 threads,
+against the 20 minutes that CI aims at. Earlier runs took 8 min 59 s to
+15 min 2 s, and what makes the times differ this much was not measured.
+`make signoff` from an empty build folder takes 95 to 125 minutes at 8 threads
+(124 minutes to the end of the own checks for release-1.4 pass 1, with CI
+beside it for ten of them). `build/` holds every result and may be a link
 to a cache folder.
