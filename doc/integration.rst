@@ -8,11 +8,12 @@ the fabric clock ``hclk`` at 4 ns. The ports, registers and stream protocol are 
 doc/interface.rst, and the arithmetic, floorplan and clocking in doc/spec.rst. These notes give
 what the SoC needs to place, connect, supply, clock and test the block.
 
-Every figure below names the run that made it. The present figures come from run release-1.3
-(runs/release-1.3.rst), the closing run. Its sign-off ended ``SIGNOFF PASS dbe: 28 passed; not
+Every figure below names the run that made it. The present figures come from run release-1.4
+pass 1 (runs/release-1.4.rst), ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean clone
+of commit 43e1d3d with an empty build folder. Its sign-off ended ``SIGNOFF PASS dbe: 28 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults, record``, and the project's own checks on the
-final database passed, so the block is signed off. The worst setup slack is +17.5 ps at SS and the
-worst hold slack +5.3 ps at FF.
+final database passed, so the block is signed off. Its slack in each mode and corner is given
+with the hand-off read-back (see Hand-off views).
 
 Outline and orientation
 -----------------------
@@ -39,7 +40,7 @@ SoC's power and thermal maps, and to the merge of the SRAM layouts (see Hand-off
 The netlist is synthesized flat, so an instance name carries the RTL hierarchy with '.' as the
 separator inside one name (an escaped identifier in Verilog), and these notes use that form.
 
-.. list-table:: SRAM macros (release-1.3)
+.. list-table:: SRAM macros (release-1.4 pass 1)
    :header-rows: 1
    :widths: 18 22 12 24 24
 
@@ -61,23 +62,23 @@ separator inside one name (an escaped identifier in Verilog), and these notes us
    * - ``u_bd_even.u_macro``
      - ``fakeram_256x64``
      - MY
-     - (139.795, 117.840)
-     - (156.515, 159.840)
+     - (139.968, 117.840)
+     - (156.688, 159.840)
    * - ``u_bd_odd.u_macro``
      - ``fakeram_256x64``
      - R0
-     - (166.515, 117.840)
-     - (183.235, 159.840)
+     - (166.688, 117.840)
+     - (183.408, 159.840)
    * - ``u_rd_0.u_macro``
      - ``fakeram7_256x32``
      - MY
-     - (183.235, 117.840)
-     - (191.595, 159.840)
+     - (183.408, 117.840)
+     - (191.768, 159.840)
    * - ``u_rd_1.u_macro``
      - ``fakeram7_256x32``
      - R0
-     - (201.595, 117.840)
-     - (209.955, 159.840)
+     - (201.768, 117.840)
+     - (210.128, 159.840)
    * - ``u_ab_even.u_macro``
      - ``fakeram7_256x256``
      - MY
@@ -96,8 +97,11 @@ Each bus lies in bit order along its edge. The block was timed with every input 
 equivalent of a ``BUFx2_ASAP7_75t_L`` and every output driving 3 fF. These values are the
 integration assumption, and the SoC's real drivers and loads must be checked against them.
 
-The tables below hold the pins of the release-1.3 database. The command below, run from the
-repository's root, writes them again from a final database::
+The tables below hold the pins of the release-1.4 pass 1 database. The south-edge pins are spread
+up to the keep-out's west edge, which moved east when the keep-out was derived from the outline,
+so several of them lie 0.048 to 0.192 um further east than in release 1.3. The west, east and
+supply pins are where they were. The command below, run from the repository's root, writes the
+tables again from a final database::
 
    openroad -no_init -no_splash -exit -threads 2 \
      -db build/flow/results/asap7/dbe/base/6_final.odb scripts/pin_table.tcl
@@ -203,7 +207,7 @@ along the edge and 0.084 um deep, touching the outline.
      - ``scan_out[7:0]``
      - out
      - 8
-     - x 14.604 (bit 7) to 23.148 (bit 0)
+     - x 14.604 (bit 7) to 23.196 (bit 0)
    * - south
      - M5
      - test
@@ -217,28 +221,28 @@ along the edge and 0.084 um deep, touching the outline.
      - ``test_mode``
      - in
      - 1
-     - x 25.596
+     - x 25.644
    * - south
      - M5
      - resets
      - ``rst_n``
      - in
      - 1
-     - x 26.844
+     - x 26.892
    * - south
      - M5
      - clocks
      - ``clk``
      - in
      - 1
-     - x 28.044
+     - x 28.092
    * - south
      - M5
      - clocks
      - ``hclk``
      - in
      - 1
-     - x 29.292
+     - x 29.340
    * - south
      - M5
      - resets
@@ -252,77 +256,77 @@ along the edge and 0.084 um deep, touching the outline.
      - ``hsel``
      - in
      - 1
-     - x 31.740
+     - x 31.788
    * - south
      - M5
      - AHB-Lite
      - ``haddr[11:0]``
      - in
      - 12
-     - x 32.988 (bit 11) to 46.476 (bit 0)
+     - x 32.988 (bit 11) to 46.524 (bit 0)
    * - south
      - M5
      - AHB-Lite
      - ``htrans[1:0]``
      - in
      - 2
-     - x 47.676 (bit 1) to 48.924 (bit 0)
+     - x 47.724 (bit 1) to 48.972 (bit 0)
    * - south
      - M5
      - AHB-Lite
      - ``hwrite``
      - in
      - 1
-     - x 50.124
+     - x 50.172
    * - south
      - M5
      - AHB-Lite
      - ``hsize[2:0]``
      - in
      - 3
-     - x 51.372 (bit 2) to 53.820 (bit 0)
+     - x 51.420 (bit 2) to 53.868 (bit 0)
    * - south
      - M5
      - AHB-Lite
      - ``hready``
      - in
      - 1
-     - x 55.020
+     - x 55.116
    * - south
      - M5
      - AHB-Lite
      - ``hwdata[31:0]``
      - in
      - 32
-     - x 56.268 (bit 31) to 94.284 (bit 0)
+     - x 56.316 (bit 31) to 94.380 (bit 0)
    * - south
      - M5
      - AHB-Lite
      - ``hrdata[31:0]``
      - out
      - 32
-     - x 95.484 (bit 31) to 133.500 (bit 0)
+     - x 95.628 (bit 31) to 133.692 (bit 0)
    * - south
      - M5
      - AHB-Lite
      - ``hreadyout``
      - out
      - 1
-     - x 134.748
+     - x 134.892
    * - south
      - M5
      - AHB-Lite
      - ``hresp``
      - out
      - 1
-     - x 135.948
+     - x 136.140
    * - south
      - M5
      - interrupt
      - ``irq_done``
      - out
      - 1
-     - x 137.196
+     - x 137.340
    * - east
      - M4
      - stream output 0
@@ -490,18 +494,20 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The block's clock trees delay each clock from its port to the registers. The table gives that
-delay at each corner, measured on the release-1.3 database with its sign-off parasitics in the
-``func`` mode, under the constraints' 5% OCV derates and with each clock port driven by a
+delay at each corner, measured on the release-1.4 pass 1 database with its sign-off parasitics in
+the ``func`` mode, under the constraints' 5% OCV derates and with each clock port driven by a
 ``BUFx2_ASAP7_75t_L``. The delays count from the edge at that driver's input. At SS that edge
-reaches the ``clk`` pin 13.4 ps (early) to 16.4 ps (late) later and the ``hclk`` pin 26.3 to
-30.1 ps later. A register's arrival is taken midway between its early and late arrival, as
+reaches the ``clk`` pin 13.4 ps (early) to 16.5 ps (late) later and the ``hclk`` pin 21.4 to
+24.7 ps later. A register's arrival is taken midway between its early and late arrival, as
 sign-off takes it, and the mean equals sign-off's ``clock_arrival`` figure of the same run. The
 port skew is sign-off's figure for the registers at the ports, the largest distance of one of them
 from the mean, with a limit in the ``func`` mode of 44.45 ps on ``clk`` and 200 ps on ``hclk``.
-The ``shift`` mode uses the same trees and has the same figures. The load at the clock pins is
-4.5 to 5.0 fF on ``clk`` and 8.6 to 8.9 fF on ``hclk`` (SS, release-1.3).
+The ``shift`` mode uses the same trees and has the same figures, except a port skew of 16.3 ps on
+``clk`` at TT, because in that mode the registers at the scan ports and ``rst_n`` count as port
+registers too, with a limit of 500 ps. The load at the clock pins is 4.5 to 5.0 fF on ``clk`` and
+6.8 to 7.2 fF on ``hclk`` (SS, release-1.4 pass 1).
 
-.. list-table:: Clock insertion delay (release-1.3)
+.. list-table:: Clock insertion delay (release-1.4 pass 1)
    :header-rows: 1
    :widths: 10 9 12 22 14 33
 
@@ -513,40 +519,40 @@ The ``shift`` mode uses the same trees and has the same figures. The load at the
      - Reference register, early and late (ps)
    * - ``clk``
      - SS
-     - 364.0
-     - 335.4 to 411.6
-     - 27.9
-     - 336.6 and 391.3
+     - 369.4
+     - 344.3 to 418.2
+     - 22.0
+     - 344.2 and 394.6
    * - ``clk``
      - TT
-     - 274.0
-     - 253.0 to 312.5
-     - 21.6
-     - 254.8 and 293.2
+     - 277.7
+     - 259.3 to 321.1
+     - 15.8
+     - 258.5 and 297.0
    * - ``clk``
      - FF
-     - 222.6
-     - 206.3 to 255.7
-     - 23.1
-     - 207.2 and 238.0
+     - 225.5
+     - 210.6 to 265.3
+     - 14.9
+     - 210.6 and 240.3
    * - ``hclk``
      - SS
-     - 134.0
-     - 129.4 to 146.6
-     - 12.6
-     - 124.9 and 143.2
+     - 125.1
+     - 121.3 to 132.4
+     - 7.3
+     - 116.2 and 134.1
    * - ``hclk``
      - TT
-     - 99.0
-     - 95.8 to 109.5
-     - 10.4
-     - 92.0 and 106.2
+     - 93.4
+     - 90.0 to 99.3
+     - 5.9
+     - 86.7 and 100.1
    * - ``hclk``
      - FF
-     - 79.4
-     - 76.7 to 88.5
-     - 9.1
-     - 73.8 and 84.9
+     - 75.1
+     - 71.5 to 80.4
+     - 5.3
+     - 69.7 and 80.5
 
 Port budgets
 ~~~~~~~~~~~~
@@ -559,7 +565,7 @@ the windows below, counted from the clock edge as the insertion delay counts it.
 reference register's late and early arrival from the table above, T is the clock period, and
 27 ps and 8 ps are the setup and hold uncertainty.
 
-.. list-table:: Windows at the pins (release-1.3, ps after the clock edge)
+.. list-table:: Windows at the pins (release-1.4 pass 1, ps after the clock edge)
    :header-rows: 1
    :widths: 34 22 12 12 12
 
@@ -570,50 +576,50 @@ reference register's late and early arrival from the table above, T is the clock
      - FF
    * - ``s*_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``, ``scan_in[6:0]`` (in)
      - arrive by L + 400
-     - 791.3
-     - 693.2
-     - 638.0
+     - 794.6
+     - 697.0
+     - 640.3
    * - ``m*_axis_tready`` (in)
      - arrive by L + 445
-     - 836.3
-     - 738.2
-     - 683.0
+     - 839.6
+     - 742.0
+     - 685.3
    * - every ``clk`` input above
      - held until E
-     - 336.6
-     - 254.8
-     - 207.2
+     - 344.2
+     - 258.5
+     - 210.6
    * - ``m*_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``, ``s*_axis_tready``, ``scan_out[6:0]``
        (out)
      - valid by T + L - 356 - 27
-     - 897.3
-     - 799.2
-     - 744.0
+     - 900.6
+     - 803.0
+     - 746.3
    * - every ``clk`` output above
      - held until E + 8
-     - 344.6
-     - 262.8
-     - 215.2
+     - 352.2
+     - 266.5
+     - 218.6
    * - AHB-Lite inputs, ``hresetn``, ``scan_in[7]`` (in)
      - arrive by L + 2000
-     - 2143.2
-     - 2106.2
-     - 2084.9
+     - 2134.1
+     - 2100.1
+     - 2080.5
    * - every ``hclk`` input above
      - held until E
-     - 124.9
-     - 92.0
-     - 73.8
+     - 116.2
+     - 86.7
+     - 69.7
    * - ``hrdata``, ``hreadyout``, ``hresp``, ``irq_done``, ``scan_out[7]`` (out)
      - valid by T + L - 2000 - 27
-     - 2116.2
-     - 2079.2
-     - 2057.9
+     - 2107.1
+     - 2073.1
+     - 2053.5
    * - every ``hclk`` output above
      - held until E + 8
-     - 132.9
-     - 100.0
-     - 81.8
+     - 124.2
+     - 94.7
+     - 77.7
 
 The SoC keeps the whole of each budget on its own side when it clocks its interface registers at
 the block's reference arrival, that is, when it delivers each clock to the block's pin earlier
@@ -685,7 +691,7 @@ strap of the block at both its south and its north end, for instance by continui
 across the edges at their width and place. A grid that feeds fewer or other points needs the
 block's drop analysed again with those points (the power sources in signoff/dbe.toml).
 
-.. list-table:: Power and static IR drop at SS, workload run (release-1.3)
+.. list-table:: Power and static IR drop at SS, workload run (release-1.4 pass 1)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -693,19 +699,19 @@ block's drop analysed again with those points (the power sources in signoff/dbe.
      - Value
      - Limit
    * - power, standard cells and SRAMs
-     - 41.4 mW
+     - 38.2 mW
      -
    * - of which SRAMs
      - 14.1 mW
      -
    * - mean current on each rail
-     - 66 mA
+     - 61 mA
      -
    * - static IR drop, ``VDD``
-     - 2.16% (13.6 mV)
+     - 1.99% (12.6 mV)
      - 2.5% (15.75 mV)
    * - static IR drop, ``VSS``
-     - 2.18% (13.7 mV)
+     - 1.97% (12.4 mV)
      - 2.5% (15.75 mV)
 
 The power is that of the testbench's workload run on the final netlist, computed with the SS
@@ -754,14 +760,13 @@ full-frame result, and any blending across the overlap is left to the SoC.
 Scan and test
 -------------
 
-Of the block's 9,499 flops in release-1.3, 9,476 are scan flops, stitched into 8 chains by
-location. The other 23 belong to the reset and crossing synchronizers. The scan stage keeps 21 of
-them plain, the synchronizer stages with the reset synchronizer's release flop and stretch
-counter, and the two stages of the ``rst_n`` synchronizer clear asynchronously, which no scan flop
-of the kit can. No chain mixes the two clocks, so no lockup
-latch is needed.
+Of the block's 9,499 flops in release-1.4 pass 1, 9,476 are scan flops, stitched during
+placement into 8 chains. The other 23 belong to the reset and crossing synchronizers. The scan
+stage keeps 21 of them plain, the synchronizer stages with the reset synchronizer's release flop
+and stretch counter, and the two stages of the ``rst_n`` synchronizer clear asynchronously, which
+no scan flop of the kit can. No chain mixes the two clocks, so no lockup latch is needed.
 
-.. list-table:: Scan chains (release-1.3)
+.. list-table:: Scan chains (release-1.4 pass 1)
    :header-rows: 1
    :widths: 14 14 18 27 27
 
@@ -785,13 +790,19 @@ Shift runs at 100 MHz on both clocks, with ``scan_en`` and ``test_mode`` at 1. `
 drives the test enable of every clock gate, so the gated clocks run during shift, and
 ``test_mode`` passes ``rst_n`` to the core reset without its synchronizer, so the tester drives
 ``rst_n`` in step with ``clk``. The kit's scan flops have only an inverted output, so a chain
-inverts its data at every stage, and the patterns must allow for it. The order of the flops in
-each chain is written by the stitch stage to build/flow/reports/asap7/dbe/base/scan_chains.txt.
+inverts its data at every stage, and the patterns must allow for it.
+
+After the clock tree is built, the clock tree stage orders each chain by clock leaf, so that the
+flops of one leaf follow each other and the shift paths have little skew and need few hold
+buffers. Each chain keeps its flops, its scan input and its scan output, but its order is no
+longer the one that the stitch stage wrote. The clock tree stage writes the new order to
+build/flow/reports/asap7/dbe/base/scan_chains.txt, and patterns must be generated for the order
+in that file of the same build, which is also the order in ``dbe.v``.
 
 In the ``shift`` mode the scan ports keep the budgets of their clock's functional ports (400 ps in
 and 356 ps out on ``clk``, 2.0 ns each way on ``hclk``), and ``rst_n`` has a 2.0 ns input budget
 on ``clk``. The block's constraints have no separate capture mode. The project's scan shift
-simulation passed through all eight chains (9,476 flops) on the release-1.3 database.
+simulation passed through all eight chains (9,476 flops) on the release-1.4 pass 1 database.
 
 Hand-off views
 --------------
@@ -845,26 +856,36 @@ them back. The views are build results and none is committed.
        ``FF`` before the file is read
 
 The kit has one extraction rule set, so the three SPEF files hold the same parasitics, as
-sign-off's three extractions of release-1.3 do.
+sign-off's three extractions of release-1.4 pass 1 do.
 
 The read-back takes the views as an integrator does. OpenROAD reads the abstract with the kit's
 technology, checks its outline, obstructions and supply pins, compares its signal pins with the
 netlist's ports, and routes a shell around the block to every signal pin. OpenSTA reads each
 Liberty model in such a shell, and times the netlist with its parasitics and standalone constraints
-in both modes at SS and FF. The worst setup slack at SS and the worst hold slack at FF, each over
-both modes, must then match sign-off's figures in runs/signoff.csv within 2 ps, and the models'
-clock-to-output delays must fall from SS to TT to FF. ``make handoff-bad`` passes only when the
-read-back fails on each of three faulty sets of views, one without ``dbe_SS.lib``, one with
-``dbe_SS.spef`` cut after 20,000 nets and one with the core clock 10 ps faster in ``dbe_func.sdc``.
+in both modes at SS, TT and FF. In each mode and corner the worst setup and the worst hold slack
+must match, within 2 ps, those of sign-off's report of the same final database, which the read-back
+identifies by the database's checksum, and the report's worst setup and hold slack must be those of
+runs/signoff.csv. Each OpenSTA session also lists the register clock pins that no clock reaches,
+the registers at whose outputs the clock launches no arrival, and the endpoints without a required
+time. The final database, timed in OpenROAD with the project's own constraints of the same mode,
+gives the same three lists, and the read-back fails on any register or endpoint that the views
+leave untimed and the final database does not. The models' clock-to-output delays must fall from SS
+to TT to FF. ``make handoff-bad`` passes only when the read-back rejects, each for its own reason,
+four faulty sets of views: one without ``dbe_SS.lib``, one with ``dbe_SS.spef`` cut after 20,000
+nets, one with the core clock 10 ps faster in ``dbe_func.sdc``, and one with ``dbe_shift.sdc`` as
+release 1.3 wrote it, without the clock-gate section described below.
 
-In the read-back of release-1.3 the abstract passed its checks and the trial route reached all
-253 signal pins without a violation. Each Liberty model was read in its shell, and its longest
-clock-to-output delay at 3 fF is 806.7 ps at SS, 589.5 ps at TT and 469.6 ps at FF, which fall in
-the required order. The worst setup slack at SS is that of the ``func`` mode and the worst hold
-slack at FF that of the ``shift`` mode (table below), both equal to sign-off's within 0.01 ps.
-``make handoff-bad`` passed, because the read-back rejected each of the three faulty sets of views.
+In the read-back of release-1.4 pass 1 the abstract passed its checks and the trial route reached
+all 253 signal pins without a violation. Each Liberty model was read in its shell, and its longest
+clock-to-output delay at 3 fF is 799.7 ps at SS, 591.7 ps at TT and 477.4 ps at FF, which fall in
+the required order. In every mode and corner both slacks equal sign-off's within 0.01 ps (table
+below). Neither the views nor the final database leave a register clock pin unclocked, a register
+untimed or an endpoint unconstrained in either mode. ``make handoff-bad`` passed, because the
+read-back rejected each of the four faulty sets of views. The shift constraints as release 1.3
+wrote them left the 8,947 registers behind the clock gates untimed and 17,459 endpoints
+unconstrained at every corner, and moved the shift-mode hold slack by up to 3.80 ps.
 
-.. list-table:: Read-back and sign-off slack (release-1.3, ps)
+.. list-table:: Read-back and sign-off slack (release-1.4 pass 1, ps)
    :header-rows: 1
    :widths: 12 10 19 19 20 20
 
@@ -876,35 +897,51 @@ slack at FF that of the ``shift`` mode (table below), both equal to sign-off's w
      - Hold, sign-off
    * - ``func``
      - SS
-     - +17.48
-     - +17.48
-     - +20.19
-     - +20.19
+     - +17.15
+     - +17.15
+     - +32.39
+     - +32.39
+   * - ``func``
+     - TT
+     - +140.83
+     - +140.84
+     - +20.22
+     - +20.22
    * - ``func``
      - FF
-     - +208.46
-     - +208.46
-     - +11.12
-     - +11.12
+     - +205.31
+     - +205.30
+     - +10.83
+     - +10.83
    * - ``shift``
      - SS
-     - +289.31
-     - +289.30
-     - +21.95
-     - +20.19
+     - +287.74
+     - +287.74
+     - +32.39
+     - +32.39
+   * - ``shift``
+     - TT
+     - +448.83
+     - +448.84
+     - +20.22
+     - +20.22
    * - ``shift``
      - FF
-     - +540.89
-     - +540.89
-     - +5.30
-     - +5.30
+     - +540.06
+     - +540.06
+     - +10.83
+     - +10.83
 
-In the ``shift`` mode OpenSTA, reading the kit's clock-gate Liberty, leaves the registers behind
-the clock gates untimed, while sign-off times them. In release-1.3 the read-back therefore gave
-another shift-mode hold slack at SS than sign-off, whose worst path there ends at the read-data
-capture register of ``u_ab_even``, behind that wrapper's clock gate. The read-back's +21.95 ps
-equals sign-off's removal slack of ``rst_n`` at the reset synchronizer at SS. At FF both found the
-same worst path, that removal of ``rst_n``, whose flops no clock gate drives.
+In the ``shift`` mode ``scan_en`` is 1, which holds the test enable (``SE``) of every clock gate at
+1, so each of the 30 gates passes every clock edge to its registers. With ``SE`` held at 1,
+however, the kit's clock-gate Liberty view leaves the timer only its falling clock arc, and every
+register behind a gate would be untimed. ``dbe_shift.sdc``, like the project's own shift
+constraints, therefore has a clock-gate section that sets ``SE`` to 0 by case analysis on the
+gates' ``SE`` pins alone, while ``scan_en`` stays at 1 at its port and everywhere else. The timer
+then carries the clock through the gates to every register. OpenSTA and OpenROAD warn at each gate
+that the case value differs from the propagated 1, and these warnings are expected. The SoC's
+shift-mode constraints must keep that section, or the block's gated registers go untimed in scan
+shift.
 
 What rests on estimates
 -----------------------
@@ -915,7 +952,7 @@ What rests on estimates
   such path inside the Liberty models, is therefore an estimate.
 - The SRAM power is the specification's 2.5 mW for each 256x256 macro and 1.0 mW for each smaller
   one, because the kit's macro Liberty carries only a placeholder energy, which the views for
-  power and IR leave out. The 41.4 mW and both IR drop figures of release-1.3 rest on it.
+  power and IR leave out. The 38.2 mW and both IR drop figures of release-1.4 pass 1 rest on it.
 - The eight fakeram macros are empty cells in the GDS, because the kit ships no SRAM layout, so
-  no DRC or LVS of release-1.3 covers their interiors.
+  no DRC or LVS of release-1.4 pass 1 covers their interiors.
 - The kit has no antenna rules, so sign-off did not check antennas.
