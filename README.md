@@ -198,9 +198,10 @@ NumPy runs the reference model.
 
 `.ci/run` (`make ci`) passed in 9 min 55 s from a clean clone with an empty
 build folder and an empty HOME at commit 9812ec9 on the 15-core machine, beside
-the clock tree and global route stages of release-1.4 pass 1 at 8 threads,
-against the 20 minutes that CI aims at. Earlier runs took 8 min 59 s to
-15 min 2 s, and what makes the times differ this much was not measured.
+the clock tree and global route stages of release-1.4 pass 1 at 8 threads, and
+in 12 min 2 s at 1807792 with the machine otherwise idle, against the 20
+minutes that CI aims at. Earlier runs took 8 min 59 s to 15 min 2 s, and what
+makes the times differ this much was not measured.
 `make signoff` from an empty build folder takes 95 to 125 minutes at 8 threads
 (124 minutes to the end of the own checks for release-1.4 pass 1, with CI
 beside it for ten of them). `build/` holds every result and may be a link
