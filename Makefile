@@ -354,3 +354,46 @@ handoff-bad: $(HANDOFF_WORK)/read_back.txt
 	for corner in $(HANDOFF_CORNERS); do ln -sf $(HANDOFF_WORK)/arrival_$$corner.txt $(HANDOFF_BAD)/work/; done
 	HANDOFF_DIR=$(HANDOFF_BAD) HANDOFF_STEP=constraints HANDOFF_WITHOUT_GATE_CASE=1 $(OPENROAD) flow/handoff.tcl > $(HANDOFF_BAD)/work/constraints.log 2>&1
 	$(call handoff_rejects,$(HANDOFF_BAD),dbe_shift.sdc as release 1.3 wrote it,untimed registers of shift)
+
+# release 1.4, rebuilt from its committed sources at its own thread count in a build folder of
+# its own, as the base of the release-1.5 ECO (E-5)
+# The flow repeats exactly only at one thread count, so the base is built at 8 whatever
+# THREADS says, and the ECO starts only when its netlist and DEF equal release 1.4's.
+BASE_COMMIT := e29195f08ff218377e69465204c071642e2680ce
+BASE_THREADS := 8
+BASE_HOME := $(CURDIR)/build/release-1.4
+BASE_RESULTS := $(BASE_HOME)/source/build/flow/results/asap7/dbe/base
+BASE_DIGESTS := $(CURDIR)/runs/release-1.4/digests.sha256
+.PHONY: base base-build base-digests base-bad
+
+$(BASE_HOME)/commit: FORCE
+	@if [ "$$(cat $@ 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
+		rm -rf $(BASE_HOME) && mkdir -p $(BASE_HOME)/source && \
+		git archive $(BASE_COMMIT) | tar -x -C $(BASE_HOME)/source && \
+		echo $(BASE_COMMIT) > $@; \
+	fi
+
+base-build: $(BASE_HOME)/commit
+	env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -C $(BASE_HOME)/source final THREADS=$(BASE_THREADS)
+
+base: base-build
+	scripts/compare_base $(BASE_RESULTS) $(BASE_DIGESTS)
+
+# digests of a base build that is to become the reference
+base-digests: base-build
+	{ head -n 3 $(BASE_DIGESTS); cd $(BASE_RESULTS) && sha256sum 6_final.v 6_final.def; } > $(BASE_DIGESTS).new
+	mv $(BASE_DIGESTS).new $(BASE_DIGESTS)
+	scripts/tool_versions > $(dir $(BASE_DIGESTS))tools.txt
+
+# The comparison must fail on a base whose DEF has one cell moved by one site.
+base-bad: base
+	rm -rf $(WORK_HOME)/bad/base
+	mkdir -p $(WORK_HOME)/bad/base
+	ln -s $(BASE_RESULTS)/6_final.v $(WORK_HOME)/bad/base/6_final.v
+	perl -pe 'if (!$$moved && s/\+ PLACED \( (\d+) /"+ PLACED ( " . ($$1 + 54) . " "/e) { $$moved = 1 }' \
+		$(BASE_RESULTS)/6_final.def > $(WORK_HOME)/bad/base/6_final.def
+	@if scripts/compare_base $(WORK_HOME)/bad/base $(BASE_DIGESTS); then \
+		echo "the base comparison passed a moved cell"; exit 1; \
+	else \
+		echo "the base comparison rejected the moved cell, as it must"; \
+	fi
