@@ -257,11 +257,11 @@ Registers
 ---------
 
 The registers are 32-bit words on the AHB-Lite slave. Every transfer has zero wait states.
-``haddr[1:0]`` are ignored. A read of an unmapped offset returns 0, and a write to it or to a
-read-only register is ignored, both with an OKAY response. Bits not listed read 0 and are ignored
-on a write. The shadow registers hold the set that the next commit sends, stored within the
-limits given below, and a read returns that stored value, not the active set of the strip in
-flight.
+``haddr[1:0]`` are ignored. The unmapped offsets are 0x01C and 0x03C to 0xFFC. A read of an
+unmapped offset returns 0, and a write to it or to a read-only register is ignored, both with an
+OKAY response. Bits not listed read 0 and are ignored on a write. The shadow registers hold the
+set that the next commit sends, stored within the limits given below, and a read returns that
+stored value, not the active set of the strip in flight.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -295,6 +295,10 @@ flight.
      - STRIP_COUNT
      - RO
      - strips done since the fabric reset
+   * - 0x018
+     - REVISION
+     - RO
+     - release of the block
    * - 0x020
      - MODE
      - RW, shadow
@@ -319,6 +323,10 @@ flight.
      - CORING
      - RW, shadow
      - coring threshold of the next set
+   * - 0x038
+     - NEG_GAIN
+     - RW, shadow
+     - negative detail gain and its enable of the next set
 
 ID (0x000)
 ~~~~~~~~~~
@@ -440,6 +448,29 @@ STRIP_COUNT (0x014)
      - 0
      - strip-done events taken since the fabric reset, wraps from 65,535 to 0
 
+REVISION (0x018)
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 10 16 46
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - [15:0]
+     - REVISION
+     - RO
+     - 0x0105
+     - constant, release 1.5, major number in [15:8] and minor number in [7:0]
+
+REVISION and NEG_GAIN were added in release 1.5. Release 1.4 reads 0 at 0x018 and at 0x038 and
+ignores a write there, so software identifies the release by REVISION. Software reads REVISION
+before it uses NEG_GAIN or SPLIT, and uses them only when REVISION reads release 1.5. NEG_GAIN
+cannot tell the releases apart, because it reads its reset value only until software writes it.
+
 MODE (0x020)
 ~~~~~~~~~~~~
 
@@ -548,6 +579,34 @@ CORING (0x034)
      - 0
      - unsigned 10.2, quarter pixels
 
+NEG_GAIN (0x038)
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 10 16 46
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - [11:0]
+     - NEG_GAIN
+     - RW
+     - 256
+     - unsigned 4.8, gain of negative cored detail while SPLIT is 1
+   * - [16]
+     - SPLIT
+     - RW
+     - 0
+     - 1 gains negative cored detail by NEG_GAIN, 0 gains all detail by GAIN
+
+NEG_GAIN and SPLIT are shadow fields like GAIN. They are committed with the rest of the shadow
+set, taken into the pending set and made active at a strip start, and a write while SWAP_PENDING
+is 1 gets the ERROR response. With SPLIT at 0 the value of NEG_GAIN has no effect, and every
+strip is computed as in release 1.4. The arithmetic is given in doc/spec.rst.
+
 Bus behaviour
 -------------
 
@@ -580,8 +639,11 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - shadow write while SWAP_PENDING is 1, a write right behind the commit included
+   * - shadow write while SWAP_PENDING is 1, a write right behind the commit included, to
+       NEG_GAIN as to any other shadow register
      - ERROR, the shadow set keeps its value
+   * - write to REVISION, with SWAP_PENDING 0 or 1
+     - OKAY, no effect, SWAP_PENDING and the shadow set keep their values
    * - commit while SWAP_PENDING is 1, a commit right behind another included
      - ERROR, no effect, the first commit stands
    * - write of 0 to CONTROL while SWAP_PENDING is 0
@@ -591,9 +653,14 @@ Where requests meet
    * - commit during a strip
      - the strip in flight keeps its active set, the new set becomes active at the next strip
        start, and SWAP_PENDING stays 1 until then
+   * - commit of a new SPLIT or NEG_GAIN during a strip
+     - every row of the strip in flight, including its beats still in the pipeline, uses the
+       active SPLIT and NEG_GAIN. The first strip that starts after the swap uses the new values
+       in every row
    * - commit whose request reaches the core as a strip starts with the previous active set
      - the order is free. The strip uses either set, and SWAP_PENDING clears at the start of the
-       strip that takes the new one
+       strip that takes the new one. GAIN, CORING, NEG_GAIN and SPLIT of a strip always come
+       from one set
    * - swap acknowledge during the data phase of a commit
      - ERROR with no effect, because SWAP_PENDING is 1 when the response starts, in either cycle
        of the response. The next commit is taken
@@ -623,16 +690,23 @@ Where requests meet
        then the active set's mode is decompose and both outputs keep ``tvalid`` low
    * - core reset while DONE is 1
      - DONE, ``irq_done``, STRIP_COUNT, DONE_ENABLE and the shadow set keep their values
+   * - core reset after a strip with SPLIT at 1
+     - the shadow NEG_GAIN and SPLIT keep their values. No NEG_GAIN or SPLIT of the core's
+       pending or active set from before the reset reaches a strip, and the first strip after
+       the reset uses those of the set committed after it
    * - shadow write or read while CORE_RESET is 1
      - taken normally
    * - core reset during an AHB transfer
      - the transfer completes normally
    * - fabric reset during an AHB transfer
      - the transfer has no effect, and every register takes its reset value
+   * - fabric reset, then commit without a write to NEG_GAIN
+     - NEG_GAIN and SPLIT have their reset values in the committed set, so the strips that use
+       it are computed as in release 1.4
    * - fabric reset during a strip
-     - the strip runs to its end with its active set, which later strips may use again, a
-       pending set not yet active is dropped, and a done event that reaches the fabric side
-       while ``hresetn`` is 0 is lost
+     - the strip runs to its end with its active set, NEG_GAIN and SPLIT included, which later
+       strips may use again, a pending set not yet active is dropped, and a done event that
+       reaches the fabric side while ``hresetn`` is 0 is lost
    * - TUSER beat while ``hresetn`` is 0
      - a strip starts with the core's active set if there is one, and its done event counts if it
        reaches the fabric side after ``hresetn`` rises
@@ -667,6 +741,9 @@ Where requests meet
      - the read returns the value before the event
    * - first ``hclk`` cycle after ``hresetn`` rises
      - a transfer whose address phase falls in it is taken normally
+   * - read of REVISION while CORE_RESET is 1 or in the first ``hclk`` cycle after ``hresetn``
+       rises
+     - the constant value, since no reset changes REVISION
    * - first ``hclk`` cycle after CORE_RESET falls
      - a commit in it, or one held during the reset, is sent at once, unless it falls in the
        first five cycles after ``hresetn`` rises
@@ -680,6 +757,9 @@ Where requests meet
      - the second value stays
    * - shadow write, then commit
      - the committed set holds the written value
+   * - write to NEG_GAIN alone, then commit
+     - the committed set holds the new NEG_GAIN and SPLIT and the stored value of every other
+       shadow register
    * - writes to several shadow registers before a commit
      - the order is free
 

@@ -22,6 +22,12 @@ pixels) per cycle, and at 1 it takes one beat every two cycles through one pixel
 row budget below is stated for ``LANES = 2``. Ports, registers and the stream protocol are
 specified in doc/interface.rst.
 
+Release 1.5 adds a second detail gain for negative detail, with its enable, and a read-only revision
+register, as the negative detail gain change request asks. It is made as a functional ECO on the
+routed database of release 1.4, so the ports, clocks, timing budgets, outline, pins, power grid and
+macros are those of release 1.4, and the ECO's steps and figures are kept in its run record in
+runs/.
+
 Parameters
 ----------
 
@@ -54,6 +60,16 @@ swap below).
    * - coring
      - 12
      - coring threshold, unsigned 10.2 in quarter pixels (0 is none)
+   * - negative_gain
+     - 12
+     - gain of negative cored detail while split is 1, unsigned 4.8
+   * - split
+     - 1
+     - 1 gains negative cored detail by negative_gain, 0 gains all detail by gain
+
+The fields negative_gain and split were added in release 1.5. They sit at the most significant
+end of the RTL's parameter structure (``dbe_params_t``), above mode, so every field of release
+1.4 keeps its bit positions and no existing register is renumbered.
 
 A row of the level has P = W/2 column pairs (8 to 512). The next level has R/2 rows of W/2
 pixels, which is W/4 beats a row.
@@ -131,8 +147,15 @@ Detail, coring, gain and partial band
 
    d4 = 4*X(y,x) - base4                           (signed)
    cd = sign(d4) * max(|d4| - coring, 0)           (soft coring in quarter pixels)
-   gd = floor((cd * gain + 128) / 256)             (signed floor)
+   g  = negative_gain if split = 1 and cd < 0
+        gain          otherwise
+   gd = floor((cd * g + 128) / 256)                (signed floor)
    Pb = sat16s(floor((base4 + gd + 2) / 4))        (partial band, signed floor)
+
+With split at 0 the gain g is gain at every pixel, and the engine is bit-exact with release 1.4.
+With split at 1 negative cored detail is gained by negative_gain and the rest by gain. Where cd
+is 0, both gains give gd = 0, so the choice there does not matter. The rounding of gd and the
+saturation of Pb are those of release 1.4. The reconstruct pass uses no gain and is unchanged.
 
 Reduce and expand
 ~~~~~~~~~~~~~~~~~
@@ -164,8 +187,9 @@ pixels) and red on output 1 (R/2 rows of W/2 pixels). A reconstruct pass reads a
 of W pixels, 13-bit signed) on input 0 and a coarser result C (R/2 rows of W/2 pixels, 12-bit) on
 input 1, and writes ``clamp(B(y, x) + up(C)(y, x), 0, 4095)`` on output 0.
 
-With gain 256 and coring 0, gd equals d4 and Pb equals X, so the band is X - up(red) without
-saturation, and a reconstruct of that band with red returns X at every pixel.
+With coring 0 and g equal to 256 at every pixel, gd equals d4 and Pb equals X, so the band is
+X - up(red) without saturation, and a reconstruct of that band with red returns X at every pixel.
+That holds with gain 256 at split 0, and with gain and negative_gain both 256 at split 1.
 
 Ranges and widths
 ~~~~~~~~~~~~~~~~~
@@ -347,8 +371,8 @@ Units and pipeline
      - 5
    * - ``u_boost``
      - ``dbe_boost``
-     - base, detail, coring, gain and partial band
-     - 4
+     - base, detail, coring, gain select, gain and partial band
+     - 9
    * - ``u_resample``
      - ``dbe_resample``
      - pair sums, reduce, band delay, expand, band or reconstruct sum and saturation
@@ -377,6 +401,27 @@ the pixel stack with the new row and delayed through the pipeline to the boost.
 SRAMs, clock gates and synchronizers sit behind the wrappers ``dbe_sram_256x256``,
 ``dbe_sram_256x64``, ``dbe_sram_256x32``, ``dbe_clock_gate`` (the kit's ``ICGx1_ASAP7_75t_L``),
 ``dbe_sync`` and ``dbe_reset_sync``.
+
+Boost unit
+~~~~~~~~~~
+
+The boost unit forms the base of each lane in stages 1 to 4 and the partial band in stages 5 to 9.
+Stage 5 registers the sign of the lane's detail d4 and both cored magnitudes, stage 6 multiplies
+the cored magnitude by the gain and adds the rounding term in carry-save form, and stages 7 to 9
+resolve the product, add the base and saturate.
+
+The sign also selects the gain, one stage ahead of the multiply. Beside the sign, stage 5 registers
+negative_gain when split is 1 and d4 is negative, and gain otherwise. The multiply of stage 6 reads
+that register in place of the gain copy, so the select does not lengthen stage 6. The select uses
+the sign of d4, which stage 5 computes in any case, rather than that of cd. The two differ only
+where coring takes cd to 0, and there both gains give gd = 0. The selected gain is a pipeline
+register, frozen by the stall like the other registers of stage 5.
+
+The unit keeps its own copy of gain, coring, negative_gain and split for its region. The copies
+of negative_gain and split load with the copy of gain on parameter load, through the same clock
+gate, and not on the stall. Release 1.5 adds no clock gate. Every register that it adds is on a
+scan chain of its own clock domain, the shadow fields on the ``hclk`` chain and the pending,
+active and regional copies and the selected gain on the ``clk`` chains.
 
 Memories
 --------
@@ -595,6 +640,8 @@ the request arrives. The shadow cannot change meanwhile, because the fabric refu
 while the swap is pending. At the next strip start the pending set becomes the active set and the
 core acknowledges, which clears the swap-pending status. With no pending set, a new strip reuses
 the active set of the previous strip.
+The fields negative_gain and split belong to the shadow, pending and active sets like gain, and
+are committed, captured, made active and copied to the regions with it.
 
 The strip height tells the control which row is the last, since no beat marks the end of a strip.
 The active set is copied into one register for each floorplan region before the first beat of a
