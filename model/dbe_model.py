@@ -18,6 +18,8 @@ class Params(NamedTuple):
     eps: int
     gain: int
     coring: int
+    negative_gain: int = 256
+    split: int = 0
 
 
 def legal(params):
@@ -26,7 +28,9 @@ def legal(params):
             and params.height % 2 == 0 and 4 <= params.height <= 8190
             and 1 <= params.eps < 2**20
             and 0 <= params.gain < 2**12
-            and 0 <= params.coring < 2**12)
+            and 0 <= params.coring < 2**12
+            and 0 <= params.negative_gain < 2**12
+            and params.split in (0, 1))
 
 
 def clamp(value, low, high):
@@ -146,6 +150,10 @@ def coring(d4, threshold):
     return np.sign(d4) * np.maximum(np.abs(d4) - threshold, 0)
 
 
+def gain_select(cd, params):
+    return np.where((cd < 0) & (params.split == 1), params.negative_gain, params.gain)
+
+
 def gain(cd, factor):
     return (cd * factor + 128) >> 8
 
@@ -216,7 +224,8 @@ def decompose_values(X, params):
     v["base4"] = base4(v["Sa"], v["Sb"], X)
     v["d4"] = detail(X, v["base4"])
     v["cd"] = coring(v["d4"], params.coring)
-    v["gd"] = gain(v["cd"], params.gain)
+    v["g"] = gain_select(v["cd"], params)
+    v["gd"] = gain(v["cd"], v["g"])
     v["Pb_wide"] = (v["base4"] + v["gd"] + 2) >> 2
     v["Pb"] = partial_band(v["base4"], v["gd"])
     v["pair_even"] = pair_sums(v["base4"][0::2])
@@ -282,6 +291,7 @@ STATED_RANGES = {
     "Sa": (False, 17, 0, None),
     "Sb": (False, 21, 0, None),
     "base4": (False, 14, 0, BASE4_MAX),
+    "g": (False, 12, 0, None),
     "Pb": (True, 16, None, None),
     "pair_even": (False, 15, 0, None),
     "pair_odd": (False, 15, 0, None),
@@ -547,6 +557,43 @@ def check_widths(checker, rng):
           f"Pb before saturation {Pb_wide_max} ({Pb_wide_max.bit_length() + 1} bits signed)")
 
 
+def check_split(checker, rng):
+    print("negative detail gain")
+    strips = 0
+    negative_pixels = 0
+    for kind in IMAGE_KINDS:
+        X = test_image(kind, 16, 32, rng)
+        for _ in range(4):
+            eps = int(rng.choice([1, 400, 20000, 1048575]))
+            gain_value, negative_value = (int(value) for value in rng.integers(0, 4096, 2))
+            coring_value = int(rng.choice([0, 6, 200]))
+            plain = Params(0, 32, 16, eps, gain_value, coring_value)
+            reference = decompose(X, plain)
+            strips += 1
+
+            # SPLIT = 0 ignores NEG_GAIN, and equal gains make SPLIT = 1 the same as SPLIT = 0
+            for changed in (plain._replace(negative_gain=negative_value),
+                            plain._replace(negative_gain=gain_value, split=1)):
+                B, C = decompose(X, changed)
+                checker.check(np.array_equal(B, reference[0]) and np.array_equal(C, reference[1]),
+                              f"{changed} differs from {plain}: {kind}")
+
+            # at SPLIT = 1 every pixel matches the SPLIT = 0 strip at the gain of its detail's sign
+            split = plain._replace(negative_gain=negative_value, split=1)
+            v = decompose_values(X, split)
+            below = decompose(X, plain._replace(gain=negative_value))
+            negative = v["cd"] < 0
+            negative_pixels += int(negative.sum())
+            checker.check(np.array_equal(v["band"], np.where(negative, below[0], reference[0]))
+                          and np.array_equal(v["red"], reference[1]),
+                          f"{split} is not composed of the strips at GAIN and NEG_GAIN: {kind}")
+
+            unity = Params(0, 32, 16, eps, 256, 0, 256, 1)
+            B, C = decompose(X, unity)
+            checker.check(np.array_equal(reconstruct(B, C), X), f"round trip differs at {unity}: {kind}")
+    print(f"  {strips} strips, {negative_pixels} pixels with negative cored detail at SPLIT = 1")
+
+
 def selftest(seed_value):
     rng = np.random.default_rng(seed_value)
     checker = Checker()
@@ -556,6 +603,7 @@ def selftest(seed_value):
     check_a12(checker, rng)
     check_base(checker, rng)
     check_widths(checker, rng)
+    check_split(checker, rng)
     if checker.failures:
         print(f"SELFTEST FAIL ({len(checker.failures)} failures)")
         return 1

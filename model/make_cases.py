@@ -1,3 +1,4 @@
+import argparse
 import random
 import sys
 from pathlib import Path
@@ -21,39 +22,53 @@ class Case:
         self.name = name
         self.summary = summary
         self.strips = []
+        self.pictures = []
         self.streams = {"in0": [], "in1": [], "out0": [], "out1": []}
 
-    def decompose(self, X, eps, gain, coring):
+    def decompose(self, X, eps, gain, coring, negative_gain=UNITY, split=0):
         rows, columns = X.shape
-        params = Params(DECOMPOSE, columns, rows, eps, gain, coring)
+        params = Params(DECOMPOSE, columns, rows, eps, gain, coring, negative_gain, split)
         assert model.legal(params), params
         B, C = model.decompose(X, params)
         self.strips.append(params)
+        self.pictures.append(X)
         self.streams["in0"] += model.pack_beats(X)
         self.streams["out0"] += model.pack_beats(B)
         self.streams["out1"] += model.pack_beats(C)
         return B, C
 
-    def reconstruct(self, B, C, eps, gain, coring):
+    def reconstruct(self, B, C, eps, gain, coring, negative_gain=UNITY, split=0):
         rows, columns = B.shape
-        params = Params(RECONSTRUCT, columns, rows, eps, gain, coring)
+        params = Params(RECONSTRUCT, columns, rows, eps, gain, coring, negative_gain, split)
         assert model.legal(params), params
         out = model.reconstruct(B, C)
         self.strips.append(params)
+        self.pictures.append(None)
         self.streams["in0"] += model.pack_beats(B)
         self.streams["in1"] += model.pack_beats(C)
         self.streams["out0"] += model.pack_beats(out)
         return out
 
-    def write(self):
-        folder = CASES / self.name
+    def has_split(self):
+        return any(params.negative_gain != UNITY or params.split for params in self.strips)
+
+    def write(self, cases):
+        folder = cases / self.name
         folder.mkdir(parents=True, exist_ok=True)
         header = [len(self.strips)]
         for params in self.strips:
-            header += list(params)
+            header += [params.mode, params.width, params.height, params.eps, params.gain, params.coring]
         write_hex(folder / "strips.hex", header)
+
+        # a folder without split.hex runs at the register's reset value
+        if self.has_split():
+            write_hex(folder / "split.hex", [len(self.strips)] + [split_word(params) for params in self.strips])
         for stream, words in self.streams.items():
             write_hex(folder / f"{stream}.hex", words or [0])
+
+
+def split_word(params):
+    return params.negative_gain | params.split << 16
 
 
 def write_hex(path, words):
@@ -97,6 +112,20 @@ def smooth_texture(rng, rows, columns):
             value += int(rng.random() * 97) - 48
             X[y, x] = min(4095, max(0, value))
     return X
+
+
+def edges(rows, columns):
+    """Bars of 1000 and 3000 at a pitch of 8 columns in the left half, row pairs of 400 and 3600
+    in the right half, a bright column and a dark column."""
+    y, x = np.mgrid[0:rows, 0:columns]
+    X = np.where((x // 4) % 2 == 1, 3000, 1000)
+    X = np.where(x >= columns // 2, np.where(y % 4 < 2, 3600, 400), X)
+    X = np.where(x == 5, 4095, X)
+    return np.where(x == columns - 3, 0, X)
+
+
+def faint_noise(rng, rows, columns, level, spread):
+    return level + rng.integers(-spread, spread + 1, (rows, columns))
 
 
 def flat(rows, columns, value):
@@ -260,7 +289,126 @@ def corners():
     return case
 
 
-def write_readme(cases):
+# negative detail gain
+
+def same_outputs(X, params, other):
+    return all(np.array_equal(first, second)
+               for first, second in zip(model.decompose(X, params), model.decompose(X, other)))
+
+
+def gains(params):
+    return params.gain, params.negative_gain if params.split else params.gain
+
+
+def check_split(case):
+    """Fail unless some strip at SPLIT = 1 differs from SPLIT = 0, every strip whose NEG_GAIN
+    differs from GAIN changes with SPLIT, and every strip whose gains differ from those of the
+    previous strip's word differs from what that word would give."""
+    changed = False
+    previous = (UNITY, 0)
+    for X, params in zip(case.pictures, case.strips):
+        if X is not None:
+            if params.negative_gain != params.gain:
+                other = params._replace(split=1 - params.split)
+                assert not same_outputs(X, params, other), f"{case.name}: SPLIT has no effect at {params}"
+                changed = changed or params.split == 1
+
+            # an engine that kept the previous word would give these outputs
+            stale = params._replace(negative_gain=previous[0], split=previous[1])
+            if gains(stale) != gains(params):
+                assert not same_outputs(X, params, stale), \
+                    f"{case.name}: the previous NEG_GAIN word gives the same outputs at {params}"
+        previous = (params.negative_gain, params.split)
+    assert changed, f"{case.name}: no strip at SPLIT = 1 differs from SPLIT = 0"
+
+
+def split_signs():
+    case = Case("split_signs", "three decompose strips of bars and lines, W 32, R 8, eps 1048575, SPLIT 1, "
+                "gain 384, negative gain 0, 256 and 4095")
+    X = edges(8, 32)
+    for negative_gain in (0, 256, 4095):
+        case.decompose(X, 1048575, 384, 0, negative_gain, 1)
+    check_split(case)
+    return case
+
+
+def split_coring():
+    rng = np.random.default_rng(71)
+    case = Case("split_coring", "two decompose strips of faint noise with detail of both signs at the "
+                "coring threshold, W 32, R 12, SPLIT 1, coring 6 and 20, gain 512 and 256, negative "
+                "gain 128 and 4095")
+    for eps, gain, coring, negative_gain in ((400, 512, 6, 128), (1048575, 256, 20, 4095)):
+        X = faint_noise(rng, 12, 32, 2000, 10)
+        case.decompose(X, eps, gain, coring, negative_gain, 1)
+
+        # detail just inside, at and just outside the threshold, of both signs
+        d4 = model.decompose_values(X, case.strips[-1])["d4"]
+        for value in (coring - 1, coring, coring + 1):
+            assert np.any(d4 == value) and np.any(d4 == -value), f"split_coring: no detail of +-{value}"
+    check_split(case)
+    return case
+
+
+def split_swap():
+    rng = random.Random(41)
+    case = Case("split_swap", "four decompose strips, W 16, heights 8, 12, 4 and 6, each with its own "
+                "eps, gain and coring, SPLIT 0, 1, 0 and 1, negative gain 64, 64, 1024 and 1024")
+    for rows, eps, gain, coring, negative_gain, split in ((8, 20000, 256, 0, 64, 0),
+                                                          (12, 300000, 640, 3, 64, 1),
+                                                          (4, 5000, 96, 2, 1024, 0),
+                                                          (6, 1048575, 384, 1, 1024, 1)):
+        case.decompose(random_pixels(rng, rows, 16), eps, gain, coring, negative_gain, split)
+    check_split(case)
+    return case
+
+
+def split_commit():
+    case = Case("split_commit", "four decompose strips of one picture of bars and lines with equal "
+                "parameters, W 16, R 8, eps 200000, gain 320, coring 2, negative gain 96, 2048, 2048 and "
+                "2048 at SPLIT 1, 1, 0 and 1, the second to fourth committed after a write of 0x038 alone")
+    X = edges(8, 16)
+    for negative_gain, split in ((96, 1), (2048, 1), (2048, 0), (2048, 1)):
+        case.decompose(X, 200000, 320, 2, negative_gain, split)
+    check_split(case)
+    return case
+
+
+def split_roundtrip():
+    case = Case("split_roundtrip", "levels 0 and 1 of a 32 x 12 picture of bars and lines at SPLIT 1, "
+                "unity gain and negative gain, decomposed and then reconstructed")
+    eps = 20000
+    levels = [edges(12, 32)]
+    decomposed = []
+    for _ in range(2):
+        B, C = case.decompose(levels[-1], eps, UNITY, 0, UNITY, 1)
+        decomposed.append((B, C))
+        levels.append(C)
+
+    # equal gains make SPLIT = 1 match SPLIT = 0, so the case must show negative detail instead
+    for X, params in zip(case.pictures, case.strips):
+        assert not same_outputs(X, params, params._replace(negative_gain=0)), \
+            f"split_roundtrip: no negative detail at {params}"
+    coarse = levels[2]
+    for level in (1, 0):
+        B, C = decomposed[level]
+        assert np.array_equal(C, coarse)
+        coarse = case.reconstruct(B, coarse, eps, UNITY, 0, UNITY, 1)
+        assert np.array_equal(coarse, levels[level]), f"split_roundtrip: level {level} is not returned exactly"
+    return case
+
+
+def split_stress():
+    rng = random.Random(29)
+    case = Case("split_stress", "decompose then reconstruct, W 32, R 12, random pixels, SPLIT 1, gain "
+                "448, negative gain 160, for backpressure and starvation runs")
+    X = random_pixels(rng, 12, 32)
+    B, C = case.decompose(X, 300000, 448, 10, 160, 1)
+    case.reconstruct(B, C, 300000, 448, 10, 160, 1)
+    check_split(case)
+    return case
+
+
+def write_readme(cases, folder):
     lines = [
         "Test cases",
         "==========",
@@ -275,6 +423,21 @@ def write_readme(cases):
         "``out0.hex`` and ``out1.hex`` the expected output beats. A stream without beats holds",
         "the single word 00000000, and the beat counts follow from ``strips.hex``.",
         "",
+        "A case of the negative detail gain also holds ``split.hex``, with the number of strips",
+        "(equal to that of ``strips.hex``) followed by one word per strip. That word is written to",
+        "the NEG_GAIN register at 0x038 before the strip's commit, with NEG_GAIN in bits [11:0],",
+        "SPLIT in bit 16 and every other bit 0. In a folder with ``split.hex``, a strip whose six",
+        "words in ``strips.hex`` equal those of the strip before it is committed after a write of",
+        "0x038 alone, so that commit changes NEG_GAIN or SPLIT and nothing else. A folder without",
+        "``split.hex`` runs every strip at SPLIT 0, and the testbench never writes 0x038 for it.",
+        "",
+        "``make_cases.py`` fails unless NEG_GAIN changes the outputs of every such case. Each",
+        "case has a strip at SPLIT 1 whose outputs differ from those at SPLIT 0. A strip whose",
+        "NEG_GAIN differs from GAIN must change its outputs with SPLIT, and a strip whose gains",
+        "differ from those of the previous strip's word must give outputs that the previous word",
+        "would not. ``split_roundtrip`` runs at equal gains, so it must instead hold negative",
+        "detail that NEG_GAIN 0 would change, and it must return its input exactly.",
+        "",
     ]
     name_width = max(len(case.name) for case in cases)
     summary_width = max(len(case.summary) for case in cases)
@@ -283,16 +446,21 @@ def write_readme(cases):
     for case in cases:
         lines.append(case.name.ljust(name_width) + "  " + case.summary)
     lines += [rule, ""]
-    (CASES / "README.rst").write_text("\n".join(lines))
+    (folder / "README.rst").write_text("\n".join(lines))
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Writes the bench cases from the bit-exact model.")
+    parser.add_argument("folder", nargs="?", type=Path, default=CASES, help="folder of the case folders")
+    arguments = parser.parse_args()
+
     dec_case, dec_outputs = dec_small()
-    cases = [dec_case, rec_small(dec_outputs), roundtrip(), eps_limits(), stress(), swap(), workload(), corners()]
+    cases = [dec_case, rec_small(dec_outputs), roundtrip(), eps_limits(), stress(), swap(), workload(), corners(),
+             split_signs(), split_coring(), split_swap(), split_commit(), split_roundtrip(), split_stress()]
 
     for case in cases:
-        case.write()
-    write_readme(cases)
+        case.write(arguments.folder)
+    write_readme(cases, arguments.folder)
     for case in cases:
         counts = ", ".join(f"{stream} {len(words)}" for stream, words in case.streams.items())
         print(f"{case.name}: {len(case.strips)} strips, beats {counts}")
