@@ -412,6 +412,8 @@ module dbe
     .load_params   (load_params),
     .active_gain   (active_params.gain),
     .active_coring (active_params.coring),
+    .active_negative_gain (active_params.negative_gain),
+    .active_split  (active_params.split),
     .box_token     (box_token),
     .box_a         (box_a),
     .box_b         (box_b),

@@ -11,6 +11,8 @@ module dbe_boost
   input  logic             load_params,
   input  logic [11:0]      active_gain,
   input  logic [11:0]      active_coring,
+  input  logic [11:0]      active_negative_gain,
+  input  logic             active_split,
 
   // box sums of a and b, and the center pixels from the pixel box
   input  dbe_token_t       box_token,
@@ -39,9 +41,11 @@ module dbe_boost
     .gated_clk (data_clk)
   );
 
-  // south-east copy of gain and coring
+  // south-east copy of gain, coring, negative gain and split
   logic [11:0] gain_q;
   logic [11:0] coring_q;
+  logic [11:0] negative_gain_q;
+  logic        split_q;
 
   dbe_clock_gate u_params_gate (
     .clk       (clk),
@@ -53,6 +57,8 @@ module dbe_boost
   always_ff @(posedge params_clk) begin
     gain_q <= active_gain;
     coring_q <= active_coring;
+    negative_gain_q <= active_negative_gain;
+    split_q <= active_split;
   end
 
   // center pixels, delayed to the box sums
@@ -249,7 +255,8 @@ module dbe_boost
 
     assign lane_base[lane] = base_4;
 
-    // stage 5: max(|4X - base| - coring, 0) for both signs of the detail
+    // stage 5: max(|4X - base| - coring, 0) for both signs of the detail, and the
+    // gain for its sign, registered here so that the multiply below is not lengthened
     logic signed [15:0] detail;
     logic signed [15:0] above;
     logic signed [15:0] below;
@@ -257,6 +264,7 @@ module dbe_boost
     logic [13:0]        above_5;
     logic [13:0]        below_5;
     logic [13:0]        base_5;
+    logic [11:0]        gain_5;
 
     assign detail = $signed({2'b00, x_4, 2'b00}) - $signed({2'b00, base_4});
     assign above = $signed({2'b00, x_4, 2'b00}) - $signed({2'b00, base_4}) - $signed({4'h0, coring_q});
@@ -267,6 +275,7 @@ module dbe_boost
       above_5 <= above[15] ? '0 : 14'(above);
       below_5 <= below[15] ? '0 : 14'(below);
       base_5 <= base_4;
+      gain_5 <= (split_q && detail < 0) ? negative_gain_q : gain_q;
     end
 
     // stage 6: cored detail max(|d4| - coring, 0) times gain plus the rounding term,
@@ -289,7 +298,7 @@ module dbe_boost
 
       if (level == 0) begin : g_input
         for (genvar j = 0; j < 12; j++) begin : g_bit
-          assign row[j] = gain_q[j] ? 26'(cored_5) << j : '0;
+          assign row[j] = gain_5[j] ? 26'(cored_5) << j : '0;
         end
         assign row[12] = negative_5 ? 26'd127 : 26'd128;
       end else begin : g_reduce

@@ -1,6 +1,10 @@
 package dbe_pkg;
 
+  // Fields added after release 1.4 go at the most significant end, so that the
+  // bits of the older fields keep their positions and their registers' names.
   typedef struct packed {
+    logic        split;
+    logic [11:0] negative_gain;
     logic        mode;
     logic [10:0] width;
     logic [12:0] height;

@@ -29,14 +29,17 @@ module dbe_regs
   localparam logic [9:0] IRQ_STATUS_WORD = 10'h003;
   localparam logic [9:0] IRQ_ENABLE_WORD = 10'h004;
   localparam logic [9:0] STRIP_COUNT_WORD = 10'h005;
+  localparam logic [9:0] REVISION_WORD = 10'h006;
   localparam logic [9:0] MODE_WORD = 10'h008;
   localparam logic [9:0] WIDTH_WORD = 10'h009;
   localparam logic [9:0] HEIGHT_WORD = 10'h00A;
   localparam logic [9:0] EPS_WORD = 10'h00B;
   localparam logic [9:0] GAIN_WORD = 10'h00C;
   localparam logic [9:0] CORING_WORD = 10'h00D;
+  localparam logic [9:0] NEGATIVE_GAIN_WORD = 10'h00E;
 
   localparam logic [31:0] ID_VALUE = 32'h4442_4531;
+  localparam logic [15:0] REVISION_VALUE = 16'h0105;
 
   logic        transfer;
   logic [9:0]  address_word;
@@ -83,7 +86,8 @@ module dbe_regs
       HEIGHT_WORD,
       EPS_WORD,
       GAIN_WORD,
-      CORING_WORD: locked_address = 1'b1;
+      CORING_WORD,
+      NEGATIVE_GAIN_WORD: locked_address = 1'b1;
       default: locked_address = 1'b0;
     endcase
   end
@@ -241,6 +245,8 @@ module dbe_regs
       shadow_params.eps <= 20'd1;
       shadow_params.gain <= 12'd256;
       shadow_params.coring <= 12'd0;
+      shadow_params.negative_gain <= 12'd256;
+      shadow_params.split <= 1'b0;
     end else if (write_access) begin
       case (data_word)
         MODE_WORD: shadow_params.mode <= hwdata[0];
@@ -249,6 +255,10 @@ module dbe_regs
         EPS_WORD: shadow_params.eps <= eps_written;
         GAIN_WORD: shadow_params.gain <= hwdata[11:0];
         CORING_WORD: shadow_params.coring <= hwdata[11:0];
+        NEGATIVE_GAIN_WORD: begin
+          shadow_params.negative_gain <= hwdata[11:0];
+          shadow_params.split <= hwdata[16];
+        end
         default: ;
       endcase
     end
@@ -264,12 +274,14 @@ module dbe_regs
         IRQ_STATUS_WORD: hrdata[0] = done;
         IRQ_ENABLE_WORD: hrdata[0] = done_enable;
         STRIP_COUNT_WORD: hrdata[15:0] = strip_count;
+        REVISION_WORD: hrdata[15:0] = REVISION_VALUE;
         MODE_WORD: hrdata[0] = shadow_params.mode;
         WIDTH_WORD: hrdata[10:0] = shadow_params.width;
         HEIGHT_WORD: hrdata[12:0] = shadow_params.height;
         EPS_WORD: hrdata[19:0] = shadow_params.eps;
         GAIN_WORD: hrdata[11:0] = shadow_params.gain;
         CORING_WORD: hrdata[11:0] = shadow_params.coring;
+        NEGATIVE_GAIN_WORD: {hrdata[16], hrdata[11:0]} = {shadow_params.split, shadow_params.negative_gain};
         default: ;
       endcase
     end
