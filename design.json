@@ -36,13 +36,13 @@
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": [
-      "+test=dec_small",
-      "+test=rec_small",
-      "+test=roundtrip",
+      "+test=dec_small,rec_small",
+      "+test=roundtrip,split_roundtrip",
       "+test=eps_limits",
-      "+test=stress +seed=1",
-      "+test=stress +seed=2",
-      "+test=swap",
+      "+test=stress,split_stress +seed=1",
+      "+test=stress,split_stress +seed=2",
+      "+test=swap,split_swap",
+      "+test=split_signs,split_coring,split_commit",
       "+test=last_strip",
       "+test=resets",
       "+test=ahb",

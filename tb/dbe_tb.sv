@@ -6,11 +6,15 @@ module dbe_tb;
   localparam int MAX_STRIPS = 32;
   localparam int MAX_RUNS = 64;
   localparam int MAX_ITEMS = 64;
+  localparam int MAX_TESTS = 8;
   localparam int MAX_OPS = 128;
   localparam int ERROR_LIMIT = 10;
   localparam int ROW_BUDGET = 528;
   localparam logic [31:0] FILL = 32'hA5A5_A5A5;
   localparam logic [31:0] ID_VALUE = 32'h4442_4531;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0105;
+  localparam logic [31:0] NEG_GAIN_RESET = 32'h0000_0100;
+  localparam logic [31:0] NEG_GAIN_BITS = 32'h0001_0FFF;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -19,12 +23,14 @@ module dbe_tb;
   localparam logic [11:0] REG_IRQ_STATUS = 12'h00C;
   localparam logic [11:0] REG_IRQ_ENABLE = 12'h010;
   localparam logic [11:0] REG_STRIP_COUNT = 12'h014;
+  localparam logic [11:0] REG_REVISION = 12'h018;
   localparam logic [11:0] REG_MODE = 12'h020;
   localparam logic [11:0] REG_WIDTH = 12'h024;
   localparam logic [11:0] REG_HEIGHT = 12'h028;
   localparam logic [11:0] REG_EPS = 12'h02C;
   localparam logic [11:0] REG_GAIN = 12'h030;
   localparam logic [11:0] REG_CORING = 12'h034;
+  localparam logic [11:0] REG_NEG_GAIN = 12'h038;
 
   localparam logic [31:0] STATUS_SWAP_PENDING = 32'h1;
   localparam logic [31:0] STATUS_BUSY = 32'h2;
@@ -128,6 +134,7 @@ module dbe_tb;
   int     seed = 1;
   real    period_ns = 0.889;
   real    watchdog_ns = 200000.0;
+  real    watchdog_deadline_ns = 200000.0;
   longint clk_cycle = 0;
   longint hclk_cycle = 0;
   bit     stream_checks_on = 1'b0;
@@ -178,11 +185,13 @@ module dbe_tb;
     end
   end
 
-  // watchdog
+  // watchdog, moved on by each test of the run
   initial begin
     #1;
-    #(watchdog_ns);
-    fail($sformatf("watchdog: no result after %0.0f ns, waiting for %s", watchdog_ns, waiting));
+    while ($realtime < watchdog_deadline_ns) begin
+      #(watchdog_deadline_ns - $realtime);
+    end
+    fail($sformatf("watchdog: no result %0.0f ns into test %s, waiting for %s", watchdog_ns, test_name, waiting));
     $display("BENCH FAIL: watchdog");
     $finish;
   end
@@ -190,6 +199,7 @@ module dbe_tb;
   // case data
 
   logic [31:0] strips_mem [MAX_STRIPS * 6 + 1];
+  logic [31:0] split_mem [MAX_STRIPS + 1];
   logic [31:0] in0_mem [MAX_BEATS];
   logic [31:0] in1_mem [MAX_BEATS];
   logic [31:0] out0_mem [MAX_BEATS];
@@ -203,6 +213,8 @@ module dbe_tb;
   int strip_eps [MAX_STRIPS];
   int strip_gain [MAX_STRIPS];
   int strip_coring [MAX_STRIPS];
+  logic [31:0] strip_split [MAX_STRIPS];
+  bit case_split = 1'b0;
   int strip_in0_first [MAX_STRIPS];
   int strip_in1_first [MAX_STRIPS];
   int strip_out0_first [MAX_STRIPS];
@@ -312,12 +324,55 @@ module dbe_tb;
         in1_total += pairs / 4;
       end
     end
+    load_split();
     load_beats("in0.hex", in0_total, 0);
     load_beats("in1.hex", in1_total, 1);
     load_beats("out0.hex", out0_total, 2);
     load_beats("out1.hex", out1_total, 3);
     $display("case %s: %0d strips, %0d input beats, %0d output beats", case_name, strip_total,
              in0_total + in1_total, out0_total + out1_total);
+    if (case_split) begin
+      $display("case %s: NEG_GAIN and SPLIT from split.hex", case_name);
+    end else begin
+      $display("case %s: no split.hex, so SPLIT 0 and no write to NEG_GAIN", case_name);
+    end
+  endtask
+
+  // A case folder without split.hex runs at the register's reset value. The file is opened for
+  // reading first, because the simulators warn when $readmemh misses a file.
+  task automatic load_split();
+    string path;
+    int    file;
+    path = {"tests/cases/", case_name, "/split.hex"};
+    for (int i = 0; i < MAX_STRIPS + 1; i++) begin
+      split_mem[i] = FILL;
+    end
+    file = $fopen(path, "r");
+    if (file != 0) begin
+      $fclose(file);
+      $readmemh(path, split_mem);
+      if (split_mem[0] === FILL) begin
+        fail({path, " is empty"});
+      end
+    end
+    case_split = file != 0;
+    for (int k = 0; k < strip_total; k++) begin
+      strip_split[k] = case_split ? split_mem[1 + k] : NEG_GAIN_RESET;
+    end
+    if (!case_split) begin
+      return;
+    end
+    if (split_mem[0] !== 32'(strip_total)) begin
+      fail($sformatf("%s: strip count %h differs from the %0d strips of strips.hex", path, split_mem[0], strip_total));
+    end
+    if (split_mem[1 + strip_total] !== FILL) begin
+      fail($sformatf("%s holds more than one word per strip", path));
+    end
+    for (int k = 0; k < strip_total; k++) begin
+      if ($isunknown(strip_split[k]) || strip_split[k] === FILL || (strip_split[k] & ~NEG_GAIN_BITS) != 0) begin
+        fail($sformatf("%s: strip %0d has no legal NEG_GAIN word (%h)", path, k, strip_split[k]));
+      end
+    end
   endtask
 
   // A flat strip with the register reset values (decompose, W 1024, R 16, eps 1, gain 256, coring
@@ -342,6 +397,7 @@ module dbe_tb;
     strip_eps[k] = 1;
     strip_gain[k] = 256;
     strip_coring[k] = 0;
+    strip_split[k] = NEG_GAIN_RESET;
     strip_in0_first[k] = FLAT_FIRST;
     strip_in1_first[k] = FLAT_FIRST;
     strip_out0_first[k] = FLAT_FIRST;
@@ -924,12 +980,14 @@ module dbe_tb;
       REG_IRQ_STATUS: return "IRQ_STATUS";
       REG_IRQ_ENABLE: return "IRQ_ENABLE";
       REG_STRIP_COUNT: return "STRIP_COUNT";
+      REG_REVISION: return "REVISION";
       REG_MODE: return "MODE";
       REG_WIDTH: return "WIDTH";
       REG_HEIGHT: return "HEIGHT";
       REG_EPS: return "EPS";
       REG_GAIN: return "GAIN";
       REG_CORING: return "CORING";
+      REG_NEG_GAIN: return "NEG_GAIN";
       default: return $sformatf("offset %03h", addr);
     endcase
   endfunction
@@ -957,12 +1015,14 @@ module dbe_tb;
       REG_IRQ_STATUS: return 32'h1;
       REG_IRQ_ENABLE: return 32'h1;
       REG_STRIP_COUNT: return 32'hFFFF;
+      REG_REVISION: return 32'hFFFF;
       REG_MODE: return 32'h1;
       REG_WIDTH: return 32'h7FF;
       REG_HEIGHT: return 32'h1FFF;
       REG_EPS: return 32'hF_FFFF;
       REG_GAIN: return 32'hFFF;
       REG_CORING: return 32'hFFF;
+      REG_NEG_GAIN: return NEG_GAIN_BITS;
       default: return 32'h0;
     endcase
   endfunction
@@ -1150,13 +1210,73 @@ module dbe_tb;
     return value[19:0] == 20'h0 ? 32'h1 : {12'h0, value[19:0]};
   endfunction
 
-  function automatic void op_shadow_writes(int k);
+  // NEG_GAIN as the shadow holds it, and the strip whose set the shadow holds (-1 for none)
+  logic [31:0] neg_gain_stored = NEG_GAIN_RESET;
+  int          last_programmed = -1;
+  int          neg_gain_alone_commits = 0;
+
+  always @(negedge hresetn) begin
+    neg_gain_stored = NEG_GAIN_RESET;
+    last_programmed = -1;
+  end
+
+  function automatic void op_neg_gain_write(logic [31:0] value, logic [1:0] low = 2'b00);
+    op_write(REG_NEG_GAIN | 12'(low), value);
+    neg_gain_stored = value & NEG_GAIN_BITS;
+  endfunction
+
+  function automatic void op_parameter_writes(int k);
     op_write(REG_MODE, strip_mode[k]);
     op_write(REG_WIDTH, strip_width[k]);
     op_write(REG_HEIGHT, strip_height[k]);
     op_write(REG_EPS, strip_eps[k]);
     op_write(REG_GAIN, strip_gain[k]);
     op_write(REG_CORING, strip_coring[k]);
+  endfunction
+
+  function automatic void op_shadow_writes(int k);
+    op_parameter_writes(k);
+    if (case_split) begin
+      op_neg_gain_write(strip_split[k]);
+    end
+  endfunction
+
+  // the words of strip k that differ from those of strip previous, and the count written
+  function automatic int op_changed_writes(int k, int previous);
+    int written;
+    written = 0;
+    if (strip_mode[k] != strip_mode[previous]) begin
+      op_write(REG_MODE, strip_mode[k]);
+      written++;
+    end
+    if (strip_width[k] != strip_width[previous]) begin
+      op_write(REG_WIDTH, strip_width[k]);
+      written++;
+    end
+    if (strip_height[k] != strip_height[previous]) begin
+      op_write(REG_HEIGHT, strip_height[k]);
+      written++;
+    end
+    if (strip_eps[k] != strip_eps[previous]) begin
+      op_write(REG_EPS, strip_eps[k]);
+      written++;
+    end
+    if (strip_gain[k] != strip_gain[previous]) begin
+      op_write(REG_GAIN, strip_gain[k]);
+      written++;
+    end
+    if (strip_coring[k] != strip_coring[previous]) begin
+      op_write(REG_CORING, strip_coring[k]);
+      written++;
+    end
+    if (written == 0 && strip_split[k] != strip_split[previous]) begin
+      neg_gain_alone_commits++;
+    end
+    if (strip_split[k] != strip_split[previous]) begin
+      op_neg_gain_write(strip_split[k]);
+      written++;
+    end
+    return written;
   endfunction
 
   function automatic void op_shadow_checks(int k);
@@ -1166,19 +1286,37 @@ module dbe_tb;
     op_check(REG_EPS, strip_eps[k]);
     op_check(REG_GAIN, strip_gain[k]);
     op_check(REG_CORING, strip_coring[k]);
+    op_check(REG_NEG_GAIN, neg_gain_stored);
   endfunction
 
-  // write the shadow set of strip k, read it back, commit, see the swap pending
-  task automatic program_set(int k);
+  // Write the shadow set of strip k, read it back, commit, see the swap pending. With changed_only
+  // set, only the words that differ from the set the shadow holds are written. A case with
+  // split.hex also writes NEG_GAIN right behind the commit, which must get ERROR and no effect.
+  task automatic program_words(int k, bit changed_only);
+    int written;
     op_clear();
-    op_shadow_writes(k);
+    if (changed_only && last_programmed >= 0) begin
+      written = op_changed_writes(k, last_programmed);
+      $display("strip %0d: %0d changed words written before the commit", k, written);
+    end else begin
+      op_shadow_writes(k);
+    end
     op_shadow_checks(k);
     op_write(REG_CONTROL, 32'h1);
+    if (case_split) begin
+      op_write_error(REG_NEG_GAIN, ~strip_split[k] & NEG_GAIN_BITS, 3'd2);
+      op_check(REG_NEG_GAIN, neg_gain_stored);
+    end
     op_check(REG_STATUS, STATUS_SWAP_PENDING, STATUS_SWAP_PENDING);
     ahb_run();
+    last_programmed = k;
 
     // the request reaches the core before any beat of the strip is offered
     hclk_idle(4);
+  endtask
+
+  task automatic program_set(int k);
+    program_words(k, 1'b0);
   endtask
 
   task automatic wait_status(logic [31:0] mask, logic [31:0] value, int limit, string what);
@@ -1383,7 +1521,12 @@ module dbe_tb;
 
   // runs
 
-  // strips in stream order, each set committed once the previous one is active
+  function automatic bit random_test();
+    return test_name == "stress" || test_name == "split_stress";
+  endfunction
+
+  // Strips in stream order, each set committed once the previous one is active. A case with
+  // split.hex writes only the words that changed since the set before.
   task automatic run_case_flow();
     int previous;
     int r;
@@ -1395,9 +1538,9 @@ module dbe_tb;
     for (int k = 0; k < strip_total; k++) begin
       enter_stage($sformatf("strip %0d", k));
       wait_swap_clear();
-      program_set(k);
+      program_words(k, case_split);
       r = post_strip(k);
-      if (test_name == "stress" && k + 1 < strip_total && strip_mode[k] == 0 && strip_mode[k + 1] == 1) begin
+      if (random_test() && k + 1 < strip_total && strip_mode[k] == 0 && strip_mode[k + 1] == 1) begin
         // junk on input 1 waits out the decompose strip and is discarded after it
         post_item(1, 0, 5, 4, 1'b0, -1);
       end
@@ -1585,9 +1728,14 @@ module dbe_tb;
     op_write_error(REG_EPS, 32'd7, 3'd2);
     op_write_error(REG_GAIN, 32'h0, 3'd2);
     op_write_error(REG_CORING, 32'h3FF, 3'd2);
+    op_write_error(REG_NEG_GAIN, 32'h0001_0FFF, 3'd2);
+    op_write_error(REG_NEG_GAIN, 32'h0001_0000, 3'd2);
     op_write_error(REG_CONTROL, 32'h1, 3'd2);
     op_write_error(REG_CONTROL, 32'h0, 3'd2);
     op_write(REG_IRQ_ENABLE, 32'h1);
+    op_write(REG_REVISION, 32'h0);
+    op_write(REG_REVISION, 32'hFFFF_FFFF);
+    op_check(REG_REVISION, REVISION_VALUE);
     op_shadow_checks(0);
     op_check(REG_STATUS, STATUS_SWAP_PENDING);
     ahb_run();
@@ -1638,6 +1786,7 @@ module dbe_tb;
     op_write(REG_CONTROL, 32'h1);
     op_write_error(REG_CONTROL, 32'h1, 3'd2);
     op_write_error(REG_GAIN, 32'h0, 3'd2);
+    op_write_error(REG_NEG_GAIN, 32'h0001_0000, 3'd2);
     op_check(REG_STATUS, STATUS_SWAP_PENDING, STATUS_SWAP_PENDING);
     op_shadow_checks(2);
     ahb_run();
@@ -1651,6 +1800,112 @@ module dbe_tb;
     r3 = post_strip(2);
     wait_done(r3);
     wait_status(32'h7, 32'h0, 20, "idle at the end");
+  endtask
+
+  // Input 0 stops halfway through each strip, so the strip holds rows in its pipeline and has rows
+  // still to take while the set of the next strip is written and committed. Every row of the strip
+  // must keep the active NEG_GAIN and SPLIT, and the next strip must use the new ones.
+  task automatic run_split_swap();
+    int r;
+    int last;
+    int chosen;
+    ahb_write_word(REG_IRQ_ENABLE, 32'h1);
+    if (!case_split) begin
+      fail("split_swap runs a case with split.hex");
+    end
+    program_set(0);
+    for (int k = 0; k < strip_total; k++) begin
+      enter_stage($sformatf("strip %0d", k));
+      if (k + 1 < strip_total) begin
+        source_limit[0] = source_transfers[0] + strip_width[k] / 2 * strip_height[k] / 2;
+      end
+      r = post_strip(k);
+      wait_swap_clear();
+      if (k + 1 < strip_total) begin
+        waiting = $sformatf("input 0 to stop halfway through strip %0d", k);
+        while (source_transfers[0] < source_limit[0]) begin
+          hclk_idle(1);
+        end
+        hclk_idle(10);
+        enter_stage($sformatf("set of strip %0d committed while strip %0d waits halfway", k + 1, k));
+        ahb_expect(REG_STATUS, STATUS_BUSY);
+        program_set(k + 1);
+        ahb_expect(REG_STATUS, STATUS_BUSY | STATUS_SWAP_PENDING);
+
+        // the request has long reached the core
+        hclk_idle(20);
+        if (run_complete[r] || segment_head[0] == segment_tail[0]) begin
+          fail($sformatf("strip %0d ended while input 0 was held halfway", k));
+        end
+        source_limit[0] = 32'h7FFF_FFFF;
+      end
+      wait_done(r);
+    end
+
+    // the shadow keeps NEG_GAIN and SPLIT over a core reset, and a commit sends them again
+    last = strip_total - 1;
+    enter_stage($sformatf("core reset after strip %0d, then a commit of the shadow alone", last));
+    core_reset_assert();
+    wait_core_reset_shown();
+    hclk_idle(2);
+    core_reset_release();
+    wait_status(32'h7, 32'h0, 40, "idle after the core reset");
+    op_clear();
+    op_shadow_checks(last);
+    op_write(REG_CONTROL, 32'h1);
+    op_check(REG_STATUS, STATUS_SWAP_PENDING);
+    ahb_run();
+    hclk_idle(4);
+    r = post_strip(last);
+    wait_swap_clear();
+    wait_done(r);
+
+    // The shadow holds the word of the last strip, at SPLIT 1. After a fabric reset, a strip at
+    // SPLIT 0 with that NEG_GAIN, which differs from its GAIN, is committed without a write to
+    // NEG_GAIN. Kept shadow fields would flip its SPLIT, which the case guarantees to show.
+    enter_stage("fabric reset, then a commit without a write to NEG_GAIN");
+    chosen = -1;
+    for (int k = 0; k < strip_total; k++) begin
+      if (!strip_split[k][16] && strip_split[last][16] && strip_split[k][11:0] == strip_split[last][11:0]
+          && 32'(strip_split[k][11:0]) != 32'(strip_gain[k])) begin
+        chosen = k;
+      end
+    end
+    if (chosen < 0) begin
+      fail("the case has no strip at SPLIT 0 with the last strip's NEG_GAIN and another GAIN");
+    end else begin
+      hresetn = 1'b0;
+      hclk_idle(3);
+      hresetn = 1'b1;
+      strips_counted = 0;
+      done_acknowledged = runs_completed;
+      hclk_idle(8);
+      op_clear();
+      op_check(REG_NEG_GAIN, NEG_GAIN_RESET);
+      op_write(REG_IRQ_ENABLE, 32'h1);
+      op_parameter_writes(chosen);
+      op_shadow_checks(chosen);
+      op_write(REG_CONTROL, 32'h1);
+      op_check(REG_STATUS, STATUS_SWAP_PENDING);
+      ahb_run();
+      hclk_idle(4);
+      r = post_strip(chosen);
+      wait_swap_clear();
+      wait_done(r);
+    end
+    wait_status(32'h7, 32'h0, 20, "idle at the end");
+  endtask
+
+  task automatic run_split_commit();
+    if (!case_split) begin
+      fail("split_commit runs a case with split.hex");
+    end
+    run_case_flow();
+    if (neg_gain_alone_commits == 0) begin
+      fail("no strip was committed after a write of NEG_GAIN alone");
+    end else begin
+      $display("%0d strips committed after a write of NEG_GAIN alone", neg_gain_alone_commits);
+    end
   endtask
 
   // Commits and STATUS reads alternate back to back while a strip start acknowledges the pending
@@ -1731,9 +1986,9 @@ module dbe_tb;
     op_check(REG_EPS, 32'd1);
     op_check(REG_GAIN, 32'd256);
     op_check(REG_CORING, 32'h0);
-    op_check(12'h018, 32'h0);
+    op_check(REG_REVISION, REVISION_VALUE);
+    op_check(REG_NEG_GAIN, NEG_GAIN_RESET);
     op_check(12'h01C, 32'h0);
-    op_check(12'h038, 32'h0);
     op_check(12'h03C, 32'h0);
     op_check(12'h100, 32'h0);
     op_check(12'h424, 32'h0);
@@ -1771,6 +2026,19 @@ module dbe_tb;
     op_write(REG_GAIN | 12'h3, 32'h0AD);
     op_check(REG_GAIN | 12'h2, 32'h0AD);
     op_check(REG_ID | 12'h1, ID_VALUE);
+    op_neg_gain_write(32'h0001_0ABC);
+    op_check(REG_NEG_GAIN, 32'h0001_0ABC);
+    op_check(REG_REVISION, REVISION_VALUE);
+    op_check(REG_NEG_GAIN, 32'h0001_0ABC);
+    op_neg_gain_write(32'h0000_0123);
+    op_check(REG_NEG_GAIN, 32'h0000_0123);
+    op_neg_gain_write(32'h0001_0456);
+    op_neg_gain_write(32'h0000_0789);
+    op_check(REG_NEG_GAIN, 32'h0000_0789);
+    op_neg_gain_write(32'h0001_0F0F, 2'd3);
+    op_check(REG_NEG_GAIN | 12'h1, 32'h0001_0F0F);
+    op_check(REG_REVISION | 12'h3, REVISION_VALUE);
+    op_check(REG_GAIN, 32'h0AD);
     ahb_run();
 
     enter_stage("clamping");
@@ -1801,6 +2069,18 @@ module dbe_tb;
       op_check(REG_CORING, 32'h0);
       op_write(REG_CORING, 32'hFFFF_FFFF);
       op_check(REG_CORING, 32'hFFF);
+      op_neg_gain_write(32'hFFFF_FFFF);
+      op_check(REG_NEG_GAIN, 32'h0001_0FFF);
+      op_neg_gain_write(32'hFFFE_F000);
+      op_check(REG_NEG_GAIN, 32'h0);
+      op_neg_gain_write(32'h0001_0000);
+      op_check(REG_NEG_GAIN, 32'h0001_0000);
+      op_neg_gain_write(32'h0000_0FFF);
+      op_check(REG_NEG_GAIN, 32'h0000_0FFF);
+      op_neg_gain_write(32'h5555_AAAA);
+      op_check(REG_NEG_GAIN, 32'h0001_0AAA);
+      op_neg_gain_write(32'hAAAA_5555);
+      op_check(REG_NEG_GAIN, 32'h0000_0555);
       op_write(REG_MODE, 32'hFFFF_FFFE);
       op_check(REG_MODE, 32'h0);
       op_write(REG_MODE, 32'hFFFF_FFFF);
@@ -1819,25 +2099,34 @@ module dbe_tb;
     op_write(REG_WIDTH, 32'd512);
     op_write(REG_MODE, 32'h0);
     op_write(REG_GAIN, 32'h100);
+    op_neg_gain_write(32'h0000_0ABC);
     op_write(REG_ID, 32'h0);
     op_write(REG_STATUS, 32'h7);
     op_write(REG_STRIP_COUNT, 32'hFFFF);
     op_write(REG_CONTROL, 32'hFFFF_FFFE);
+    op_write(REG_REVISION, 32'hFFFF_FFFF);
+    op_check(REG_REVISION, REVISION_VALUE);
+    op_write(REG_REVISION, 32'h0);
+    op_write(REG_REVISION | 12'h2, 32'h0000_0104);
     op_write(12'h424, 32'h10);
     op_write(12'h820, 32'h1);
     op_write(12'h830, 32'h7);
-    op_write(12'h018, 32'hFFFF_FFFF);
+    op_write(12'h01C, 32'hFFFF_FFFF);
+    op_write(12'h03C, 32'hFFFF_FFFF);
     op_write(12'hFFC, 32'hFFFF_FFFF);
     op_check(REG_ID, ID_VALUE);
     op_check(REG_STATUS, 32'h0);
     op_check(REG_STRIP_COUNT, 32'h0);
     op_check(REG_CONTROL, 32'h0);
+    op_check(REG_REVISION, REVISION_VALUE);
     op_check(REG_WIDTH, 32'd512);
     op_check(REG_MODE, 32'h0);
     op_check(REG_GAIN, 32'h100);
+    op_check(REG_NEG_GAIN, 32'h0000_0ABC);
     op_check(12'h424, 32'h0);
     op_check(12'h820, 32'h0);
-    op_check(12'h018, 32'h0);
+    op_check(12'h01C, 32'h0);
+    op_check(12'h03C, 32'h0);
     op_check(12'hFFC, 32'h0);
     ahb_run();
 
@@ -1852,9 +2141,15 @@ module dbe_tb;
     op_write_error(REG_CONTROL, 32'h1, 3'd0);
     op_write_error(REG_CONTROL, 32'h1, 3'd1);
     op_write_error(REG_IRQ_ENABLE, 32'h1, 3'd0);
-    op_read_error(12'h018, 3'd1);
-    op_write_error(12'h018, 32'h1, 3'd0);
+    op_read_error(REG_REVISION, 3'd1);
+    op_read_error(REG_REVISION, 3'd0);
+    op_write_error(REG_REVISION, 32'h1, 3'd0);
+    op_write_error(REG_NEG_GAIN, 32'h0001_0000, 3'd0);
+    op_write_error(REG_NEG_GAIN, 32'h0001_0FFF, 3'd1);
+    op_read_error(REG_NEG_GAIN, 3'd1);
+    op_read_error(12'h03C, 3'd0);
     op_check(REG_GAIN, 32'h100);
+    op_check(REG_NEG_GAIN, 32'h0000_0ABC);
     op_check(REG_CORING, 32'h0);
     op_check(REG_IRQ_ENABLE, 32'h0);
     op_check(REG_STATUS, 32'h0);
@@ -1888,6 +2183,10 @@ module dbe_tb;
     op_write_error(REG_GAIN, 32'h0, 3'd2);
     op_other(REG_CONTROL, 1'b1, 2);
     op_check(REG_STATUS, STATUS_SWAP_PENDING);
+    op_write_error(REG_NEG_GAIN, 32'h0001_0000, 3'd2);
+    op_write(REG_REVISION, 32'h0);
+    op_check(REG_REVISION, REVISION_VALUE);
+    op_check(REG_STATUS, STATUS_SWAP_PENDING);
     op_shadow_checks(0);
     ahb_run();
     hclk_idle(4);
@@ -1920,6 +2219,7 @@ module dbe_tb;
     op_write(REG_EPS, 32'h1_2345);
     op_write(REG_GAIN, 32'h0AB);
     op_write(REG_CORING, 32'hABC);
+    op_neg_gain_write(32'h0001_0123);
     ahb_run();
     unmapped_writes(32'h0);
     if (!irq_done) begin
@@ -1936,6 +2236,8 @@ module dbe_tb;
     op_check(REG_EPS, 32'h1_2345);
     op_check(REG_GAIN, 32'h0AB);
     op_check(REG_CORING, 32'hABC);
+    op_check(REG_NEG_GAIN, 32'h0001_0123);
+    op_check(REG_REVISION, REVISION_VALUE);
     op_write(REG_IRQ_ENABLE, 32'h0);
     ahb_run();
 
@@ -1992,6 +2294,9 @@ module dbe_tb;
     done_acknowledged = runs_completed;
 
     enter_stage("shadow writes while a strip runs");
+    op_clear();
+    op_neg_gain_write(32'h0);
+    ahb_run();
     program_set(1);
     r = post_strip(1);
     wait_swap_clear();
@@ -2002,12 +2307,19 @@ module dbe_tb;
     op_write(REG_EPS, 32'h0);
     op_write(REG_GAIN, 32'h0);
     op_write(REG_CORING, 32'hFFF);
+    op_neg_gain_write(32'h0001_0000);
     op_write(REG_STRIP_COUNT, 32'h0);
     op_check(REG_EPS, 32'h1);
+    op_check(REG_NEG_GAIN, 32'h0001_0000);
     op_check(REG_STRIP_COUNT, 32'h1);
     ahb_run();
     wait_done(r);
     ahb_expect(REG_STRIP_COUNT, 32'h2);
+
+    // back to the reset value, as the case has no split.hex
+    op_clear();
+    op_neg_gain_write(NEG_GAIN_RESET);
+    ahb_run();
 
     // An ERROR takes two cycles and a read one, so offering the strip one and two cycles later moves
     // the acknowledge through all three cycles of the pattern.
@@ -2060,6 +2372,7 @@ module dbe_tb;
     op_check(REG_IRQ_STATUS, 32'h0);
     op_check(REG_IRQ_ENABLE, 32'h1);
     op_check(REG_STRIP_COUNT, 32'h0);
+    op_check(REG_REVISION, REVISION_VALUE);
     op_shadow_checks(1);
     ahb_run();
     hclk_idle(20);
@@ -2315,12 +2628,15 @@ module dbe_tb;
       end
     end
 
-    // held outputs keep the strip in flight over the fabric reset
+    // held outputs keep the strip in flight over the fabric reset, and the pending set has SPLIT 1
     enter_stage("fabric reset in the middle of a strip");
     hold_outputs(1'b1);
     program_set(0);
     r = post_strip(0);
     wait_swap_clear();
+    op_clear();
+    op_neg_gain_write(32'h0001_0000);
+    ahb_run();
     program_set(1);
     hclk_idle(8);
     wait_output_offered("before the fabric reset");
@@ -2344,7 +2660,9 @@ module dbe_tb;
     op_clear();
     op_write(REG_GAIN, 32'h0C3);
     op_check(REG_GAIN, 32'h0C3);
+    op_check(REG_REVISION, REVISION_VALUE);
     op_check(REG_ID, ID_VALUE);
+    op_check(REG_NEG_GAIN, NEG_GAIN_RESET);
     op_check(REG_MODE, 32'h0);
     op_check(REG_WIDTH, 32'd1024);
     op_check(REG_HEIGHT, 32'd16);
@@ -2519,6 +2837,88 @@ module dbe_tb;
     wait_status(32'h7, 32'h0, 20, "idle at the end");
   endtask
 
+  // tests
+
+  string test_list = "";
+  string test_names [MAX_TESTS];
+  int    test_total = 0;
+  int    errors_before = 0;
+
+  task automatic select_case();
+    if (test_name == "resets" || test_name == "ahb") begin
+      case_name = "dec_small";
+    end else if (test_name == "last_strip") begin
+      case_name = "stress";
+    end else begin
+      case_name = test_name;
+    end
+    for (int i = 0; i < 2; i++) begin
+      source_random[i] = random_test();
+      sink_random[i] = random_test();
+    end
+    random_pattern = 0;
+    neg_gain_alone_commits = 0;
+  endtask
+
+  // The next test of a run starts from both resets, as the first does. Every queue is empty by
+  // then, so the bench's own state starts over too.
+  task automatic restart_design();
+    enter_stage("both resets before the next test");
+    hresetn = 1'b0;
+    core_reset_assert();
+    hclk_idle(12);
+    hresetn = 1'b1;
+    hclk_idle(1);
+    strips_counted = 0;
+    done_acknowledged = runs_completed;
+    for (int i = 0; i < 2; i++) begin
+      item_head[i] = 0;
+      item_tail[i] = 0;
+      item_sent[i] = 0;
+      segment_head[i] = 0;
+      segment_tail[i] = 0;
+      segment_got[i] = 0;
+      source_limit[i] = 32'h7FFF_FFFF;
+      sink_limit[i] = 32'h7FFF_FFFF;
+      sink_hold_until[i] = 0;
+    end
+    run_total = 0;
+    core_reset_release();
+    wait_status(32'h7, 32'h0, 40, "idle after both resets");
+  endtask
+
+  task automatic run_test();
+    if (random_test()) begin
+      for (int pattern = 0; pattern < 4; pattern++) begin
+        random_pattern = pattern;
+        $display("random pattern %0d", pattern);
+        run_case_flow();
+      end
+    end else if (test_name == "dec_small" || test_name == "rec_small" || test_name == "eps_limits"
+                 || test_name == "corners" || test_name == "split_signs" || test_name == "split_coring") begin
+      run_case_flow();
+    end else if (test_name == "roundtrip" || test_name == "split_roundtrip") begin
+      run_case_flow();
+      check_roundtrip();
+    end else if (test_name == "workload") begin
+      run_workload();
+    end else if (test_name == "last_strip") begin
+      run_last_strip();
+    end else if (test_name == "swap") begin
+      run_swap();
+    end else if (test_name == "split_swap") begin
+      run_split_swap();
+    end else if (test_name == "split_commit") begin
+      run_split_commit();
+    end else if (test_name == "ahb") begin
+      run_ahb();
+    end else if (test_name == "resets") begin
+      run_resets();
+    end else begin
+      fail({"unknown test ", test_name});
+    end
+  endtask
+
   // main
 
   initial begin
@@ -2564,8 +2964,8 @@ module dbe_tb;
     end
 
     void'($value$plusargs("period_ns=%f", period_ns));
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "dec_small";
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "dec_small";
     end
     void'($value$plusargs("seed=%d", seed));
     for (int j = 0; j < 4; j++) begin
@@ -2575,93 +2975,88 @@ module dbe_tb;
       burst_percent[j] = 100;
       burst_age[j] = 0;
     end
-
-    if (test_name == "resets" || test_name == "ahb") begin
-      case_name = "dec_small";
-    end else if (test_name == "last_strip") begin
-      case_name = "stress";
-    end else begin
-      case_name = test_name;
-    end
-    if (test_name == "stress") begin
-      source_random[0] = 1'b1;
-      source_random[1] = 1'b1;
-      sink_random[0] = 1'b1;
-      sink_random[1] = 1'b1;
-    end
-    $display("dbe_tb: test %s, case %s, clk period %0.3f ns, seed %0d", test_name, case_name, period_ns, seed);
-    load_case();
-
-    // watchdog from the strip sizes: far above a healthy run, far below a hang's cost
-    begin
-      real cycles;
-      cycles = 0.0;
-      for (int k = 0; k < strip_total; k++) begin
-        cycles += (strip_height[k] + 8) * (strip_width[k] / 2 + 48);
-      end
-      if (test_name == "resets") begin
-        cycles += (16 + 8) * (1024 / 2 + 48);
-      end
-      watchdog_ns = 40000.0 + period_ns * cycles * (test_name == "stress" ? 40.0 : 8.0);
-    end
     if (period_ns < 0.1 || period_ns > 100.0) begin
       fail($sformatf("clk period %0.3f ns is out of range", period_ns));
     end
-    if (errors > 0) begin
-      $display("BENCH FAIL: case files unusable");
 
-      // $finish ends the run only once this process waits
-      $finish;
-      #1;
-    end
-
-    // both resets, then the core leaves its reset
-    enter_stage("reset");
-    hclk_idle(12);
-    stream_checks_on = 1'b1;
-    hresetn = 1'b1;
-    hclk_idle(1);
-    bus_checks_on = 1'b1;
-    core_reset_release();
-    wait_status(32'h7, 32'h0, 40, "idle after reset");
-
-    if (test_name == "stress") begin
-      for (int pattern = 0; pattern < 4; pattern++) begin
-        random_pattern = pattern;
-        $display("random pattern %0d", pattern);
-        run_case_flow();
-      end
-    end else if (test_name == "dec_small" || test_name == "rec_small" || test_name == "eps_limits"
-                 || test_name == "corners") begin
-      run_case_flow();
-    end else if (test_name == "roundtrip") begin
-      run_case_flow();
-      check_roundtrip();
-    end else if (test_name == "workload") begin
-      run_workload();
-    end else if (test_name == "last_strip") begin
-      run_last_strip();
-    end else if (test_name == "swap") begin
-      run_swap();
-    end else if (test_name == "ahb") begin
-      run_ahb();
-    end else if (test_name == "resets") begin
-      run_resets();
-    end else begin
-      fail({"unknown test ", test_name});
-    end
-
-    // nothing left over
-    enter_stage("end");
-    hclk_idle(4);
-    for (int o = 0; o < 2; o++) begin
-      if (segment_head[o] != segment_tail[o]) begin
-        fail($sformatf("output %0d still owes %0d segments", o, segment_tail[o] - segment_head[o]));
+    // +test takes one test or several separated by commas, run in order with both resets between
+    test_total = 0;
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_list.len(); i++) begin
+        if (i == test_list.len() || test_list[i] == ",") begin
+          if (test_total < MAX_TESTS) begin
+            test_names[test_total] = test_list.substr(first, i - 1);
+          end
+          test_total++;
+          first = i + 1;
+        end
       end
     end
-    if (!sources_empty()) begin
-      fail("input beats left untaken");
+    if (test_total > MAX_TESTS) begin
+      fail($sformatf("%0d tests in one run, at most %0d", test_total, MAX_TESTS));
+      test_total = MAX_TESTS;
     end
+
+    for (int t = 0; t < test_total; t++) begin
+      test_name = test_names[t];
+      select_case();
+      $display("dbe_tb: test %s (%0d of %0d), case %s, clk period %0.3f ns, seed %0d", test_name, t + 1, test_total,
+               case_name, period_ns, seed);
+      errors_before = errors;
+      load_case();
+
+      // watchdog from the strip sizes: far above a healthy run, far below a hang's cost
+      begin
+        real cycles;
+        cycles = 0.0;
+        for (int k = 0; k < strip_total; k++) begin
+          cycles += (strip_height[k] + 8) * (strip_width[k] / 2 + 48);
+        end
+        if (test_name == "resets") begin
+          cycles += (16 + 8) * (1024 / 2 + 48);
+        end
+        watchdog_ns = 40000.0 + period_ns * cycles * (random_test() ? 40.0 : 8.0);
+        watchdog_deadline_ns = $realtime + watchdog_ns;
+      end
+      if (errors > errors_before) begin
+        $display("BENCH FAIL: case files unusable");
+
+        // $finish ends the run only once this process waits
+        $finish;
+        #1;
+      end
+
+      if (t == 0) begin
+        // both resets, then the core leaves its reset
+        enter_stage("reset");
+        hclk_idle(12);
+        stream_checks_on = 1'b1;
+        hresetn = 1'b1;
+        hclk_idle(1);
+        bus_checks_on = 1'b1;
+        core_reset_release();
+        wait_status(32'h7, 32'h0, 40, "idle after reset");
+      end else begin
+        restart_design();
+      end
+
+      run_test();
+
+      // nothing left over
+      enter_stage("end");
+      hclk_idle(4);
+      for (int o = 0; o < 2; o++) begin
+        if (segment_head[o] != segment_tail[o]) begin
+          fail($sformatf("output %0d still owes %0d segments", o, segment_tail[o] - segment_head[o]));
+        end
+      end
+      if (!sources_empty()) begin
+        fail("input beats left untaken");
+      end
+    end
+
     $display("dbe_tb: %0d strips done, %0d input beats taken, %0d output beats checked, %0d clk cycles",
              runs_completed, source_transfers[0] + source_transfers[1], beats_checked, clk_cycle);
     $display("dbe_tb: %0d cycles of beats waiting on an output, %0d of an input waiting for a beat",
