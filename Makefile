@@ -57,11 +57,12 @@ COMMON := flow/libraries.tcl
 SDC := constraints/dbe_func.sdc constraints/dbe_shift.sdc
 
 # synthesis, which takes only the clock's period from the constraints
-$(eval $(call stage_key,synth,flow/config.mk flow/synth.tcl $(RTL),grep -h create_clock constraints/dbe_func.sdc))
+$(eval $(call stage_key,synth,flow/config.mk flow/synth.tcl flow/synth_generic.tcl $(RTL),grep -h create_clock constraints/dbe_func.sdc))
 $(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.key
 	$(ORFS) clean_synth
 	$(ORFS) $(RESULTS)/1_2_yosys.v
 synth: $(RESULTS)/1_2_yosys.v
+$(RESULTS)/1_1_yosys_canonicalize.rtlil: $(RESULTS)/1_2_yosys.v ;
 
 # floorplan: outline, keep-out, macros, pins, rows and taps
 $(eval $(call stage_key,floorplan,$(COMMON) flow/floorplan.tcl $(SDC) $(RESULTS)/1_2_yosys.v))
@@ -147,6 +148,105 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.key
 	$(call openroad_stage,flow/final.tcl,6_final,FINAL_SOURCE=5_3_eco.odb)
 final: $(RESULTS)/6_final.odb
 
+# release 1.4, rebuilt from its committed sources at its own thread count in a build folder of
+# its own, as the base of the release-1.5 ECO (E-5)
+# The flow repeats exactly only at one thread count, so the base is built at 8 whatever
+# THREADS says, and the ECO starts only when its netlist and DEF equal release 1.4's.
+BASE_COMMIT := e29195f08ff218377e69465204c071642e2680ce
+BASE_THREADS := 8
+BASE_HOME := $(CURDIR)/build/release-1.4
+BASE_RESULTS := $(BASE_HOME)/source/build/flow/results/asap7/dbe/base
+BASE_DIGESTS := $(CURDIR)/runs/release-1.4/digests.sha256
+.PHONY: base base-build base-digests base-bad
+
+$(BASE_HOME)/commit: FORCE
+	@if [ "$$(cat $@ 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
+		rm -rf $(BASE_HOME) && mkdir -p $(BASE_HOME)/source && \
+		git archive $(BASE_COMMIT) | tar -x -C $(BASE_HOME)/source && \
+		echo $(BASE_COMMIT) > $@; \
+	fi
+
+base-build: $(BASE_HOME)/commit
+	env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -C $(BASE_HOME)/source final THREADS=$(BASE_THREADS)
+
+base: base-build
+	scripts/compare_base $(BASE_RESULTS) $(BASE_DIGESTS)
+
+# what the ECO and the checks read from the base
+BASE_OUTPUTS := $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/3_3_place.odb $(BASE_RESULTS)/1_1_yosys_canonicalize.rtlil \
+	$(BASE_HOME)/source/build/flow/reports/asap7/dbe/base/scan_chains.txt
+$(BASE_OUTPUTS) &: base-build ;
+
+# digests of a base build that is to become the reference
+base-digests: base-build
+	{ head -n 3 $(BASE_DIGESTS); cd $(BASE_RESULTS) && sha256sum 6_final.v 6_final.def; } > $(BASE_DIGESTS).new
+	mv $(BASE_DIGESTS).new $(BASE_DIGESTS)
+	scripts/tool_versions > $(dir $(BASE_DIGESTS))tools.txt
+
+# The comparison must fail on a base whose DEF has one cell moved by one site.
+base-bad: base
+	rm -rf $(WORK_HOME)/bad/base
+	mkdir -p $(WORK_HOME)/bad/base
+	ln -s $(BASE_RESULTS)/6_final.v $(WORK_HOME)/bad/base/6_final.v
+	perl -pe 'if (!$$moved && s/\+ PLACED \( (\d+) /"+ PLACED ( " . ($$1 + 54) . " "/e) { $$moved = 1 }' \
+		$(BASE_RESULTS)/6_final.def > $(WORK_HOME)/bad/base/6_final.def
+	@if scripts/compare_base $(WORK_HOME)/bad/base $(BASE_DIGESTS); then \
+		echo "the base comparison passed a moved cell"; exit 1; \
+	else \
+		echo "the base comparison rejected the moved cell, as it must"; \
+	fi
+
+# release 1.5, made as a functional ECO on the rebuilt base
+# The stages write into a flow folder of their own, beside the full flow's.
+FINAL_RESULTS := $(WORK_HOME)/results/asap7/dbe/eco
+FINAL_REPORTS := $(WORK_HOME)/reports/asap7/dbe/eco
+FINAL_LOGS := $(WORK_HOME)/logs/asap7/dbe/eco
+BASE_FLOW := $(BASE_HOME)/source/build/flow
+.PHONY: functional-eco eco-patch eco-route
+
+# eco_stage SCRIPT, LOG, then the stage's environment
+define eco_stage
+	@mkdir -p $(FINAL_LOGS) $(FINAL_REPORTS) $(FINAL_RESULTS)
+	RESULTS_DIR=$(FINAL_RESULTS) REPORTS_DIR=$(FINAL_REPORTS) $(3) $(OPENROAD) $(1) 2>&1 | tee $(FINAL_LOGS)/$(2).log
+	@if grep -E "WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(FINAL_LOGS)/$(2).log; then \
+		if [ -e $@ ]; then cp $@ $@.failed; fi; exit 1; fi
+endef
+
+# patch: the gate netlists of both releases' RTL before the flop mapping, compared cone by cone
+$(eval $(call stage_key,eco_structure,scripts/eco_patch.py flow/synth_structure.tcl flow/synth_generic.tcl $(RESULTS)/1_2_yosys.v $(BASE_RESULTS)/1_1_yosys_canonicalize.rtlil $(RESULTS)/1_1_yosys_canonicalize.rtlil))
+$(FINAL_RESULTS)/patch.tcl: $(STAMPS)/eco_structure.key
+	@mkdir -p $(FINAL_RESULTS) $(FINAL_REPORTS)
+	STRUCTURE_CHECKPOINT=$(BASE_RESULTS)/1_1_yosys_canonicalize.rtlil STRUCTURE_OUT=$(FINAL_RESULTS)/structure_base.v \
+		yosys -q -l $(FINAL_REPORTS)/structure_base.log -c flow/synth_structure.tcl
+	STRUCTURE_CHECKPOINT=$(RESULTS)/1_1_yosys_canonicalize.rtlil STRUCTURE_OUT=$(FINAL_RESULTS)/structure_new.v \
+		yosys -q -l $(FINAL_REPORTS)/structure_new.log -c flow/synth_structure.tcl
+	python3 scripts/eco_patch.py $(FINAL_RESULTS)/structure_base.v $(FINAL_RESULTS)/structure_new.v $(RESULTS)/1_2_yosys.v \
+		--out $@ --summary $(FINAL_REPORTS)/patch_registers.txt
+
+# cones copied in, dead base cells removed, new cells placed, clock leaves and scan chains
+# The base comparison runs first, and a base that differs from release 1.4 stops the ECO.
+$(eval $(call stage_key,eco_patch,$(COMMON) flow/backend.tcl flow/eco_patch.tcl $(FINAL_RESULTS)/patch.tcl $(BASE_RESULTS)/6_final.odb $(BASE_FLOW)/reports/asap7/dbe/base/scan_chains.txt))
+$(FINAL_RESULTS)/5_4_patch.odb: $(STAMPS)/eco_patch.key
+	scripts/compare_base $(BASE_RESULTS) $(BASE_DIGESTS)
+	$(call eco_stage,flow/eco_patch.tcl,5_4_patch,ECO_BASE=$(BASE_RESULTS)/6_final.odb ECO_PATCH=$(FINAL_RESULTS)/patch.tcl ECO_CHAINS=$(BASE_FLOW)/reports/asap7/dbe/base/scan_chains.txt)
+eco-patch: $(FINAL_RESULTS)/5_4_patch.odb
+
+# detailed route of the patch, then repair on its extracted parasitics and the route of the repair
+$(eval $(call stage_key,eco_route,$(BACKEND) flow/eco_route.tcl scripts/check_routes.tcl $(FINAL_RESULTS)/5_4_patch.odb))
+$(FINAL_RESULTS)/5_5_route.odb: $(STAMPS)/eco_route.key
+	$(call eco_stage,flow/eco_route.tcl,5_5_route,ECO_STEP=route ECO_PATCH=$(FINAL_RESULTS)/patch.tcl)
+eco-route: $(FINAL_RESULTS)/5_5_route.odb
+
+$(eval $(call stage_key,eco_repair,$(BACKEND) flow/eco_route.tcl scripts/check_routes.tcl $(FINAL_RESULTS)/5_5_route.odb))
+$(FINAL_RESULTS)/5_6_eco.odb: $(STAMPS)/eco_repair.key
+	$(call eco_stage,flow/eco_route.tcl,5_6_eco,ECO_STEP=repair ECO_PATCH=$(FINAL_RESULTS)/patch.tcl)
+
+# fill, final database, DEF, netlist, GDS, parasitics and picture of the ECO
+$(eval $(call stage_key,eco_final,$(BACKEND) flow/final.tcl scripts/check_routes.tcl $(FINAL_RESULTS)/5_6_eco.odb))
+$(FINAL_RESULTS)/6_final.odb: $(STAMPS)/eco_final.key
+	$(call eco_stage,flow/final.tcl,6_final,FINAL_SOURCE=5_6_eco.odb)
+functional-eco: $(FINAL_RESULTS)/6_final.odb
+
 # macro views for power and IR, without the kit's placeholder internal and leakage power
 VIEWS := $(CURDIR)/build/views
 MACROS := fakeram7_256x256 fakeram_256x64 fakeram7_256x32
@@ -155,22 +255,22 @@ $(VIEWS)/%.lib: scripts/macro_power_view $(PLATFORM_DIR)/lib/NLDM/%.lib
 views: $(MACROS:%=$(VIEWS)/%.lib)
 
 # own checks on the final database, each also shown to fail on a bad input
-CHECK_DB ?= $(RESULTS)/6_final.odb
+CHECK_DB ?= $(FINAL_RESULTS)/6_final.odb
 checks: $(CHECK_DB)
 	status=0; \
 	$(OPENROAD) -db $(CHECK_DB) scripts/check_floorplan.tcl || status=1; \
 	scripts/check_slvt $(CHECK_DB) || status=1; \
 	scripts/four_state --db $(CHECK_DB) || status=1; \
-	scripts/scan_shift --db $(CHECK_DB) --chains $(REPORTS)/scan_chains.txt || status=1; \
-	TIMING_DB=6_final.odb TIMING_SPEF=$(RESULTS)/6_final.spef $(OPENROAD) flow/timing.tcl || status=1; \
+	scripts/scan_shift --db $(CHECK_DB) --chains $(FINAL_REPORTS)/scan_chains.txt || status=1; \
+	RESULTS_DIR=$(FINAL_RESULTS) REPORTS_DIR=$(FINAL_REPORTS) TIMING_DB=6_final.odb TIMING_SPEF=$(FINAL_RESULTS)/6_final.spef $(OPENROAD) flow/timing.tcl || status=1; \
 	exit $$status
 
 checks-bad: $(CHECK_DB)
 	status=0; \
 	! scripts/check_slvt $(CHECK_DB) --limit 1 || status=1; \
 	! scripts/four_state --db $(CHECK_DB) --without-reset 'u_out.count_0[0]$$_SDFF_PN0_' || status=1; \
-	! scripts/scan_shift --db $(CHECK_DB) --chains $(REPORTS)/scan_chains.txt --cut 3 || status=1; \
-	! STALL_REQUIRED_PS=500 TIMING_DB=6_final.odb TIMING_SPEF=$(RESULTS)/6_final.spef $(OPENROAD) flow/timing.tcl || status=1; \
+	! scripts/scan_shift --db $(CHECK_DB) --chains $(FINAL_REPORTS)/scan_chains.txt --cut 3 || status=1; \
+	! STALL_REQUIRED_PS=500 RESULTS_DIR=$(FINAL_RESULTS) REPORTS_DIR=$(FINAL_REPORTS) TIMING_DB=6_final.odb TIMING_SPEF=$(FINAL_RESULTS)/6_final.spef $(OPENROAD) flow/timing.tcl || status=1; \
 	! scripts/macro_power_view $(VIEWS)/fakeram7_256x256.lib $(WORK_HOME)/bad/fakeram7_256x256.lib || status=1; \
 	exit $$status
 
@@ -178,30 +278,32 @@ checks-bad: $(CHECK_DB)
 # The own checks run even when the sign-off tool fails, and the target fails if either did.
 # SIGNOFF_FLAGS = --record renews runs/signoff.csv, the figures that the record check compares.
 SIGNOFF_FLAGS ?=
-signoff: final views
+signoff: functional-eco views
 	status=0; \
 	signoff run signoff/dbe.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/dbe || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks-bad || status=1; \
-	$(MAKE) check-bad || status=1; \
+	$(MAKE) check-bad PLACED_DB=$(BASE_RESULTS)/3_3_place.odb || status=1; \
 	$(MAKE) check-routes-bad || status=1; \
+	$(MAKE) base-bad || status=1; \
 	exit $$status
 
 # floorplan and scan targets on the placed database
-check: $(RESULTS)/3_3_place.odb
-	$(OPENROAD) -db $(RESULTS)/3_3_place.odb scripts/check_floorplan.tcl
+PLACED_DB ?= $(RESULTS)/3_3_place.odb
+check: $(PLACED_DB)
+	$(OPENROAD) -db $(PLACED_DB) scripts/check_floorplan.tcl
 
 # The check must fail on a database with a macro moved into the keep-out, and on one with
 # release 1.3's keep-out, which was measured on the core.
-check-bad: $(RESULTS)/3_3_place.odb
+check-bad: $(PLACED_DB)
 	@mkdir -p $(WORK_HOME)/bad
-	MISPLACED_DB=$(WORK_HOME)/bad/macro_in_keepout.odb $(OPENROAD) -db $(RESULTS)/3_3_place.odb scripts/misplace_macro.tcl
+	MISPLACED_DB=$(WORK_HOME)/bad/macro_in_keepout.odb $(OPENROAD) -db $(PLACED_DB) scripts/misplace_macro.tcl
 	@if $(OPENROAD) -db $(WORK_HOME)/bad/macro_in_keepout.odb scripts/check_floorplan.tcl; then \
 		echo "check_floorplan passed a macro in the keep-out"; exit 1; \
 	else \
 		echo "check_floorplan rejected the macro in the keep-out, as it must"; \
 	fi
-	OLD_KEEPOUT_DB=$(WORK_HOME)/bad/core_keepout.odb $(OPENROAD) -db $(RESULTS)/3_3_place.odb scripts/core_keepout.tcl
+	OLD_KEEPOUT_DB=$(WORK_HOME)/bad/core_keepout.odb $(OPENROAD) -db $(PLACED_DB) scripts/core_keepout.tcl
 	@if $(OPENROAD) -db $(WORK_HOME)/bad/core_keepout.odb scripts/check_floorplan.tcl; then \
 		echo "check_floorplan passed release 1.3's keep-out"; exit 1; \
 	else \
@@ -212,7 +314,7 @@ check-bad: $(RESULTS)/3_3_place.odb
 # with sign-off's SS parasitics, power and figures
 census: $(CHECK_DB)
 	CENSUS_DB=$(CHECK_DB) CENSUS_SPEF=build/signoff/dbe/parasitics/SS.spef CENSUS_SIGNOFF=build/signoff/dbe \
-		CENSUS_OUT=$(REPORTS)/census.txt $(OPENROAD) scripts/census.tcl
+		CENSUS_OUT=$(FINAL_REPORTS)/census.txt $(OPENROAD) scripts/census.tcl
 
 # scan stitching changes no connection but SI pins, scan port buffers and scan_out ties
 # It runs by hand, since make signoff does not include it.
@@ -225,13 +327,13 @@ check-stitch-bad: $(RESULTS)/3_2_scan_stitch.odb
 
 # every signal net of the final database routed to each of its terminals
 .PHONY: check-routes check-routes-bad
-check-routes: $(RESULTS)/6_final.odb
-	ROUTE_CHECK=routes $(OPENROAD) -db $(RESULTS)/6_final.odb scripts/check_routes.tcl
+check-routes: $(FINAL_RESULTS)/6_final.odb
+	ROUTE_CHECK=routes $(OPENROAD) -db $(FINAL_RESULTS)/6_final.odb scripts/check_routes.tcl
 
 # The check must fail on a copy of the final database with one net's wires destroyed.
-check-routes-bad: $(RESULTS)/6_final.odb
+check-routes-bad: $(FINAL_RESULTS)/6_final.odb
 	@mkdir -p $(WORK_HOME)/bad
-	UNROUTED_DB=$(WORK_HOME)/bad/unrouted_net.odb $(OPENROAD) -db $(RESULTS)/6_final.odb scripts/unroute_net.tcl
+	UNROUTED_DB=$(WORK_HOME)/bad/unrouted_net.odb $(OPENROAD) -db $(FINAL_RESULTS)/6_final.odb scripts/unroute_net.tcl
 	@if ROUTE_CHECK=routes $(OPENROAD) -db $(WORK_HOME)/bad/unrouted_net.odb scripts/check_routes.tcl; then \
 		echo "check_routes passed a net without wires"; exit 1; \
 	else \
@@ -267,6 +369,7 @@ HANDOFF_SIGNOFF_REPORT ?= $(CURDIR)/build/signoff/dbe/report.json
 STA := sta -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: handoff handoff-bad
+handoff handoff-bad $(HANDOFF)/% $(HANDOFF_WORK)/%: export RESULTS_DIR := $(FINAL_RESULTS)
 handoff: $(HANDOFF_WORK)/read_back.txt
 
 # handoff_step STEP, LOG, then the step's environment
@@ -277,32 +380,32 @@ define handoff_step
 endef
 
 # GDS as the final stage streams it, with the fakeram macros as empty cells
-$(HANDOFF)/dbe.gds: $(RESULTS)/6_final.odb
+$(HANDOFF)/dbe.gds: $(FINAL_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
-	cp $(RESULTS)/6_final.gds $@
+	cp $(FINAL_RESULTS)/6_final.gds $@
 
 # The kit has one set of extraction rules, so every sign-off corner gets the final extraction.
-$(HANDOFF_CORNERS:%=$(HANDOFF)/dbe_%.spef): $(RESULTS)/6_final.odb
+$(HANDOFF_CORNERS:%=$(HANDOFF)/dbe_%.spef): $(FINAL_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
-	cp $(RESULTS)/6_final.spef $@
+	cp $(FINAL_RESULTS)/6_final.spef $@
 
 # abstract and netlists
-$(HANDOFF)/dbe.lef $(HANDOFF)/dbe.v $(HANDOFF)/dbe_supply.v &: $(RESULTS)/6_final.odb flow/handoff.tcl
+$(HANDOFF)/dbe.lef $(HANDOFF)/dbe.v $(HANDOFF)/dbe_supply.v &: $(FINAL_RESULTS)/6_final.odb flow/handoff.tcl
 	$(call handoff_step,layout,layout)
 
 # clock arrival at each corner, then the constraints of each mode
-$(HANDOFF_WORK)/arrival_%.txt: $(RESULTS)/6_final.odb flow/handoff.tcl constraints/dbe_func.sdc
+$(HANDOFF_WORK)/arrival_%.txt: $(FINAL_RESULTS)/6_final.odb flow/handoff.tcl constraints/dbe_func.sdc
 	$(call handoff_step,arrival,arrival_$*,HANDOFF_CORNER=$*)
 
 $(HANDOFF)/dbe_func.sdc $(HANDOFF)/dbe_shift.sdc &: $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/arrival_%.txt) $(SDC)
 	$(call handoff_step,constraints,constraints)
 
 # timing models, one session a corner
-$(HANDOFF)/dbe_%.lib: $(RESULTS)/6_final.odb flow/handoff.tcl $(HANDOFF)/dbe_func.sdc
+$(HANDOFF)/dbe_%.lib: $(FINAL_RESULTS)/6_final.odb flow/handoff.tcl $(HANDOFF)/dbe_func.sdc
 	$(call handoff_step,liberty,liberty_$*,HANDOFF_CORNER=$*)
 
 # what the final database leaves untimed in each mode, in a session of its own
-$(HANDOFF_WORK)/reference_%.txt: $(RESULTS)/6_final.odb scripts/check_handoff.tcl $(SDC)
+$(HANDOFF_WORK)/reference_%.txt: $(FINAL_RESULTS)/6_final.odb scripts/check_handoff.tcl $(SDC)
 	@mkdir -p $(@D)
 	HANDOFF_DIR=$(HANDOFF) HANDOFF_CHECK=reference HANDOFF_MODE=$* $(OPENROAD) scripts/check_handoff.tcl 2>&1 | tee $(HANDOFF_WORK)/reference_$*.log
 	@if grep -E "WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(HANDOFF_WORK)/reference_$*.log; then exit 1; fi
@@ -355,45 +458,27 @@ handoff-bad: $(HANDOFF_WORK)/read_back.txt
 	HANDOFF_DIR=$(HANDOFF_BAD) HANDOFF_STEP=constraints HANDOFF_WITHOUT_GATE_CASE=1 $(OPENROAD) flow/handoff.tcl > $(HANDOFF_BAD)/work/constraints.log 2>&1
 	$(call handoff_rejects,$(HANDOFF_BAD),dbe_shift.sdc as release 1.3 wrote it,untimed registers of shift)
 
-# release 1.4, rebuilt from its committed sources at its own thread count in a build folder of
-# its own, as the base of the release-1.5 ECO (E-5)
-# The flow repeats exactly only at one thread count, so the base is built at 8 whatever
-# THREADS says, and the ECO starts only when its netlist and DEF equal release 1.4's.
-BASE_COMMIT := e29195f08ff218377e69465204c071642e2680ce
-BASE_THREADS := 8
-BASE_HOME := $(CURDIR)/build/release-1.4
-BASE_RESULTS := $(BASE_HOME)/source/build/flow/results/asap7/dbe/base
-BASE_DIGESTS := $(CURDIR)/runs/release-1.4/digests.sha256
-.PHONY: base base-build base-digests base-bad
+# the [frozen] exceptions of signoff/dbe.toml, from the ECO record
+.PHONY: frozen-exceptions
+frozen-exceptions: $(FINAL_RESULTS)/5_4_patch.odb
+	scripts/frozen_exceptions --patch $(FINAL_REPORTS)/5_4_patch.txt --registers $(FINAL_REPORTS)/patch_registers.txt
 
-$(BASE_HOME)/commit: FORCE
-	@if [ "$$(cat $@ 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
-		rm -rf $(BASE_HOME) && mkdir -p $(BASE_HOME)/source && \
-		git archive $(BASE_COMMIT) | tar -x -C $(BASE_HOME)/source && \
-		echo $(BASE_COMMIT) > $@; \
-	fi
+# the hand-off abstract against release 1.4's, written by the base's own flow
+.PHONY: handoff-lef
+BASE_LEF := $(BASE_HOME)/source/build/handoff/dbe.lef
+$(BASE_LEF): $(BASE_RESULTS)/6_final.odb
+	env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -C $(BASE_HOME)/source $(BASE_LEF) THREADS=$(BASE_THREADS)
 
-base-build: $(BASE_HOME)/commit
-	env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -C $(BASE_HOME)/source final THREADS=$(BASE_THREADS)
-
-base: base-build
-	scripts/compare_base $(BASE_RESULTS) $(BASE_DIGESTS)
-
-# digests of a base build that is to become the reference
-base-digests: base-build
-	{ head -n 3 $(BASE_DIGESTS); cd $(BASE_RESULTS) && sha256sum 6_final.v 6_final.def; } > $(BASE_DIGESTS).new
-	mv $(BASE_DIGESTS).new $(BASE_DIGESTS)
-	scripts/tool_versions > $(dir $(BASE_DIGESTS))tools.txt
-
-# The comparison must fail on a base whose DEF has one cell moved by one site.
-base-bad: base
-	rm -rf $(WORK_HOME)/bad/base
-	mkdir -p $(WORK_HOME)/bad/base
-	ln -s $(BASE_RESULTS)/6_final.v $(WORK_HOME)/bad/base/6_final.v
-	perl -pe 'if (!$$moved && s/\+ PLACED \( (\d+) /"+ PLACED ( " . ($$1 + 54) . " "/e) { $$moved = 1 }' \
-		$(BASE_RESULTS)/6_final.def > $(WORK_HOME)/bad/base/6_final.def
-	@if scripts/compare_base $(WORK_HOME)/bad/base $(BASE_DIGESTS); then \
-		echo "the base comparison passed a moved cell"; exit 1; \
+handoff-lef: $(HANDOFF)/dbe.lef $(BASE_LEF)
+	@if diff $(BASE_LEF) $(HANDOFF)/dbe.lef > $(HANDOFF_WORK)/lef_difference.txt; then \
+		echo "the hand-off LEF equals release 1.4's" | tee $(HANDOFF_WORK)/lef_compare.txt; \
 	else \
-		echo "the base comparison rejected the moved cell, as it must"; \
+		echo "the hand-off LEF differs from release 1.4's in $$(grep -c '^[<>]' $(HANDOFF_WORK)/lef_difference.txt) lines, listed in $(HANDOFF_WORK)/lef_difference.txt" | tee $(HANDOFF_WORK)/lef_compare.txt; \
 	fi
+
+# layout picture of the ECO database with the patch's cells marked, for runs/layout.png
+.PHONY: eco-picture
+eco-picture: $(FINAL_RESULTS)/6_final.odb
+	ECO_PICTURE_DB=$(FINAL_RESULTS)/6_final.odb ECO_PICTURE_PATCH=$(FINAL_RESULTS)/patch.tcl ECO_PICTURE_BOXES=$(FINAL_REPORTS)/picture_boxes.txt \
+		$(OPENROAD) scripts/eco_picture.tcl
+	python3 scripts/eco_picture.py $(FINAL_REPORTS)/picture_boxes.txt $(FINAL_RESULTS)/6_final_patch.png
