@@ -231,20 +231,16 @@ $(FINAL_RESULTS)/5_4_patch.odb: $(STAMPS)/eco_patch.key
 	$(call eco_stage,flow/eco_patch.tcl,5_4_patch,ECO_BASE=$(BASE_RESULTS)/6_final.odb ECO_PATCH=$(FINAL_RESULTS)/patch.tcl ECO_CHAINS=$(BASE_FLOW)/reports/asap7/dbe/base/scan_chains.txt)
 eco-patch: $(FINAL_RESULTS)/5_4_patch.odb
 
-# detailed route of the patch, then repair on its extracted parasitics and the route of the repair
+# repair on global-route parasitics, then one detailed route
 $(eval $(call stage_key,eco_route,$(BACKEND) flow/eco_route.tcl scripts/check_routes.tcl $(FINAL_RESULTS)/5_4_patch.odb))
-$(FINAL_RESULTS)/5_5_route.odb: $(STAMPS)/eco_route.key
-	$(call eco_stage,flow/eco_route.tcl,5_5_route,ECO_STEP=route ECO_PATCH=$(FINAL_RESULTS)/patch.tcl)
-eco-route: $(FINAL_RESULTS)/5_5_route.odb
-
-$(eval $(call stage_key,eco_repair,$(BACKEND) flow/eco_route.tcl scripts/check_routes.tcl $(FINAL_RESULTS)/5_5_route.odb))
-$(FINAL_RESULTS)/5_6_eco.odb: $(STAMPS)/eco_repair.key
-	$(call eco_stage,flow/eco_route.tcl,5_6_eco,ECO_STEP=repair ECO_PATCH=$(FINAL_RESULTS)/patch.tcl)
+$(FINAL_RESULTS)/5_5_eco.odb: $(STAMPS)/eco_route.key
+	$(call eco_stage,flow/eco_route.tcl,5_5_eco,ECO_PATCH=$(FINAL_RESULTS)/patch.tcl)
+eco-route: $(FINAL_RESULTS)/5_5_eco.odb
 
 # fill, final database, DEF, netlist, GDS, parasitics and picture of the ECO
-$(eval $(call stage_key,eco_final,$(BACKEND) flow/final.tcl scripts/check_routes.tcl $(FINAL_RESULTS)/5_6_eco.odb))
+$(eval $(call stage_key,eco_final,$(BACKEND) flow/final.tcl scripts/check_routes.tcl $(FINAL_RESULTS)/5_5_eco.odb))
 $(FINAL_RESULTS)/6_final.odb: $(STAMPS)/eco_final.key
-	$(call eco_stage,flow/final.tcl,6_final,FINAL_SOURCE=5_6_eco.odb)
+	$(call eco_stage,flow/final.tcl,6_final,FINAL_SOURCE=5_5_eco.odb)
 functional-eco: $(FINAL_RESULTS)/6_final.odb
 
 # macro views for power and IR, without the kit's placeholder internal and leakage power
