@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/backend.tcl
 source $::env(PROJECT_DIR)/scripts/check_routes.tcl
 
 # Repair and route of the release-1.5 patch, in one session on 5_4_patch.odb. The repair reads
-# parasitics from a global route of the patched block, and one detailed route follows it.
+# parasitics estimated from placement, and one detailed route follows it.
 # A first closing run routed the patch alone before its repair, as a step of its own. Its
 # incremental route took 12 minutes a pass, and stopped on pin access (DRT-1231) in its
 # second pass, so that every repair would have cost two detailed routes.
@@ -122,9 +122,12 @@ proc route_changed {name} {
   }
 }
 
-# parasitics from a global route of the patched block
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_global_congestion.rpt
-estimate_parasitics -global_routing
+# parasitics from placement
+# A fresh global route of the routed block left nets whose guides reach only some of their
+# pins, and the resizer stopped on them (RSZ-0074). On release 1.4's final database the
+# placement estimate read setup 14.2 ps and hold 10.4 ps, against 17.1 ps and 10.8 ps at
+# sign-off, so it errs on the safe side there.
+estimate_parasitics -placement
 read_constraints
 report_worst_slack -max
 report_worst_slack -min
@@ -249,7 +252,7 @@ foreach net [$block getNets] {
 }
 puts $record "nets whose pins the repair changed $changed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_congestion.rpt
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
