@@ -251,7 +251,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set_placement_padding -instances [lmap inst $new_insts {get_cells [$inst getName]}] -left 1 -right 1
+# Two sites of padding on each side keep the patch's cells at about half the sites of the
+# area that they fill. With one site, release-1.5's first full route left 621 markers, most
+# of them on M2 over the two multiplier patches and the register decode.
+set_placement_padding -instances [lmap inst $new_insts {get_cells [$inst getName]}] -left 2 -right 2
 detailed_placement -max_displacement $legal_window
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose

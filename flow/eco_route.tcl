@@ -7,6 +7,10 @@ source $::env(PROJECT_DIR)/scripts/check_routes.tcl
 # incremental route took 12 minutes a pass, and stopped on pin access (DRT-1231) in its
 # second pass, so that every repair would have cost two detailed routes.
 read_db $::env(RESULTS_DIR)/5_4_patch.odb
+
+# This stage runs at 14 threads, whatever THREADS says, so that its detailed routes end
+# within a session. It repeats exactly at that count.
+set_thread_count 14
 set_parasitic_models
 set_dont_use $dont_use
 set ::clock_tree_built 1
@@ -69,10 +73,11 @@ proc route_block {name {retry 1}} {
 # are left, the release's ECO route instead, every signal net on the kept guides
 # Release 1.4 found that routing only the changed nets could leave M1 and M2 spacing markers
 # beside new cells that the repair passes did not clear, while the full route on the kept
-# guides ended clean (E-4). The incremental route is given three passes, each of which takes
+# guides ended clean (E-4). The incremental route is given two passes, each of which takes
 # about as long as one of the full route, and gives way to the full route where it stops on
-# pin access or leaves markers.
-set eco_route_passes 3
+# pin access or leaves markers. In release-1.5's first two runs it stopped on pin access at
+# the start of its third pass.
+set eco_route_passes 2
 proc route_changed {name} {
   global record
   set block [ord::get_db_block]
@@ -80,7 +85,7 @@ proc route_changed {name} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
   }
-  set ::eco_route_passes 3
+  set ::eco_route_passes 2
   if {[route_block ${name}_incremental 0]} {
     set markers [drt::detailed_route_num_drvs]
     puts $record "incremental route: $markers markers after $::eco_route_passes passes"
@@ -212,7 +217,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $moved]} {
-  set_placement_padding -instances $moved -left 1 -right 1
+  set_placement_padding -instances $moved -left 2 -right 2
 }
 detailed_placement -max_displacement $legal_window
 foreach inst $locked {
