@@ -9,7 +9,8 @@ specification was written, and held to the same standard. Rows R3-1 to R3-3 are 
 RTL after freeze. R3-1 answers a failing bench case, R3-2 the same hazard in the other
 direction, and R3-3 a failing gate-level reset check. Rows R4-1 to R4-4 are defects that a reading
 of release 1.3's layout, hand-off views and run records found, answered in release 1.4 without an
-RTL change.
+RTL change. Rows E-1 to E-9, in a section of their own below, answer the review of release 1.5's
+change.
 
 Every row names what covers it. A bench run is named by its plusarg (``+test=NAME``) and passes
 when it prints ``BENCH PASS``. The floorplan check is ``scripts/check_floorplan.tcl``, which CI
@@ -252,3 +253,120 @@ every full run, and their figures are kept in runs/.
        repairs setup to 20 ps before its hold buffers.
      - The setup slack at sign-off (at least +15 ps) and the clock arrival by branch in
        ``make census``, both recorded in runs/release-1.4.rst
+
+Negative detail gain change (release 1.5)
+-----------------------------------------
+
+Release 1.5 adds the negative detail gain and the REVISION register that the negative detail gain
+change request asks for. It is made as a functional ECO on the routed database of release 1.4.
+The plan of the change was reviewed in the same way, against the requirements and the released
+design, over ordinary operation, limits and mode changes, and the budgets. The plan was then fixed
+as listed below.
+
+The ECO runs in ``make signoff``, which first rebuilds release 1.4 as its base. The bench runs,
+own checks and sign-off checks named below are part of that run, and its figures go into the ECO's
+run record, runs/release-1.5.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - E-1
+     - serious
+     - The release-1.4 bench expects 0 from the unmapped offset 0x038 and writes all ones there,
+       so it fails on release 1.5. Its parameter files hold six words a strip at a fixed stride
+       and have no place for NEG_GAIN or SPLIT.
+     - The bench follows the register map, and ``+test=ahb`` tests 0x018 and 0x038 as registers
+       rather than as unmapped words. The eight release-1.4 case folders keep their locked files
+       and run at SPLIT 0. A new case holds its NEG_GAIN words in a file of its own
+       (``split.hex``), and a folder without one runs at SPLIT 0. ``model/make_cases.py`` writes
+       the eight locked folders again byte for byte.
+     - ``+test=ahb``, every release-1.4 case in the bench runs that design.json lists, and
+       sign-off's lock check on the eight locked case folders
+   * - E-2
+     - serious
+     - Removing the base cells of a changed cone, such as the AHB error decode, also removed the
+       swap-pending and commit logic that unchanged registers share, and left their D pins
+       undriven.
+     - ``scripts/eco_patch.py`` compares the gate netlists of both releases' RTL cone by cone,
+       and the patch copies in the new registers and only the cones of the registers and
+       outputs whose gate-level cone changed. ``flow/eco_patch.tcl`` reconnects only those
+       registers and outputs, and removes a base cell only once none of its outputs has a load.
+     - sign-off's equiv and structure checks on the ECO's final netlist
+   * - E-3
+     - serious
+     - The nearest chain to the new ``hclk`` shadow registers is a ``clk`` chain. A chain with two
+       clock roots fails the scan shift check, and the hop from ``hclk`` to ``clk`` is not timed
+       in shift.
+     - A new register joins the scan chain of its neighbour, the nearest base scan flop on the
+       same clock leaf, just ahead of that flop, so each chain keeps one clock domain in leaf
+       order. The patch stage writes the chain listing again.
+     - ``scripts/scan_shift`` through every chain of the ECO database (``make checks``), and
+       sign-off's crossings check
+   * - E-4
+     - serious
+     - An incremental route of the changed nets has stalled on this block before (runs route-1
+       and final-2), and a full route of the block moved setup by tens of ps, while release 1.4
+       holds +17.1 ps (release-1.4 pass 1) against the +15 ps target. A resized base cell may
+       also move in legalization.
+     - ``flow/eco_route.tcl`` repairs setup to 20 ps and hold on every failing path, then
+       routes the changed nets incrementally for three passes. Where that stops or leaves
+       markers, it falls back to release 1.4's ECO route, in which every signal wire is routed
+       again on the kept guides, and the record names the route that ran. The repair buffers
+       nets, sizes new cells and may swap a base cell's threshold flavour, which keeps its
+       footprint. A base cell that the repair gives another width gets its master back, base
+       cells are locked in legalization, and the stage stops on any base cell that changed its
+       footprint or place.
+     - the ECO run record (runs/release-1.5.rst), with the route that ran and the nets rerouted
+       (open: in every attempt the incremental route stopped on pin access and the ECO route
+       ended with 621 or 668 markers), and the placement and clock_tree items of sign-off's
+       frozen check, which passed on the patch stage's database
+   * - E-5
+     - serious
+     - Release 1.4 was built at 8 threads and the Makefile defaults to 4. The flow repeats
+       exactly only at one thread count, so a rebuilt base can differ from the shipped database,
+       and the names in the exceptions stop matching.
+     - ``make base`` rebuilds release 1.4 from commit e29195f at 8 threads in build/release-1.4,
+       and ``scripts/compare_base`` compares its final netlist and DEF with
+       runs/release-1.4/digests.sha256 before the ECO starts. The patch stage runs the comparison
+       again and does not start on a mismatch. The tool versions of release 1.4 are in
+       runs/release-1.4/tools.txt, and the comparison prints any difference from them. New cells
+       and nets take the prefix ``patch_``, and new registers keep their synthesized names.
+     - ``make base``, and ``make base-bad``, which moves one cell by one site in a copy of the
+       base's DEF and passes only when the comparison rejects it. Both run in ``make signoff``.
+   * - E-6
+     - minor
+     - Appending the new fields to the parameter structure renumbers every existing parameter
+       register bit, which drags all their readers into the patch.
+     - NEG_GAIN and SPLIT sit at the most significant end of the parameter structure
+       (``dbe_params_t``), above mode, so no existing register is renumbered. The patch's
+       register list holds only the new registers and those whose cones changed.
+     - the patch's register list, runs/release-1.5/patch_registers.txt: 76 new registers, 133 registers and 13 ``hrdata`` bits with new cones, none of them a register of the existing parameter set
+   * - E-7
+     - minor
+     - New boost registers add load to clock leaves of up to 30 registers, while the clock slew
+       at TT is already 51.1 ps of its 60 ps limit (release-1.4 pass 1).
+     - A new register joins the nearest leaf of its clock branch, the branch of its RTL
+       neighbours, that holds fewer than 32 sinks. The tree's leaves hold up to 30, so a leaf
+       ends with at most 32.
+     - sign-off's clock slew at TT (open: the ECO has no routed database yet, and 12 leaves of
+       the boost's data branch hold 32 sinks)
+   * - E-8
+     - minor
+     - "Enabled by the stall" does not fit the copies of the boost parameters, which load on
+       parameter load alone.
+     - The selected gain is clocked and enabled like its stage-5 neighbours, and the copies of
+       NEG_GAIN and SPLIT load with the copy of GAIN on parameter load. Both use their
+       neighbours' existing clock gates, and no clock gate is added.
+     - the stall endpoint table of ``flow/timing.tcl`` on the ECO database, by class at SS
+       (open: the ECO has no routed database yet)
+   * - E-9
+     - minor
+     - NEG_GAIN reads 0x100 only until software writes it, so it cannot identify the release.
+     - A read-only REVISION register at 0x018 reads 0x0105.
+     - ``+test=ahb``

@@ -15,6 +15,11 @@ applicable: frozen, antenna, rebuilt, levels, faults, record``, and the project'
 final database passed, so the block is signed off. Its slack in each mode and corner is given
 with the hand-off read-back (see Hand-off views).
 
+Release 1.5 changes the logic inside the block but nothing that the SoC places, connects,
+supplies or clocks (see Release 1.5). Release 1.5 is not signed off, since its ECO
+does not yet reach a routed database (runs/release-1.5.rst). Every figure in these notes is that
+of release-1.4 pass 1, and its views are the ones to integrate.
+
 Outline and orientation
 -----------------------
 
@@ -942,6 +947,63 @@ then carries the clock through the gates to every register. OpenSTA and OpenROAD
 that the case value differs from the propagated 1, and these warnings are expected. The SoC's
 shift-mode constraints must keep that section, or the block's gated registers go untimed in scan
 shift.
+
+Release 1.5
+-----------
+
+Release 1.5 adds a second detail gain for negative detail, NEG_GAIN with its enable SPLIT at
+0x038, and the read-only REVISION register at 0x018, as the negative detail gain change request
+asks. With SPLIT at its reset value of 0 the engine is bit-exact with release 1.4. The registers
+are specified in doc/interface.rst and the arithmetic in doc/spec.rst.
+
+The release is made as a functional ECO on the routed database of release 1.4. The patch's cells
+are placed in free sites with every cell of release 1.4 locked in its place. The nets whose pins
+changed are routed again, or every signal net on the kept guides where that route does not end
+clean, and the run record names the route that ran. The block's ports, pins, pin order, outline,
+power grid, SRAM macros, clock ports and timing budgets are those of release 1.4. The SoC
+therefore keeps its floorplan, pin assignment, power connection and SDC for the block.
+
+The layout inside the outline has changed, so the SoC takes the views below from release 1.5 and
+runs its top-level timing, LVS and DRC again with them. ``make handoff`` builds them from the
+ECO's final database (build/flow/results/asap7/dbe/eco/6_final.odb) and reads them back in every
+mode and corner, as for release 1.4.
+
+.. list-table:: Hand-off views of release 1.5
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - View
+     - File
+     - Release 1.5
+   * - netlist
+     - ``dbe.v``, ``dbe_supply.v``
+     - new, with the patch's cells and the new registers on the scan chains
+   * - GDS
+     - ``dbe.gds``
+     - new, and the SRAM layouts are merged into it as for release 1.4
+   * - timing model
+     - ``dbe_SS.lib``, ``dbe_TT.lib``, ``dbe_FF.lib``
+     - new
+   * - parasitics
+     - ``dbe_SS.spef``, ``dbe_TT.spef``, ``dbe_FF.spef``
+     - new
+   * - constraints
+     - ``dbe_func.sdc``, ``dbe_shift.sdc``
+     - written again from the ECO's final database, with the same clocks and port budgets and
+       the reference arrivals measured on that database
+   * - abstract
+     - ``dbe.lef``
+     - to be built from the ECO's final database and compared with release 1.4's by
+       ``make handoff-lef``, which has not run, since the ECO has no final database yet
+
+The new registers join existing scan chains, each just ahead of a flop on the same clock leaf, so
+the chains are longer than in release 1.4 and their order differs. Test patterns must be generated
+again for the chain listing that the ECO writes, build/flow/reports/asap7/dbe/eco/scan_chains.txt
+of the same build, which is also the order in release 1.5's ``dbe.v``.
+
+Software reads REVISION (0x018) and uses NEG_GAIN and SPLIT only when REVISION reads 0x0105.
+Release 1.4 reads 0 at both offsets. Software that never writes 0x038 runs every strip at SPLIT 0
+and gets the results of release 1.4 from either release.
 
 What rests on estimates
 -----------------------

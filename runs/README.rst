@@ -221,3 +221,30 @@ run did not reach.
      - 0
      - 0
      - 8,684
+   * - release-1.5 base
+     - d87a75c
+     - release 1.4 rebuilt from e29195f in a build folder of its own, netlist and DEF equal to release-1.4 pass 1's
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 8,684
+   * - release-1.5 ECO attempt 3
+     - 572665e
+     - patch, repair on placement estimates, ECO route ended with 621 markers; placement-estimate slack after the repair
+     - +17.2
+     - -
+     - +14.9
+     - -
+     - 621
+     - -
+   * - release-1.5 ECO attempt 4
+     - 572665e
+     - as attempt 3 with two sites of padding, ECO route ended with 668 markers; placement-estimate slack after the repair
+     - +13.7
+     - -
+     - +15.0
+     - -
+     - 668
+     - -

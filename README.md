@@ -17,6 +17,29 @@ stack pair in the north-west, the coefficient stack pair in the south-east,
 the band-delay and reduced-row macros along the north edge, the monitor
 keep-out (dark red) off centre, and the signal wiring over the logic.
 
+## Release 1.5
+
+Release 1.5 adds a second gain for negative detail, NEG_GAIN and SPLIT at 0x038, and a
+read-only REVISION register at 0x018 that reads 0x0105 (doc/spec.rst, doc/interface.rst).
+With SPLIT at 0 the engine is bit-exact with release 1.4. The RTL, model, cases and bench
+carry the change, and the bench, coverage and mutation checks pass on it. The layout is made
+as a functional ECO on release 1.4's routed database, which `make signoff` first rebuilds from
+commit e29195f and compares with the release's digests (runs/release-1.5.rst).
+
+**Release 1.5 is not signed off.** The ECO's patch is functionally right:
+sign-off's equiv and structure items passed on the patched netlist, and its
+frozen item passed with the listed exceptions (1,566 removed base cells, 76
+new registers). The ECO's route does not end clean. The incremental route of
+the changed nets stops on pin access at a base register (DRT-1231), and
+release 1.4's ECO route of every signal net on the kept guides ends with 621
+and 668 markers in two attempts, most of them over the patch's cells. Its
+cause was not found, so sign-off and the timing, power, clock slew and
+hand-off targets of release 1.5 have no figures (runs/release-1.5.rst).
+`make signoff` at the head of main stops in the ECO's route stage for that
+reason. Release 1.4 stays the signed-off release: commit e29195f builds it,
+and `make base` rebuilds it from that commit and confirms its netlist and DEF
+against runs/release-1.4/digests.sha256. The figures below are release 1.4's.
+
 ## Release 1.4 and sign-off
 
 **Release 1.4 is signed off.** Run release-1.4 pass 1 (runs/release-1.4.rst),
@@ -120,6 +143,24 @@ Closed:
 
 Open:
 
+- Release 1.5's ECO does not route clean (runs/release-1.5.rst). In all three
+  attempts that routed, the incremental route stopped on pin access at the base register
+  `u_bd_odd.write_data_q[63]` (DRT-1231), and release 1.4's ECO route of
+  every signal net ended with 621 markers (one site of padding beside the new
+  cells) and 668 markers (two sites), 378 of the latter naming a patch net,
+  cell or register. The cause was not found, so release 1.5's sign-off,
+  timing, power, clock slew, stall table, hand-off views, LEF comparison and
+  layout picture of the ECO's final database are open, and `make signoff`
+  stops in the ECO's route stage.
+- The repair runs on placement estimates, because a fresh global route of the
+  routed block left nets with partial guides (RSZ-0074). On release 1.4's
+  final database these estimates read setup 2.9 ps below sign-off.
+- The synthesis of the release-1.5 RTL is not byte-repeatable: two runs wrote
+  two `assign` statements in swapped order. The patch finder works on the
+  netlist before ABC and is not affected, and the base was rebuilt byte for
+  byte.
+- The mutation run on the release-1.5 RTL keeps one survivor, the same reset
+  of a strip-end bit of output 0's first skid entry as mutant 6 below.
 - Mutant 6 (a strip-end bit of output 0's first skid entry not cleared by a
   core reset) survives every bench run, the case of a core reset while
   that entry holds a strip end included. An entry is only read while it holds
@@ -185,9 +226,14 @@ NumPy runs the reference model.
 | `.ci/run` | the test command of continuous integration (`make ci`) |
 | `make ci` | sign-off of the sources (lock, design, bench, coverage, mutants) beside the flow through placement, then placed timing, early sign-off and the floorplan checks side by side |
 | `make place timing check` | synthesis, floorplan, scan, grid and placement, with placed timing and the floorplan check |
-| `make final` | the flow on to clock tree, routing, ECO and the final database, GDS, netlist and SPEF |
-| `make signoff` | everything, then `signoff run signoff/dbe.toml` and the project's own checks on the final database, each also on a bad input; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
-| `make handoff` | the integration views in build/handoff/ from the final database, read back in OpenROAD and OpenSTA in both modes at SS, TT and FF, compared with sign-off's report of the same database and with the registers and endpoints that the final database times |
+| `make final` | the full flow of the current RTL on to clock tree, routing, ECO and the final database, GDS, netlist and SPEF, which release 1.5 does not use |
+| `make base` | rebuilds release 1.4 from commit e29195f at 8 threads in build/release-1.4 and compares its final netlist and DEF with runs/release-1.4/digests.sha256; `make base-bad` must see the comparison fail on a cell moved by one site |
+| `make functional-eco` | the release-1.5 ECO on the rebuilt base: patch, placement, clock leaves and scan chains (`make eco-patch`), repair and route (`make eco-route`), then fill, GDS, netlist and SPEF in build/flow/results/asap7/dbe/eco |
+| `make frozen-exceptions` | writes the `[frozen]` exceptions of signoff/dbe.toml from the patch stage's record |
+| `make eco-picture` | the picture of the ECO database with the patch's cells marked |
+| `make signoff` | the base, the ECO, then `signoff run signoff/dbe.toml` and the project's own checks on the ECO's final database, each also on a bad input, the base comparison among them; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make handoff-lef` | compares the hand-off LEF with the one that release 1.4's own flow writes from the base |
+| `make handoff` | the integration views in build/handoff/ from the ECO's final database, read back in OpenROAD and OpenSTA in both modes at SS, TT and FF, compared with sign-off's report of the same database and with the registers and endpoints that the final database times |
 | `make check-stitch` | compares the placed databases before and after scan stitching pin by pin; `make check-stitch-bad` must see it fail on a moved D input |
 | `make handoff-bad` | the read-back on a missing model, truncated parasitics, a faster clock and the shift constraints as release 1.3 wrote them, each of which it must reject for its own reason |
 | `make check-routes` | the route check on the final database; `make check-routes-bad`, part of `make signoff`, must see it fail on a net whose wires were destroyed |
@@ -196,7 +242,10 @@ NumPy runs the reference model.
 | `python3 model/make_cases.py` | writes `tests/cases/` |
 | `python3 model/dbe_model.py --selftest` | checks the model's widths and the round trip |
 
-`.ci/run` (`make ci`) passed in 9 min 55 s from a clean clone with an empty
+`.ci/run` (`make ci`) passed in 13 min 41 s at 5522598, the release-1.5 RTL,
+bench and ECO flow, beside that commit's ECO route at 8 threads; later commits
+changed only the ECO's repair and route stage and the documents, which CI does
+not run. Before that it passed in 9 min 55 s from a clean clone with an empty
 build folder and an empty HOME at commit 9812ec9 on the 15-core machine, beside
 the clock tree and global route stages of release-1.4 pass 1 at 8 threads, and
 in 12 min 2 s at 1807792 with the machine otherwise idle, against the 20
