@@ -225,14 +225,14 @@ $(FINAL_RESULTS)/patch.tcl: $(STAMPS)/eco_structure.key
 
 # cones copied in, dead base cells removed, new cells placed, clock leaves and scan chains
 # The base comparison runs first, and a base that differs from release 1.4 stops the ECO.
-$(eval $(call stage_key,eco_patch,$(COMMON) flow/backend.tcl flow/eco_patch.tcl $(FINAL_RESULTS)/patch.tcl $(BASE_RESULTS)/6_final.odb $(BASE_FLOW)/reports/asap7/dbe/base/scan_chains.txt))
+$(eval $(call stage_key,eco_patch,$(COMMON) flow/backend.tcl flow/eco_common.tcl flow/eco_patch.tcl $(FINAL_RESULTS)/patch.tcl $(BASE_RESULTS)/6_final.odb $(BASE_FLOW)/reports/asap7/dbe/base/scan_chains.txt))
 $(FINAL_RESULTS)/5_4_patch.odb: $(STAMPS)/eco_patch.key
 	scripts/compare_base $(BASE_RESULTS) $(BASE_DIGESTS)
 	$(call eco_stage,flow/eco_patch.tcl,5_4_patch,ECO_BASE=$(BASE_RESULTS)/6_final.odb ECO_PATCH=$(FINAL_RESULTS)/patch.tcl ECO_CHAINS=$(BASE_FLOW)/reports/asap7/dbe/base/scan_chains.txt)
 eco-patch: $(FINAL_RESULTS)/5_4_patch.odb
 
 # repair on global-route parasitics, then one detailed route
-$(eval $(call stage_key,eco_route,$(BACKEND) flow/eco_route.tcl scripts/check_routes.tcl $(FINAL_RESULTS)/5_4_patch.odb))
+$(eval $(call stage_key,eco_route,$(BACKEND) flow/eco_common.tcl flow/eco_route.tcl scripts/check_routes.tcl $(FINAL_RESULTS)/5_4_patch.odb))
 $(FINAL_RESULTS)/5_5_eco.odb: $(STAMPS)/eco_route.key
 	$(call eco_stage,flow/eco_route.tcl,5_5_eco,ECO_PATCH=$(FINAL_RESULTS)/patch.tcl)
 eco-route: $(FINAL_RESULTS)/5_5_eco.odb

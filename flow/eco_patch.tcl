@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/backend.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
 set db [ord::get_db]
 
 # The functional patch of release 1.5 on release 1.4's final database. ECO_PATCH is the
@@ -11,9 +12,6 @@ set record [open $report w]
 
 # base cells and connections
 # Cells that the base leaves unread are never taken for dead logic of the patch.
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
-}
 proc is_read {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -42,11 +40,6 @@ foreach net [$block getNets] {
 # and the nets that change get new ones at the end.
 remove_fillers
 global_route -start_incremental
-
-# The database keeps the synthesized names with their brackets escaped, as DEF writes them.
-proc db_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
 
 # patch_net REFERENCE: the net that a patch reference names
 # new NAME is a net of the patch, pin INST PIN the net on a register's or clock gate's output,

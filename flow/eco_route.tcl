@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/backend.tcl
 source $::env(PROJECT_DIR)/scripts/check_routes.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
 
 # Repair and route of the release-1.5 patch, in one session on 5_4_patch.odb. The repair reads
 # parasitics estimated from placement, and one detailed route follows it.
@@ -24,21 +25,10 @@ set record [open $::env(REPORTS_DIR)/${target}.txt w]
 # threshold flavour, which keeps its footprint, and keeps its place (E-4). The resizer's
 # dont_touch cannot serve, since it then refuses buffers ahead of such a cell's pins too
 # (RSZ-3006), so a base cell that the repair gives another width gets its master back.
-set channel [open $::env(ECO_PATCH)]
-set patch_registers [dict create]
-foreach line [split [string trim [read $channel]] \n] {
-  if {[lindex $line 0] eq "register"} {
-    dict set patch_registers [string map {[ \\[ ] \\]} [lindex $line 1]] 1
-  }
-}
-close $channel
+set patch_registers [patch_registers $::env(ECO_PATCH)]
 proc is_base {name} {
   global patch_registers
   return [expr {![string match patch_* $name] && ![dict exists $patch_registers $name]}]
-}
-
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
 }
 
 # route_block MODE: a detailed route that stops on pin access gets the net's wires taken

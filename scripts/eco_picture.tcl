@@ -1,15 +1,9 @@
 # cell boxes of the ECO database for scripts/eco_picture.py, the patch's cells marked
 # ECO_PICTURE_DB names the database, ECO_PICTURE_PATCH the patch, ECO_PICTURE_BOXES the list.
+source $::env(PROJECT_DIR)/flow/eco_common.tcl
 read_db $::env(ECO_PICTURE_DB)
 set block [ord::get_db_block]
-set channel [open $::env(ECO_PICTURE_PATCH)]
-set registers [dict create]
-foreach line [split [string trim [read $channel]] \n] {
-  if {[lindex $line 0] eq "register"} {
-    dict set registers [string map {[ \\[ ] \\]} [lindex $line 1]] 1
-  }
-}
-close $channel
+set registers [patch_registers $::env(ECO_PICTURE_PATCH)]
 set channel [open $::env(ECO_PICTURE_BOXES) w]
 set die [$block getDieArea]
 puts $channel "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
