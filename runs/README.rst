@@ -230,6 +230,24 @@ run did not reach.
      - 0
      - 0
      - 8,684
+   * - release-1.5 ECO attempt 1
+     - 572665e
+     - patch, then the incremental route of the patch ahead of the repair, 631 markers after its second pass, stopped on pin access (DRT-1231)
+     - -
+     - -
+     - -
+     - -
+     - 631
+     - -
+   * - release-1.5 ECO attempt 2
+     - 572665e
+     - repair on a fresh global route of the routed block, stopped on partial guides (RSZ-0074)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - release-1.5 ECO attempt 3
      - 572665e
      - patch, repair on placement estimates, ECO route ended with 621 markers; placement-estimate slack after the repair

@@ -246,3 +246,9 @@ the incremental route about 16 minutes to its stop, and the release's ECO route 
 
 The picture runs/release-1.5/patch.png shows attempt 4's patch database (scripts/eco_picture.py):
 base cells grey, macros blue, the patch's cells red and its new registers yellow.
+
+The tools' own lines of each pass are in runs/release-1.5/excerpts.txt. A sign-off run on the
+head of main at 41abecc (``signoff run signoff/dbe.toml``) passed lock, design, size, bench,
+coverage and mutants, and gatesim on the synthesized netlist in all twelve runs, the split cases
+among them. Every check that reads the ECO's final database failed for want of it, and
+signoff/pending lists each with that reason.

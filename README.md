@@ -38,7 +38,18 @@ hand-off targets of release 1.5 have no figures (runs/release-1.5.rst).
 `make signoff` at the head of main stops in the ECO's route stage for that
 reason. Release 1.4 stays the signed-off release: commit e29195f builds it,
 and `make base` rebuilds it from that commit and confirms its netlist and DEF
-against runs/release-1.4/digests.sha256. The figures below are release 1.4's.
+against runs/release-1.4/digests.sha256. The figures below are release 1.4's,
+and runs/layout.png is still release 1.4's layout, the newest that has a final
+database. signoff/pending lists every sign-off check that fails at the head of
+main for want of the ECO's final database.
+
+Closed for release 1.5: the specification, interface, model and cases; the
+bench with the new register map (bench, coverage and mutants pass, and gate
+level on the synthesized netlist); the RTL; the base rebuilt from e29195f and
+confirmed against its digests, with its bad input rejected; the patch finder
+and patch stage, whose netlist passes sign-off's equiv, structure and frozen
+items; review rows E-1 to E-9 in doc/design_review.rst, E-4, E-7 and E-8
+still open.
 
 ## Release 1.4 and sign-off
 
@@ -242,10 +253,10 @@ NumPy runs the reference model.
 | `python3 model/make_cases.py` | writes `tests/cases/` |
 | `python3 model/dbe_model.py --selftest` | checks the model's widths and the round trip |
 
-`.ci/run` (`make ci`) passed in 13 min 41 s at 5522598, the release-1.5 RTL,
-bench and ECO flow, beside that commit's ECO route at 8 threads; later commits
-changed only the ECO's repair and route stage and the documents, which CI does
-not run. Before that it passed in 9 min 55 s from a clean clone with an empty
+`.ci/run` (`make ci`) passed in 13 min 6 s from a clean clone with an empty
+build folder and an empty HOME at 41abecc, the release-1.5 RTL, bench, ECO flow
+and records, beside a sign-off run, and in 13 min 41 s at 5522598. Before that
+it passed in 9 min 55 s from a clean clone with an empty
 build folder and an empty HOME at commit 9812ec9 on the 15-core machine, beside
 the clock tree and global route stages of release-1.4 pass 1 at 8 threads, and
 in 12 min 2 s at 1807792 with the machine otherwise idle, against the 20
