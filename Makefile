@@ -231,7 +231,7 @@ $(FINAL_RESULTS)/5_4_patch.odb: $(STAMPS)/eco_patch.key
 	$(call eco_stage,flow/eco_patch.tcl,5_4_patch,ECO_BASE=$(BASE_RESULTS)/6_final.odb ECO_PATCH=$(FINAL_RESULTS)/patch.tcl ECO_CHAINS=$(BASE_FLOW)/reports/asap7/dbe/base/scan_chains.txt)
 eco-patch: $(FINAL_RESULTS)/5_4_patch.odb
 
-# repair on global-route parasitics, then one detailed route
+# repair on placement parasitics, then one detailed route
 $(eval $(call stage_key,eco_route,$(BACKEND) flow/eco_common.tcl flow/eco_route.tcl scripts/check_routes.tcl $(FINAL_RESULTS)/5_4_patch.odb))
 $(FINAL_RESULTS)/5_5_eco.odb: $(STAMPS)/eco_route.key
 	$(call eco_stage,flow/eco_route.tcl,5_5_eco,ECO_PATCH=$(FINAL_RESULTS)/patch.tcl)
