@@ -16,7 +16,7 @@ from collections import defaultdict
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DLL|DHL|fakeram|\$_(S?DFF|DFFE|SDFFC?E)[A-Z0-9_]*_$)")
 TIE = {"TIEHIx1_ASAP7_75t_L": 1, "TIELOx1_ASAP7_75t_L": 0}
-CLOCK_PINS = {"CLK"}
+CLOCK_PINS = {"CLK", "C"}
 COMMUTATIVE = {"$_AND_", "$_OR_", "$_XOR_", "$_XNOR_", "$_NAND_", "$_NOR_"}
 
 
@@ -263,7 +263,7 @@ def main():
             if pin not in old_connections:
                 raise SystemExit(f"{name}/{pin} is not connected in the base")
             if signatures.key(new, net, new_cache) != signatures.key(old, old_connections[pin], old_cache):
-                if pin in CLOCK_PINS or pin == "C":
+                if pin in CLOCK_PINS:
                     raise SystemExit(f"the clock of {name} changes")
                 changed.append((name, pin, net))
     outputs = []
@@ -333,8 +333,7 @@ def main():
     for name in new_registers:
         master, connections = new.cells[name]
         clock = new.resolve(connections["CLK"])
-        clock_source = reference(clock) if clock not in new.inputs else ["port", clock]
-        lines.append(tcl(["register", name, master, ["D", reference(connections["D"]), "CLK", clock_source]]))
+        lines.append(tcl(["register", name, master, ["D", reference(connections["D"]), "CLK", reference(clock)]]))
     for name, pin, net in changed:
         lines.append(tcl(["endpoint", name, pin, reference(net)]))
     for port, net in outputs:
