@@ -251,4 +251,6 @@ The tools' own lines of each pass are in runs/release-1.5/excerpts.txt. A sign-o
 head of main at 41abecc (``signoff run signoff/dbe.toml``) passed lock, design, size, bench,
 coverage and mutants, and gatesim on the synthesized netlist in all twelve runs, the split cases
 among them. Every check that reads the ECO's final database failed for want of it, and
-signoff/pending lists each with that reason.
+signoff/pending lists each with that reason. With those rows, the same run at 7f0c04c ended
+``SIGNOFF OPEN dbe (not signed off): 6 passed``, every failing check on the list and no row
+without a failure under it.
