@@ -156,6 +156,12 @@ module dbe_tb;
   endfunction
 
   // clocks
+  // A stop request holds clk at the level it names, from the edge at which that level would end.
+  bit  clk_stop_request = 1'b0;
+  bit  clk_stop_high = 1'b0;
+  bit  clk_stopped = 1'b0;
+  real clk_stop_ns = 0.0;
+
   initial begin
     real high_ns;
     real low_ns;
@@ -165,9 +171,21 @@ module dbe_tb;
     clk = 1'b0;
     forever begin
       #(low_ns);
+      if (clk_stop_request && !clk_stop_high) begin
+        clk_stopped = 1'b1;
+        clk_stop_ns = $realtime;
+        wait (!clk_stop_request);
+        clk_stopped = 1'b0;
+      end
       clk = 1'b1;
       clk_cycle = clk_cycle + 1;
       #(high_ns);
+      if (clk_stop_request && clk_stop_high) begin
+        clk_stopped = 1'b1;
+        clk_stop_ns = $realtime;
+        wait (!clk_stop_request);
+        clk_stopped = 1'b0;
+      end
       clk = 1'b0;
     end
   end
@@ -1519,6 +1537,31 @@ module dbe_tb;
     rst_n = 1'b1;
   endtask
 
+  task automatic clk_stop(bit high);
+    clk_stop_high = high;
+    clk_stop_request = 1'b1;
+    wait (clk_stopped);
+  endtask
+
+  task automatic clk_start();
+    clk_stop_request = 1'b0;
+    wait (!clk_stopped);
+  endtask
+
+  // STATUS read every few hclk cycles, each read showing value; the first miss ends the reads
+  task automatic status_reads(logic [31:0] value, int reads, string what);
+    logic [31:0] data;
+    for (int i = 0; i < reads; i++) begin
+      ahb_read_word(REG_STATUS, data);
+      if ((data & 32'h7) != value) begin
+        fail($sformatf("STATUS read %h %0d hclk cycles after rst_n fell, %s, expected %h", data & 32'h7,
+                       hclk_cycle - core_reset_fall_hclk, what, value));
+        return;
+      end
+      hclk_idle(2);
+    end
+  endtask
+
   // runs
 
   function automatic bit random_test();
@@ -2450,6 +2493,54 @@ module dbe_tb;
     end
     wait_swap_clear();
     wait_done(r);
+
+    // rst_n falls 1.2 or 3.6 ns after clk stops high or low in the middle of a strip. With no clk
+    // edge, STATUS must still show CORE_RESET alone, a commit must be held, and the first strip
+    // after the release must use its set.
+    for (int high = 1; high >= 0; high--) begin
+      if (high) begin
+        enter_stage("core reset with clk stopped high during a strip");
+      end else begin
+        enter_stage("core reset with clk stopped low during a strip");
+      end
+      program_set(0);
+      source_limit[0] = source_transfers[0] + strip_width[0] / 2 * strip_height[0] / 2;
+      r = post_strip(0);
+      wait_swap_clear();
+      wait_input_beats(r, strip_width[0] / 2 * strip_height[0] / 2);
+      ahb_expect(REG_STATUS, STATUS_BUSY);
+      clk_stop(high);
+      #(high ? 1.2 : 3.6);
+      rst_n = 1'b0;
+      core_reset_fall_hclk = hclk_cycle;
+      abort_outputs();
+      #0.001;
+      reset_gating_check("at the fall of rst_n with clk stopped");
+      $display("%0.3f ns: rst_n fell %0.3f ns after clk stopped", $realtime, $realtime - clk_stop_ns);
+      source_limit[0] = 32'h7FFF_FFFF;
+      hclk_idle(high ? 16 : 10);
+      status_reads(STATUS_CORE_RESET, 4, "clk stopped");
+      op_clear();
+      op_shadow_writes(1);
+      op_write(REG_CONTROL, 32'h1);
+      op_check(REG_STATUS, STATUS_SWAP_PENDING | STATUS_CORE_RESET);
+      ahb_run();
+      status_reads(STATUS_SWAP_PENDING | STATUS_CORE_RESET, 4, "clk stopped, commit held");
+      clk_start();
+      r = post_strip(1);
+      status_reads(STATUS_SWAP_PENDING | STATUS_CORE_RESET, 4, "clk running, commit held");
+      core_reset_release();
+      waiting = "the strip with the set committed while clk was stopped";
+      for (int n = 0; n < 1000 && !run_complete[r]; n++) begin
+        hclk_idle(1);
+      end
+      if (!run_complete[r]) begin
+        fail("no strip ran with the set committed while clk was stopped, so it was not held");
+        program_set(1);
+      end
+      wait_done(r);
+      wait_status(32'h7, 32'h0, 20, "idle after the strip");
+    end
 
     // a pulse shorter than an hclk period, with a sent swap pending and input 0 discarding
     enter_stage("1 ns pulse on rst_n with a swap pending");
