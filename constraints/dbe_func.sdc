@@ -73,16 +73,16 @@ set_output_delay {*}$fabric_edge -max 2000 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric_edge -min 0 [get_ports {scan_out[7]}]
 
 # core reset
-# rst_n is asserted asynchronously. Its path through the reset synchronizer's clear to the
-# stream handshake gates is bounded to one core period, and hold is not checked because the
-# release is synchronized.
+# rst_n is asserted asynchronously. Its paths through the reset synchronizer's clears to the
+# stream handshake gates and to the fabric side's copy are bounded to one core period, and hold
+# is not checked because the release is synchronized.
 set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # clock domain crossings
 # clk and hclk are asynchronous. Every path between them ends on a synchronizer's first stage
-# or is the shadow set, held still while its request crosses, so only a bound of one core
-# period on the wire and logic is kept, and hold is not checked.
+# or is the request's copy of the shadow set, held still while its request crosses, so only a
+# bound of one core period on the wire and logic is kept, and hold is not checked.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

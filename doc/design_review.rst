@@ -9,7 +9,8 @@ specification was written, and held to the same standard. Rows R3-1 to R3-3 are 
 RTL after freeze. R3-1 answers a failing bench case, R3-2 the same hazard in the other
 direction, and R3-3 a failing gate-level reset check. Rows R4-1 to R4-4 are defects that a reading
 of release 1.3's layout, hand-off views and run records found, answered in release 1.4 without an
-RTL change. Rows E-1 to E-9, in a section of their own below, answer the review of release 1.5's
+RTL change. Rows R5-1 and R5-2 are faults in the crossings between ``clk`` and ``hclk``, answered
+by RTL changes and a new layout run at the frozen outline. Rows E-1 to E-9, in a section of their own below, answer the review of release 1.5's
 change.
 
 Every row names what covers it. A bench run is named by its plusarg (``+test=NAME``) and passes
@@ -253,6 +254,28 @@ every full run, and their figures are kept in runs/.
        repairs setup to 20 ps before its hold buffers.
      - The setup slack at sign-off (at least +15 ps) and the clock arrival by branch in
        ``make census``, both recorded in runs/release-1.4.rst
+   * - R5-1
+     - serious
+     - A decompose strip runs, ``clk`` stops and ``rst_n`` falls while ``hclk`` runs. STATUS
+       read 0x2 (BUSY 1, CORE_RESET 0) for as long as ``clk`` stayed stopped, and a commit
+       written then was sent to a core in reset and lost, because the fabric side's copy of the
+       core reset came from a release flop that clears only on ``clk`` edges.
+     - The release flop of ``dbe_reset_sync`` also clears with ``rst_n`` at once, so the copy
+       asserts with the core reset whether ``clk`` runs or not (doc/spec.rst, Core reset).
+     - ``+test=resets``, which stops ``clk`` high and low during a strip, asserts ``rst_n``, reads
+       STATUS while ``clk`` stays stopped and commits a set that must be held
+   * - R5-2
+     - serious
+     - A commit ends at ``hclk`` edge E1 and ``hresetn`` falls in the next cycle, so the shadow
+       set takes its reset values at E1 + 4.0 ns. With the request toggle and the fabric reset
+       each one ``clk`` period late on their way to the core, within their bounds, the core
+       captured the reset values (WIDTH 1,024, HEIGHT 16) at E1 + 4.45 ns and a held strip
+       started with them.
+     - The request carries its own copy of the shadow set, taken when it is sent, without a
+       reset, and the core captures the copy (doc/spec.rst, Parameter swap and Crossings).
+     - ``make crossing-test``, in which the bench delays the request toggle and the fabric reset
+       into the core by one ``clk`` period each and the held strip must run with the committed
+       set or wait for the next
 
 Negative detail gain change (release 1.5)
 -----------------------------------------

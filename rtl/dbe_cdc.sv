@@ -22,6 +22,7 @@ module dbe_cdc
 );
 
   logic request_toggle;
+  dbe_params_t request_params;
   logic core_reset_seen_n;
   logic fabric_side_reset;
   logic acknowledge_seen;
@@ -49,6 +50,17 @@ module dbe_cdc
       request_toggle <= 1'b0;
     end else if (swap_request) begin
       request_toggle <= ~request_toggle;
+    end
+  end
+
+  // fabric side: the set sent with the request
+  // hresetn clears the shadow set while a request may still be crossing, so
+  // the request carries a copy of its own. The copy has no reset and changes
+  // only when a request is sent, so it is held still while the request and
+  // its capture below cross.
+  always_ff @(posedge hclk) begin
+    if (swap_request) begin
+      request_params <= shadow_params;
     end
   end
 
@@ -162,11 +174,11 @@ module dbe_cdc
     end
   end
 
-  // The shadow set is held still by the fabric while its request is out, so
-  // it is taken here as qualified data on the synchronized request alone.
+  // The request's set is held still while its request is out, so it is taken
+  // here as qualified data on the synchronized request alone.
   always_ff @(posedge clk) begin
     if (request_event) begin
-      pending_params <= shadow_params;
+      pending_params <= request_params;
     end
   end
 

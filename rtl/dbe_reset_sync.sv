@@ -22,10 +22,9 @@ module dbe_reset_sync (
     end
   end
 
-  // Only the two stages take rst_n asynchronously. The stretch count and the
-  // release flop clear from the synchronized stage, so a reset pulse shorter
-  // than a clk cycle still holds the core in reset for 34 edges after it ends,
-  // long enough for the fabric side to see it.
+  // The stretch count clears from the synchronized stage, so a reset pulse
+  // shorter than a clk cycle still holds the core in reset for 34 edges after
+  // it ends, long enough for the fabric side to see it.
   always_ff @(posedge clk) begin
     if (!stage_1) begin
       stretch_count <= '0;
@@ -34,17 +33,20 @@ module dbe_reset_sync (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stage_1) begin
+  // The release flop also clears with rst_n at once, so the fabric side's copy
+  // asserts while clk is stopped, as the core reset does.
+  always_ff @(posedge clk or negedge reset_in_n) begin
+    if (!reset_in_n) begin
+      release_q <= 1'b0;
+    end else if (!stage_1) begin
       release_q <= 1'b0;
     end else begin
       release_q <= &stretch_count;
     end
   end
 
-  // The core reset asserts with the cleared stage at once. The copy for the
-  // fabric side comes from the release flop alone, so its synchronizer sees
-  // one flop and no logic.
+  // The copy for the fabric side is the release flop alone, so its
+  // synchronizer sees one flop and no logic.
   assign reset_out_n = test_mode ? reset_in_n : (release_q & stage_1);
   assign reset_copy_n = test_mode ? reset_in_n : release_q;
 

@@ -1825,8 +1825,8 @@ reason = "the busy level, clk to hclk"
 # parameter set
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.shadow_params*"]
-reason = "the shadow set is held still while its swap request is out and is captured only on the synchronized request"
+from = ["u_cdc*request_params*"]
+reason = "the request's copy of the shadow set changes only when a swap request is sent, a fabric reset leaves it alone, and the core captures it only on the synchronized request"
 
 [power]
 workload = "test=workload"
