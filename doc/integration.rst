@@ -490,8 +490,8 @@ Clocks
      - 4.0 ns (250 MHz), asynchronous to ``clk``
      - 10 ns (100 MHz)
 
-``clk`` and ``hclk`` are asynchronous, and the block needs no phase relation between them. Each
-is used as it arrives at its port. There is no divided or generated clock inside, and every
+``clk`` and ``hclk`` are asynchronous. Only these periods are supported, at any phase. Each is
+used as it arrives at its port. There is no divided or generated clock inside, and every
 signal that passes between the two domains goes through a synchronizer (doc/spec.rst, Resets and
 crossings). Clock uncertainty in the constraints is 27 ps for setup and 8 ps for hold.
 
@@ -734,10 +734,11 @@ Streams and software
 For each strip, software writes the shadow registers and commits them. SWAP_PENDING clears when
 the strip that uses the set starts, and only then can the next set be written and committed, so
 software stays at most one set ahead. The DMA sends each strip with TUSER on its first beat, on
-input 0 and, for a reconstruct, on input 1. It may send the next strip's first beat early, since
-the engine holds a TUSER beat until the strip can start. After a core reset, software must commit
-again before any strip starts, and the beats of a strip cut by the reset are discarded up to the
-next TUSER beat.
+input 0 and, for a reconstruct, on input 1. A TUSER beat that is held when the previous strip
+ends starts the next strip at once, with the active set unless a new set has reached the core.
+The DMA therefore sends a strip's first beat only once that strip's set has reached the core,
+unless the strip reuses the active set. After a core reset, software must commit again before any
+strip starts, and the beats of a strip cut by the reset are discarded up to the next TUSER beat.
 
 The engine stalls as a whole, and each output holds at most three beats. The DMA must therefore
 drain both outputs of a decompose at the same time, and feed the coarse input of a reconstruct

@@ -221,16 +221,16 @@ the active WIDTH and HEIGHT.
 Strip protocol
 ~~~~~~~~~~~~~~
 
-Between strips an input is idle. An idle input accepts and discards every beat without TUSER. A
-beat with TUSER is held at the head of the input, and no beat behind it is discarded. The input
-drops ``tready`` once it holds such a beat. Whether it takes one more beat into its buffer first
-is free.
+Between strips an input is idle. An idle input accepts and discards every beat without TUSER,
+with ``tready`` 1 in every cycle in which it holds no TUSER beat. A beat with TUSER is held at the
+head of the input, and no beat behind it is discarded. The input drops ``tready`` once it holds
+such a beat. Whether it takes one more beat into its buffer first is free.
 
-A strip starts when all of the following hold:
+A strip starts within three ``clk`` cycles once all of the following hold:
 
 - A parameter set is available, either a pending set or an active set that an earlier strip has
   used since the last core reset.
-- The previous strip has ended.
+- The previous strip has ended (its last output beat has been transferred).
 - Input 0 holds a TUSER beat (decompose), or both inputs hold a TUSER beat (reconstruct). The
   mode is that of the set that the strip will use.
 
@@ -622,13 +622,16 @@ cycles, the first with ``hreadyout`` 0 and ``hresp`` 1, and the second with ``hr
 A commit is written as 1 to CONTROL bit 0. SWAP_PENDING is set at the end of that write's data
 phase. When STATUS.CORE_RESET is 1 in that data phase, or the data phase falls in the first five
 ``hclk`` cycles after ``hresetn`` rises, the request is held in the fabric domain and sent in the
-first cycle in which neither holds. The core captures the shadow set when the request
+first cycle in which neither holds. The request reaches the core within two ``hclk`` cycles of
+the end of the cycle in which it is sent. The request carries a copy of the shadow set taken
+when it is sent, which a fabric reset leaves alone. The core captures that copy when the request
 arrives and acknowledges when the set becomes active at a strip start, which clears SWAP_PENDING.
 
 Events from the core reach the registers through the synchronizers of doc/spec.rst. CORE_RESET
-and BUSY follow the core within three ``hclk`` cycles. DONE, STRIP_COUNT and the clearing of
-SWAP_PENDING follow the strip end or start within five. BUSY falls about two ``hclk`` cycles
-before DONE rises, so software waits for DONE rather than for BUSY.
+follows the core within three ``hclk`` cycles. BUSY rises within three ``hclk`` cycles of a
+strip's start and falls within three of the transfer of its last output beat. DONE, STRIP_COUNT
+and the clearing of SWAP_PENDING follow the strip end or start within five. BUSY falls about two
+``hclk`` cycles before DONE rises, so software waits for DONE rather than for BUSY.
 
 Where requests meet
 -------------------
@@ -708,19 +711,22 @@ Where requests meet
        strips may use again, a pending set not yet active is dropped, and a done event that
        reaches the fabric side while ``hresetn`` is 0 is lost
    * - TUSER beat while ``hresetn`` is 0
-     - a strip starts with the core's active set if there is one, and its done event counts if it
-       reaches the fabric side after ``hresetn`` rises
+     - a strip starts with the core's active set if there is one, and its done event is taken or
+       lost as for any other strip that ends after ``hresetn`` rises
    * - commit in the last ``hclk`` cycle before ``hresetn`` falls
      - the set is dropped, unless a strip starts before the core sees the fabric reset and
-       uses it
+       uses it. Such a strip uses the committed set, not the shadow set's reset values
    * - fabric reset of any length, an acknowledge or done event in flight from before it
-     - for five ``hclk`` cycles after ``hresetn`` rises the fabric side takes no done event and
-       holds a commit, so an event that the core sent before it saw the fabric reset changes no
-       register. A commit written then reads SWAP_PENDING 1 from the end of its data phase and
-       is sent in the first cycle after the five, or when CORE_RESET falls if that is later
-   * - strip end within two ``hclk`` cycles after ``hresetn`` rises
-     - the strip may end without a done event. A strip that ends later always sets DONE and
-       counts in STRIP_COUNT
+     - at the first five ``hclk`` edges that sample ``hresetn`` high the fabric side takes no done
+       event and holds a commit, so an event that the core sent before it saw the fabric reset
+       changes no register. A commit written then reads SWAP_PENDING 1 from the end of its data
+       phase and is sent in the first cycle after the five, or when CORE_RESET falls if that is
+       later
+   * - last output beat of a strip transferred within two ``hclk`` periods after ``hresetn``
+       rises at the port
+     - the strip may end without a done event. A strip whose last output beat is transferred more
+       than two ``hclk`` periods after ``hresetn`` rises at the port always sets DONE and counts in
+       STRIP_COUNT
    * - TUSER beat on an idle input
      - held at the head of the input until a strip starts with it
    * - beat without TUSER on an idle input
@@ -748,7 +754,7 @@ Where requests meet
      - a commit in it, or one held during the reset, is sent at once, unless it falls in the
        first five cycles after ``hresetn`` rises
    * - first ``clk`` cycle after the internal core reset ends
-     - ``s*_axis_tready`` may be 1, and a beat transferred then follows the idle rules
+     - ``s*_axis_tready`` is 1, and a beat transferred then follows the idle rules
    * - write, then read of one register
      - the read returns the stored value of the write
    * - read, then write of one register
@@ -782,8 +788,9 @@ always ready, and prints these lines.
    * - ``FIGURE reconstruct_row_cycles N``
      - the same within a reconstruct strip
    * - ``FIGURE decompose_strip_overhead_cycles N``
-     - the ``clk`` cycles from the transfer of a decompose strip's first input beat to the
-       transfer of its last output 0 beat, less R times ``decompose_row_cycles``
+     - the ``clk`` cycles from the transfer of the first input beat of the run's first decompose
+       strip, which starts in an idle engine, to the transfer of its last output 0 beat, less R
+       times ``decompose_row_cycles``
 
 Sign-off records each as the figure ``bench_NAME``, and holds the two row figures to the row
 budget of doc/spec.rst. A run prints ``BENCH PASS`` as its last line when every check of the run

@@ -18,9 +18,8 @@ filter and adds the band. Both passes use one expand datapath, so at unity gain 
 a reconstruct returns the decompose input exactly at every level.
 
 The top-level parameter ``LANES`` sets the datapath width. At 2 the engine takes one beat (two
-pixels) per cycle, and at 1 it takes one beat every two cycles through one pixel datapath. The
-row budget below is stated for ``LANES = 2``. Ports, registers and the stream protocol are
-specified in doc/interface.rst.
+pixels) per cycle, and at 1 it takes one beat every two cycles through one pixel datapath. Ports,
+registers and the stream protocol are specified in doc/interface.rst.
 
 Release 1.5 adds a second detail gain for negative detail, with its enable, and a read-only revision
 register, as the negative detail gain change request asks. It is made as a functional ECO on the
@@ -318,11 +317,13 @@ never stalls on input 1.
 Row time and budget
 ~~~~~~~~~~~~~~~~~~~
 
-A row step takes one cycle for each column pair plus at most 16 cycles, which cover the
-horizontal edge replication of the two box windows and of the expand and the row turnaround. The
-control pads a row step to at least 24 cycles, so that at small widths the read-modify-write of a
-stack word in one row finishes before the next row reads that word. At W = 1,024 a row step takes
-at most 512 + 16 = 528 cycles in either pass, which is the row budget.
+At ``LANES = 2`` a row step takes one cycle for each column pair plus at most 16 cycles, which
+cover the horizontal edge replication of the two box windows and of the expand and the row
+turnaround. The control pads a row step to at least 24 cycles, so that at small widths the
+read-modify-write of a stack word in one row finishes before the next row reads that word. At
+W = 1,024 a row step takes at most 512 + 16 = 528 cycles in either pass, which is the row budget.
+At ``LANES = 1`` a row step takes two cycles for each column pair plus at most 16, at most 1,040
+cycles at W = 1,024.
 
 Strip overhead
 ~~~~~~~~~~~~~~
@@ -635,9 +636,11 @@ Parameter swap
 --------------
 
 The shadow set is written on ``hclk``. A commit sends a swap request to the core, or holds it
-until a core reset in progress ends, and the core captures the shadow into its pending set when
-the request arrives. The shadow cannot change meanwhile, because the fabric refuses shadow writes
-while the swap is pending. At the next strip start the pending set becomes the active set and the
+until a core reset in progress ends. The request carries a copy of the shadow set, taken in the
+cycle in which the request is sent, and the core captures that copy into its pending set when the
+request arrives. The copy changes only when a request is sent and has no reset, so a fabric reset
+that clears the shadow set while the request crosses leaves it alone. The shadow cannot change
+while the swap is pending either, because the fabric refuses shadow writes then. At the next strip start the pending set becomes the active set and the
 core acknowledges, which clears the swap-pending status. With no pending set, a new strip reuses
 the active set of the previous strip.
 The fields negative_gain and split belong to the shadow, pending and active sets like gain, and
@@ -657,8 +660,8 @@ running. The outcomes at the ports and registers, case by case, are given in doc
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` is asserted asynchronously. ``dbe_reset_sync`` asserts the internal core reset at once
-and releases it through two stages and a counter, at the 34th rising ``clk`` edge counted from the
+``rst_n`` is asserted asynchronously. ``dbe_reset_sync`` asserts the internal core reset and
+its copy for the fabric side at once, with or without a running ``clk``, and releases them through two stages and a counter, at the 34th rising ``clk`` edge counted from the
 first edge that samples ``rst_n`` high. The core is therefore in reset for at least 32 ``clk``
 cycles even after a short pulse, long enough for the fabric side to see it. With ``test_mode`` at
 1 the internal core reset equals ``rst_n``, for scan. Every other ``clk`` register uses the
@@ -711,20 +714,25 @@ Crossings
 A toggle receiver compares the synchronized toggle with a reference flop that follows it every
 cycle, and takes an event in the cycle in which they differ, unless its side sees either domain
 in reset. A reset that changes a sending toggle reaches the receiver through two stages, ahead
-of the toggle's three, so a reset never looks like a request, an acknowledge or a done. The shadow
-set is qualified data, captured by the core only on a synchronized request event. No other signal
-crosses.
+of the toggle's three, so a reset never looks like a request, an acknowledge or a done. The
+request's copy of the shadow set is qualified data, captured by the core only on a synchronized
+request event. No other signal crosses. The copy of the core reset for the fabric side comes from
+the release flop of ``dbe_reset_sync``, which ``rst_n`` clears at once, so STATUS.CORE_RESET rises
+and commits are held even while ``clk`` is stopped.
 
 Two events can still cross a fabric reset. A commit written in the last ``hclk`` cycle before
 ``hresetn`` falls can reach the core before the fabric reset copy does, because ``hresetn`` may
-arrive late in its cycle. The core then captures the set and drops it when it sees the fabric
-reset, unless a strip starts in between and uses it. An acknowledge or done event that the core
+arrive late in its cycle. The core then captures the committed set, because the fabric reset
+clears the shadow set but not the request's copy, and drops it when it sees the fabric reset,
+unless a strip starts in between and uses it. An acknowledge or done event that the core
 sends just before it sees the fabric reset reaches the fabric side up to five ``hclk`` cycles
 after ``hresetn`` rises. The register block therefore takes no done event and holds any commit for
 five cycles after its reset ends, so such an event changes no register. In the other direction the
 core keeps its copy of the fabric reset four ``clk`` cycles past its release, because the reset of
 the request toggle can reach the core's first stage up to one ``clk`` period after ``hresetn``
-itself and would otherwise read as a swap request.
+itself and would otherwise read as a swap request. The four cycles leave one ``clk`` edge to
+spare, which covers the ``hclk`` insertion delay at the toggle up to one ``clk`` period, since
+the crossing's bound is taken without clock latency.
 
 Floorplan
 ---------
@@ -959,8 +967,8 @@ As the integration assumption, every input is driven by a ``BUFx2_ASAP7_75t_L`` 
 every output drives 3 fF. These are the values in the constraints.
 
 The only timing exceptions are on the crossings and on ``rst_n``. Paths between ``clk`` and
-``hclk`` end on a synchronizer's first stage or are the shadow set, held still while its request
-crosses, so they keep a maximum delay of one core period without clock latency, and hold is not
+``hclk`` end on a synchronizer's first stage or are the request's copy of the shadow set, held
+still while its request crosses, so they keep a maximum delay of one core period without clock latency, and hold is not
 checked on them. The asserting path of ``rst_n`` through the reset synchronizer to the
 stream handshake gates keeps the same bound.
 
