@@ -149,9 +149,9 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.key
 final: $(RESULTS)/6_final.odb
 
 # release 1.4, rebuilt from its committed sources at its own thread count in a build folder of
-# its own, as the base of the release-1.5 ECO (E-5)
+# its own, whose final DEF gives the frozen outline and whose LEF the hand-off LEF is compared with
 # The flow repeats exactly only at one thread count, so the base is built at 8 whatever
-# THREADS says, and the ECO starts only when its netlist and DEF equal release 1.4's.
+# THREADS says, and its netlist and DEF must equal release 1.4's.
 BASE_COMMIT := e29195f08ff218377e69465204c071642e2680ce
 BASE_THREADS := 8
 BASE_HOME := $(CURDIR)/build/release-1.4
@@ -172,10 +172,8 @@ base-build: $(BASE_HOME)/commit
 base: base-build
 	scripts/compare_base $(BASE_RESULTS) $(BASE_DIGESTS)
 
-# what the ECO and the checks read from the base
-BASE_OUTPUTS := $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/3_3_place.odb $(BASE_RESULTS)/1_1_yosys_canonicalize.rtlil \
-	$(BASE_HOME)/source/build/flow/reports/asap7/dbe/base/scan_chains.txt
-$(BASE_OUTPUTS) &: base-build ;
+# what the outline and the LEF comparison read from the base
+$(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.def &: base-build ;
 
 # digests of a base build that is to become the reference
 base-digests: base-build
@@ -196,52 +194,17 @@ base-bad: base
 		echo "the base comparison rejected the moved cell, as it must"; \
 	fi
 
-# release 1.5, made as a functional ECO on the rebuilt base
-# The stages write into a flow folder of their own, beside the full flow's.
-FINAL_RESULTS := $(WORK_HOME)/results/asap7/dbe/eco
-FINAL_REPORTS := $(WORK_HOME)/reports/asap7/dbe/eco
-FINAL_LOGS := $(WORK_HOME)/logs/asap7/dbe/eco
-BASE_FLOW := $(BASE_HOME)/source/build/flow
-.PHONY: functional-eco eco-patch eco-route
+# the start of [frozen] in signoff/dbe.toml, committed: release 1.4's outline, rows, pins and macros
+OUTLINE_DEF := runs/release-1.4/outline.def
+.PHONY: outline-def
+outline-def: base
+	scripts/outline_def $(BASE_RESULTS)/6_final.def $(OUTLINE_DEF)
 
-# eco_stage SCRIPT, LOG, then the stage's environment
-define eco_stage
-	@mkdir -p $(FINAL_LOGS) $(FINAL_REPORTS) $(FINAL_RESULTS)
-	RESULTS_DIR=$(FINAL_RESULTS) REPORTS_DIR=$(FINAL_REPORTS) $(3) $(OPENROAD) $(1) 2>&1 | tee $(FINAL_LOGS)/$(2).log
-	@if grep -E "WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(FINAL_LOGS)/$(2).log; then \
-		if [ -e $@ ]; then cp $@ $@.failed; fi; exit 1; fi
-endef
-
-# patch: the gate netlists of both releases' RTL before the flop mapping, compared cone by cone
-$(eval $(call stage_key,eco_structure,scripts/eco_patch.py flow/synth_structure.tcl flow/synth_generic.tcl $(RESULTS)/1_2_yosys.v $(BASE_RESULTS)/1_1_yosys_canonicalize.rtlil $(RESULTS)/1_1_yosys_canonicalize.rtlil))
-$(FINAL_RESULTS)/patch.tcl: $(STAMPS)/eco_structure.key
-	@mkdir -p $(FINAL_RESULTS) $(FINAL_REPORTS)
-	STRUCTURE_CHECKPOINT=$(BASE_RESULTS)/1_1_yosys_canonicalize.rtlil STRUCTURE_OUT=$(FINAL_RESULTS)/structure_base.v \
-		yosys -q -l $(FINAL_REPORTS)/structure_base.log -c flow/synth_structure.tcl
-	STRUCTURE_CHECKPOINT=$(RESULTS)/1_1_yosys_canonicalize.rtlil STRUCTURE_OUT=$(FINAL_RESULTS)/structure_new.v \
-		yosys -q -l $(FINAL_REPORTS)/structure_new.log -c flow/synth_structure.tcl
-	python3 scripts/eco_patch.py $(FINAL_RESULTS)/structure_base.v $(FINAL_RESULTS)/structure_new.v $(RESULTS)/1_2_yosys.v \
-		--out $@ --summary $(FINAL_REPORTS)/patch_registers.txt
-
-# cones copied in, dead base cells removed, new cells placed, clock leaves and scan chains
-# The base comparison runs first, and a base that differs from release 1.4 stops the ECO.
-$(eval $(call stage_key,eco_patch,$(COMMON) flow/backend.tcl flow/eco_common.tcl flow/eco_patch.tcl $(FINAL_RESULTS)/patch.tcl $(BASE_RESULTS)/6_final.odb $(BASE_FLOW)/reports/asap7/dbe/base/scan_chains.txt))
-$(FINAL_RESULTS)/5_4_patch.odb: $(STAMPS)/eco_patch.key
-	scripts/compare_base $(BASE_RESULTS) $(BASE_DIGESTS)
-	$(call eco_stage,flow/eco_patch.tcl,5_4_patch,ECO_BASE=$(BASE_RESULTS)/6_final.odb ECO_PATCH=$(FINAL_RESULTS)/patch.tcl ECO_CHAINS=$(BASE_FLOW)/reports/asap7/dbe/base/scan_chains.txt)
-eco-patch: $(FINAL_RESULTS)/5_4_patch.odb
-
-# repair on placement parasitics, then one detailed route
-$(eval $(call stage_key,eco_route,$(BACKEND) flow/eco_common.tcl flow/eco_route.tcl scripts/check_routes.tcl $(FINAL_RESULTS)/5_4_patch.odb))
-$(FINAL_RESULTS)/5_5_eco.odb: $(STAMPS)/eco_route.key
-	$(call eco_stage,flow/eco_route.tcl,5_5_eco,ECO_PATCH=$(FINAL_RESULTS)/patch.tcl)
-eco-route: $(FINAL_RESULTS)/5_5_eco.odb
-
-# fill, final database, DEF, netlist, GDS, parasitics and picture of the ECO
-$(eval $(call stage_key,eco_final,$(BACKEND) flow/final.tcl scripts/check_routes.tcl $(FINAL_RESULTS)/5_5_eco.odb))
-$(FINAL_RESULTS)/6_final.odb: $(STAMPS)/eco_final.key
-	$(call eco_stage,flow/final.tcl,6_final,FINAL_SOURCE=5_5_eco.odb)
-functional-eco: $(FINAL_RESULTS)/6_final.odb
+# The sign-off reads the full flow's final database. Release 1.5's functional ECO on the
+# rebuilt base (flow/eco_patch.tcl, flow/eco_route.tcl, scripts/eco_patch.py) is no longer
+# built: its stages run at commit 399b816.
+FINAL_RESULTS := $(RESULTS)
+FINAL_REPORTS := $(REPORTS)
 
 # macro views for power and IR, without the kit's placeholder internal and leakage power
 VIEWS := $(CURDIR)/build/views
@@ -274,14 +237,14 @@ checks-bad: $(CHECK_DB)
 # The own checks run even when the sign-off tool fails, and the target fails if either did.
 # SIGNOFF_FLAGS = --record renews runs/signoff.csv, the figures that the record check compares.
 SIGNOFF_FLAGS ?=
-signoff: functional-eco views
+signoff: final views
 	status=0; \
 	signoff run signoff/dbe.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/dbe || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks-bad || status=1; \
-	$(MAKE) check-bad PLACED_DB=$(BASE_RESULTS)/3_3_place.odb || status=1; \
+	$(MAKE) check-bad || status=1; \
 	$(MAKE) check-routes-bad || status=1; \
-	$(MAKE) base-bad || status=1; \
+	$(MAKE) crossing-test || status=1; \
 	exit $$status
 
 # floorplan and scan targets on the placed database
@@ -336,10 +299,25 @@ check-routes-bad: $(FINAL_RESULTS)/6_final.odb
 		echo "check_routes rejected the net without wires, as it must"; \
 	fi
 
+# crossing bench (R5-2): the request toggle and the fabric reset reach the core one clk
+# period late, within their bounds. It forces nets inside dut, which the sign-off bench may
+# not, so it runs here and in CI.
+CROSSING := $(CURDIR)/build/crossing
+CROSSING_MODELS := sim/fakeram7_256x256.sv sim/fakeram_256x64.sv sim/fakeram7_256x32.sv
+.PHONY: crossing-test
+crossing-test:
+	rm -rf $(CROSSING)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
+		--Mdir $(CROSSING) --top-module dbe_crossing_tb -o dbe_crossing_tb $(CROSSING_MODELS) $(RTL) tb/dbe_crossing_tb.sv \
+		> $(CROSSING).build.log 2>&1 || { tail -n 20 $(CROSSING).build.log; exit 1; }
+	$(CROSSING)/dbe_crossing_tb 2>&1 | tee $(CROSSING)/run.log
+	@if [ "$$(grep -v '^- ' $(CROSSING)/run.log | tail -n 1)" != "BENCH PASS" ] || grep -q "BENCH FAIL" $(CROSSING)/run.log; then \
+		echo "crossing-test failed"; exit 1; fi
+
 # continuous integration: the sources' sign-off checks beside the flow through placement,
 # then placed timing, early sign-off and the floorplan check side by side
 ci:
-	$(MAKE) -j5 ci-sources ci-layout
+	$(MAKE) -j5 ci-sources ci-layout crossing-test
 
 ci-sources: views
 	signoff run signoff/dbe.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(WORK_HOME)/signoff_sources
@@ -454,11 +432,6 @@ handoff-bad: $(HANDOFF_WORK)/read_back.txt
 	HANDOFF_DIR=$(HANDOFF_BAD) HANDOFF_STEP=constraints HANDOFF_WITHOUT_GATE_CASE=1 $(OPENROAD) flow/handoff.tcl > $(HANDOFF_BAD)/work/constraints.log 2>&1
 	$(call handoff_rejects,$(HANDOFF_BAD),dbe_shift.sdc as release 1.3 wrote it,untimed registers of shift)
 
-# the [frozen] exceptions of signoff/dbe.toml, from the ECO record
-.PHONY: frozen-exceptions
-frozen-exceptions: $(FINAL_RESULTS)/5_4_patch.odb
-	scripts/frozen_exceptions --patch $(FINAL_REPORTS)/5_4_patch.txt --registers $(FINAL_REPORTS)/patch_registers.txt
-
 # the hand-off abstract against release 1.4's, written by the base's own flow
 .PHONY: handoff-lef
 BASE_LEF := $(BASE_HOME)/source/build/handoff/dbe.lef
@@ -471,10 +444,3 @@ handoff-lef: $(HANDOFF)/dbe.lef $(BASE_LEF)
 	else \
 		echo "the hand-off LEF differs from release 1.4's in $$(grep -c '^[<>]' $(HANDOFF_WORK)/lef_difference.txt) lines, listed in $(HANDOFF_WORK)/lef_difference.txt" | tee $(HANDOFF_WORK)/lef_compare.txt; \
 	fi
-
-# layout picture of the ECO database with the patch's cells marked, for runs/layout.png
-.PHONY: eco-picture
-eco-picture: $(FINAL_RESULTS)/6_final.odb
-	ECO_PICTURE_DB=$(FINAL_RESULTS)/6_final.odb ECO_PICTURE_PATCH=$(FINAL_RESULTS)/patch.tcl ECO_PICTURE_BOXES=$(FINAL_REPORTS)/picture_boxes.txt \
-		$(OPENROAD) scripts/eco_picture.tcl
-	python3 scripts/eco_picture.py $(FINAL_REPORTS)/picture_boxes.txt $(FINAL_RESULTS)/6_final_patch.png

@@ -22,10 +22,9 @@ pixels) per cycle, and at 1 it takes one beat every two cycles through one pixel
 registers and the stream protocol are specified in doc/interface.rst.
 
 Release 1.5 adds a second detail gain for negative detail, with its enable, and a read-only revision
-register, as the negative detail gain change request asks. It is made as a functional ECO on the
-routed database of release 1.4, so the ports, clocks, timing budgets, outline, pins, power grid and
-macros are those of release 1.4, and the ECO's steps and figures are kept in its run record in
-runs/.
+register, as the negative detail gain change request asks. Its layout is a new run of the flow
+at release 1.4's frozen outline, so the ports, clocks, timing budgets, outline, pins, power grid
+and macros are those of release 1.4.
 
 Parameters
 ----------
