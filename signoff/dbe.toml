@@ -121,6 +121,17 @@ names = ["s0_axis_tlast", "s1_axis_tlast"]
 reason = "rows are counted from the active WIDTH and HEIGHT, so the input streams' tlast is not used (doc/interface.rst, Streams)"
 
 # resets
+# rst_n also clears the core reset's release flop at once, so that the fabric side's copy of
+# the core reset asserts while clk is stopped (R5-1). The flop needs no synchronizer of its
+# own: its D is held at 0 while the synchronized stage is 0, and that stage stays 0 for at
+# least one clk edge after rst_n rises, so the end of the clear cannot change the flop.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reset_sync.release_q*"]
+modes = ["func"]
+reason = "the release flop clears with rst_n at once and is released only by the synchronized stage, which holds its D at 0 for at least one clk edge after rst_n rises"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
