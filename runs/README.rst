@@ -266,3 +266,12 @@ run did not reach.
      - -
      - 668
      - -
+   * - release-1.5 pass 1
+     - fde6090
+     - whole flow of e49e3a2 from an empty build folder, new run at the frozen outline, SIGNOFF PASS at 191b9b2 with the record renewed
+     - +17.3
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 8,812

@@ -1,11 +1,12 @@
-Release 1.5: negative detail gain as a functional ECO on release 1.4
-=====================================================================
+Release 1.5: negative detail gain and two crossing mends, a new run at the frozen outline
+=========================================================================================
 
-This run is the block's first functional ECO. Release 1.5 adds NEG_GAIN and SPLIT at 0x038
-and REVISION at 0x018 (doc/interface.rst) and gains negative cored detail by NEG_GAIN where
-SPLIT is 1 (doc/spec.rst). The layout is release 1.4's final database, rebuilt from its own
-commit, with the patch's cones copied in. Outline, ports, pins, power grid, macros, clock tree
-and the place of every base cell are kept. Every stage ran at 8 threads.
+Release 1.5 adds NEG_GAIN and SPLIT at 0x038 and REVISION at 0x018 (doc/interface.rst), gains
+negative cored detail by NEG_GAIN where SPLIT is 1 (doc/spec.rst), and mends two faults in the
+crossings between ``clk`` and ``hclk`` (doc/design_review.rst, R5-1 and R5-2). The change was
+first made as a functional ECO on release 1.4's routed database, whose route did not end clean in
+four attempts (see Functional ECO below). The release's layout is pass 1, a new run of release
+1.4's flow on the release-1.5 RTL at release 1.4's frozen outline. Every stage ran at 8 threads.
 
 Passes
 ------
@@ -48,9 +49,289 @@ Passes
        stage at 14 threads. The repair ended at setup +13.7 ps and hold +15.0 ps on placement
        estimates. The incremental route stopped on pin access at the same pin in its third
        pass, and the release's ECO route ended with 668 markers. Sign-off did not run.
+   * - pass 1
+     - e49e3a2, 191b9b2
+     - ``make final THREADS=8`` in the project's usual place with an empty build folder, from a
+       tree whose RTL, constraints and flow equal commit e49e3a2's, then
+       ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at 191b9b2, which adds a crossing
+       entry and the outline DEF and changes no flow input. Sign-off ended ``SIGNOFF PASS dbe:
+       29 passed; not applicable: antenna, rebuilt, levels, faults, record``
+       (runs/release-1.5/signoff-summary.txt), and every own check passed and rejected its bad
+       input. A first sign-off run of the same database at e49e3a2 failed crossings on
+       reset/rst_n (see Crossings), and was stopped.
+
+Pass 1
+------
+
+Figures from the flow's own reports, setup at SS and hold at FF in the ``func`` mode unless
+named. The flow is release 1.4's, unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+     - what the stage did
+   * - clock tree, after repair
+     - +8.8
+     - +8.1
+     - 77 cells resized, 751 hold buffers
+   * - clock tree, shift mode
+     - -
+     - +9.8 (shift)
+     - 39 hold buffers
+   * - global route
+     - +4.3
+     - +9.8
+     - 47 cells resized, 120 hold buffers, no overflow, every net guided
+   * - detailed route, extracted
+     - +4.2
+     - -1.5
+     - 0 violations, every net routed
+   * - ECO in shift mode
+     - -
+     - +15.0 (shift)
+     - 2 removal buffers ahead of the reset synchronizer (+1.1 to +20.6 ps), 2,013 hold buffers
+   * - ECO, functional, extracted
+     - +17.3
+     - +6.5
+     - 15 cells swapped in threshold to +21.0 ps before hold repair, 3 hold buffers, full
+       detailed route with 0 violations
+
+Sign-off read setup +17.3 ps (func, SS) and hold +6.3 ps (func, FF) on its own extraction.
+
+Frozen outline
+--------------
+
+Sign-off's frozen item keeps ports, pins, pin order and outline against
+runs/release-1.4/outline.def, release 1.4's die, rows, tracks, pins and the placement of its eight
+macros, which ``scripts/outline_def`` cuts from a DEF. All four items passed with 0 changes.
+
+``make base`` rebuilt release 1.4 from e29195f beside pass 1, at 8 threads in build/release-1.4.
+Its detailed route was held back while pass 1 routed, because two detailed routes do not fit in
+the machine's memory together, and it was stopped at its detailed route to leave the cores to
+sign-off. The committed outline DEF was therefore cut from the base's global-route database, and
+the base's final netlist and DEF were not compared with runs/release-1.4/digests.sha256 in this
+run. Pass 1's own outline cut from its global-route database and from its final DEF are
+byte-identical to each other and to runs/release-1.4/outline.def, so the flow moves none of these
+items after global route. The frozen item's other figures count pass 1 against that DEF, which
+holds only the macros: 58,246 cells added, 0 removed, resized or moved.
+
+Crossings
+---------
+
+The first sign-off run failed crossings on reset/rst_n: with the release flop
+``u_reset_sync.release_q`` cleared by ``rst_n`` (R5-1), the reset scheme took it as a
+synchronizer's first stage, which must feed one flop of its clock, and it feeds the core reset's
+444 loads. The flop is no synchronizer stage, since its D is held at 0 while the synchronized
+stage is 0, which lasts at least one ``clk`` edge after ``rst_n`` rises. signoff/dbe.toml now
+takes that one crossing on this reason (scheme other, printed as not verified), ahead of the
+reset entry. ``signoff run --only crossings`` with the entry passed 14 of 14 items, and so did the
+full run: 282 crossings, the request's copy of the shadow set (81 bits) as qualified data.
+
+Tests of the crossing mends
+---------------------------
+
+Both tests were run on the RTL before and after fde6090.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - test
+     - before fde6090
+     - after
+   * - ``+test=resets``, core reset with ``clk`` stopped high and low during a strip
+     - FAIL, ``STATUS read 00000002 18 hclk cycles after rst_n fell, clk stopped, expected
+       00000004``, and the set committed while ``clk`` was stopped was not held
+     - BENCH PASS, ``rst_n fell 1.201 ns after clk stopped`` and ``3.601 ns``
+   * - ``make crossing-test``, 21 trials of clk phase against E1 and hresetn at E1 + 2.0, 1.6
+       and 1.0 ns
+     - FAIL, 8 of 21 trials: ``no stream transfer for 20000 clk cycles ... the strip started
+       with another set than 64 x 8``
+     - BENCH PASS, 21 of 21: at E1 + 2.0 ns every held strip ran with the committed set, at
+       E1 + 1.0 ns the set was mostly dropped and the strip ran with the next commit
+
+Results
+-------
+
+Release 1.4 figures are from sign-off of its pass 1 and from runs/release-1.4/census.txt, release
+1.5 figures from sign-off of pass 1 and from ``make census`` on the same database
+(runs/release-1.5/census.txt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+     - target or limit
+   * - hold buffers, SRAM inputs
+     - 265
+     - 303
+     -
+   * - hold buffers, SRAM read data into capture registers
+     - 0
+     - 0
+     -
+   * - hold buffers, scan shift paths
+     - 1,765
+     - 1,929
+     -
+   * - hold buffers, paths between gate branches
+     - 247
+     - 508
+     -
+   * - hold buffers, port paths
+     - 61
+     - 54
+     -
+   * - hold buffers, other
+     - 111
+     - 134
+     -
+   * - hold buffers, all
+     - 2,449
+     - 2,928
+     - at most 3,770
+   * - clock tree buffers
+     - 563
+     - 553
+     -
+   * - insertion delay at SS, mean of the core registers
+     - 395.8 ps
+     - 394.2 ps
+     -
+   * - spread of the core registers' arrival at SS
+     - 77.6 ps
+     - 85.0 ps
+     -
+   * - power, clock network
+     - 4.988 mW
+     - 5.005 mW
+     -
+   * - power, registers (sequential)
+     - 11.358 mW
+     - 11.504 mW
+     -
+   * - power, combinational logic
+     - 7.767 mW
+     - 8.032 mW
+     -
+   * - power, macros
+     - 14.105 mW
+     - 14.114 mW
+     - fixed
+   * - power, leakage (within the groups)
+     - 0.548 mW
+     - 0.635 mW
+     -
+   * - power, workload at SS
+     - 38.2 mW
+     - 38.7 mW
+     - at most 39.3 mW
+   * - cell area less macros
+     - 8,684 um2
+     - 8,812 um2
+     -
+   * - placed cells
+     - 57,268
+     - 58,246
+     -
+   * - registers
+     - 9,499
+     - 9,656
+     -
+   * - setup slack, worst mode and corner
+     - +17.1 ps (func, SS)
+     - +17.3 ps (func, SS)
+     - at least +15 ps
+   * - hold slack, worst mode and corner
+     - +10.8 ps (func and shift, FF)
+     - +6.3 ps (func, FF)
+     - at least +5 ps
+   * - static IR drop, VDD and VSS
+     - 1.99%, 1.97%
+     - 2.02%, 1.96%
+     - 2.5%
+   * - SLVT share
+     - 5.0%
+     - 6.9%
+     - 35%
+   * - clock slew at TT, worst pin
+     - 51.1 ps
+     - 57.8 ps
+     - 60 ps
+   * - port skew of clk, worst corner
+     - 22.0 ps
+     - 27.2 ps
+     - 44.45 ps
+   * - utilization of the core at the end
+     - 55.0%
+     - 55.3%
+     -
+   * - DRC and router violations
+     - 0
+     - 0
+     - 0
+
+The worst port register of ``clk`` at SS is now ``u_reset_sync.release_q``, whose clear makes it a
+port register of ``rst_n``: 27.2 ps from the mean. The worst setup path at sign-off starts at
+``u_box_coef.odd_bank_q[0]`` and ends at ``u_box_coef.column_sum_q[39]``, the same pair of gate
+branches as in release 1.4, so R4-4 stays open.
+
+Stall endpoints at SS with 5% OCV, extracted (flow/timing.tcl on the final database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - worst endpoint (ps)
+     - worst stall path (ps)
+   * - clock-gate enables
+     - 18
+     - +250.5
+     - +285.8
+   * - SRAM enables
+     - 8
+     - +312.8
+     - +312.8
+   * - pipeline register enables
+     - 20
+     - +322.1
+     - +391.9
+   * - skid entries
+     - 322
+     - +34.9
+     - +204.1
+
+Row budgets: 512 cycles for a decompose row and 512 for a reconstruct row at W = 1,024, against
+528, and a decompose strip overhead of 3,117 cycles (bench, pass 1's sign-off run).
+
+Scan chains: chains 0 to 6 on ``clk`` hold 1,347 flops each, and chain 7 on ``hclk`` holds 204,
+9,633 scan flops in all. Chain 7 grew from 110 with the 13 new shadow bits and the request's copy
+of the shadow set. ``scripts/scan_shift`` passed a pattern through every chain in exactly its
+length.
+
+Run time
+--------
+
+Pass 1 took about 3 h 20 min from an empty build folder to its final database, against about
+90 minutes for release 1.4 on an idle machine. The base's rebuild, a CI run and bench runs shared
+the machine, and the detailed route (75 minutes) and the ECO's full detailed route (76 minutes)
+took most of it. Sign-off and the own checks took 46 minutes.
+
+Functional ECO
+--------------
+
+Before pass 1 the change was made as a functional ECO on release 1.4's routed database, in
+attempts 1 to 4 of the table above. The stages below run with the Makefile of commit 399b816,
+and the scripts stay in the tree. None of it is part of the build or CI now.
 
 Base
-----
+~~~~
 
 ``make base`` extracts commit e29195f into build/release-1.4/source and runs its own
 ``make final`` there at 8 threads, in a build folder of its own. ``scripts/compare_base`` then
@@ -74,7 +355,7 @@ runs/release-1.4/tools.txt. The ECO's patch stage runs the comparison again befo
      - one cell moved by one site (54 nm): ``6_final.def: FAILED``, rejected
 
 Patch
------
+~~~~~
 
 ``scripts/eco_patch.py`` compares the gate netlists of both releases' RTL before the flop
 mapping and ABC (``flow/synth_structure.tcl`` on each synthesis checkpoint), cone by cone, with
@@ -119,7 +400,7 @@ on the patched netlist against the new synthesis before any routing, in a side r
 netlist is that of every attempt.
 
 Clock leaves and scan chains
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each new register joined the nearest leaf of its clock source's tree that held fewer than 32
 sinks. The boost's data branch had only two leaves below 30, so the 24 gain registers went two to
@@ -161,7 +442,7 @@ it. The chains grew as follows, and the hclk chain 7 took the 13 shadow register
      - 123
 
 Repair and route
-----------------
+~~~~~~~~~~~~~~~~
 
 ``flow/eco_route.tcl`` repairs setup to 20 ps and hold on every failing path, with pin swaps,
 clones and buffer removal left out. A base cell may change its threshold flavour, which keeps its
@@ -201,56 +482,7 @@ register decode and read multiplexer (around x 100 to 140 um, y 20 to 60 um). 46
 their rows' orientation. The same full route on release 1.4's own ECO round ended clean, so the
 cause lies in the patch's placement or its pins, and it was not found in this session.
 
-Status
-------
-
-Release 1.5 is not signed off. The RTL, model, cases and bench of the change pass the
-bench, coverage and mutation checks, and the patch is functionally right: sign-off's equiv and
-structure items passed on the patched netlist against the new synthesis, and its frozen item
-passed on that database with the exceptions that signoff/dbe.toml lists (1,566 removed base cells and the 76 new
-registers). The ECO does not reach a routed database, so sign-off, the timing, power, clock slew
-and stall targets, the hand-off views and the LEF comparison have no release-1.5 figures.
-
-.. list-table:: Release 1.4 against release 1.5
-   :header-rows: 1
-   :widths: 34 33 33
-
-   * - figure
-     - release 1.4 (pass 1, sign-off)
-     - release 1.5
-   * - setup at SS
-     - +17.1 ps
-     - not reached (+13.7 ps on placement estimates after the repair, attempt 4)
-   * - hold
-     - +10.8 ps
-     - not reached (+15.0 ps on placement estimates, attempt 4)
-   * - power at SS, workload
-     - 38.2 mW
-     - not reached
-   * - clock slew at TT
-     - 51.1 ps
-     - not reached; 12 data-branch leaves hold 32 sinks where release 1.4's hold 30
-   * - cells
-     - 57,268 placed
-     - 57,668 after the patch, before the repair (1,966 added, 1,566 removed)
-   * - row budgets, decompose and reconstruct
-     - 512 and 512 cycles
-     - 512 and 512 cycles (bench on the release-1.5 RTL)
-
-Run time
---------
-
-The base took about 90 minutes from an empty build folder, as a full run of release 1.4 does.
-The ECO's patch finder took 1 minute, the patch stage 1.5 minutes, the repair about 8 minutes,
-the incremental route about 16 minutes to its stop, and the release's ECO route 24 to 27 minutes.
 
 The picture runs/release-1.5/patch.png shows attempt 4's patch database (scripts/eco_picture.py):
-base cells grey, macros blue, the patch's cells red and its new registers yellow.
-
-The tools' own lines of each pass are in runs/release-1.5/excerpts.txt. A sign-off run on the
-head of main at 41abecc (``signoff run signoff/dbe.toml``) passed lock, design, size, bench,
-coverage and mutants, and gatesim on the synthesized netlist in all twelve runs, the split cases
-among them. Every check that reads the ECO's final database failed for want of it, and
-signoff/pending lists each with that reason. With those rows, the same run at 7f0c04c ended
-``SIGNOFF OPEN dbe (not signed off): 6 passed``, every failing check on the list and no row
-without a failure under it.
+base cells grey, macros blue, the patch's cells red and its new registers yellow. The tools' own
+lines of each attempt are in runs/release-1.5/excerpts.txt.
