@@ -281,14 +281,15 @@ Negative detail gain change (release 1.5)
 -----------------------------------------
 
 Release 1.5 adds the negative detail gain and the REVISION register that the negative detail gain
-change request asks for. It is made as a functional ECO on the routed database of release 1.4.
-The plan of the change was reviewed in the same way, against the requirements and the released
-design, over ordinary operation, limits and mode changes, and the budgets. The plan was then fixed
-as listed below.
+change request asks for. It was planned as a functional ECO on the routed database of release
+1.4. The plan of the change was reviewed in the same way, against the requirements and the
+released design, over ordinary operation, limits and mode changes, and the budgets. The plan was
+then fixed as listed below.
 
-The ECO runs in ``make signoff``, which first rebuilds release 1.4 as its base. The bench runs,
-own checks and sign-off checks named below are part of that run, and its figures go into the ECO's
-run record, runs/release-1.5.rst.
+The ECO's route never ended clean, so release 1.5 is laid out by a new run of the flow at release
+1.4's frozen outline (runs/release-1.5.rst, pass 1). The rows that answer the ECO itself (E-2 to
+E-5) name what covered them in the ECO's attempts, whose stages run with the Makefile of commit
+399b816, and what covers the same hazard in pass 1.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +321,8 @@ run record, runs/release-1.5.rst.
        and the patch copies in the new registers and only the cones of the registers and
        outputs whose gate-level cone changed. ``flow/eco_patch.tcl`` reconnects only those
        registers and outputs, and removes a base cell only once none of its outputs has a load.
-     - sign-off's equiv and structure checks on the ECO's final netlist
+     - sign-off's equiv and structure checks, which passed on the ECO's patch stage netlist
+       and pass on pass 1's final netlist
    * - E-3
      - serious
      - The nearest chain to the new ``hclk`` shadow registers is a ``clk`` chain. A chain with two
@@ -329,8 +331,8 @@ run record, runs/release-1.5.rst.
      - A new register joins the scan chain of its neighbour, the nearest base scan flop on the
        same clock leaf, just ahead of that flop, so each chain keeps one clock domain in leaf
        order. The patch stage writes the chain listing again.
-     - ``scripts/scan_shift`` through every chain of the ECO database (``make checks``), and
-       sign-off's crossings check
+     - ``scripts/scan_shift`` through every chain (``make checks``) and sign-off's crossings
+       check, both passing on pass 1, whose scan stage stitches each chain within one domain
    * - E-4
      - serious
      - An incremental route of the changed nets has stalled on this block before (runs route-1
@@ -346,9 +348,10 @@ run record, runs/release-1.5.rst.
        cells are locked in legalization, and the stage stops on any base cell that changed its
        footprint or place.
      - the ECO run record (runs/release-1.5.rst), with the route that ran and the nets rerouted
-       (open: in every attempt the incremental route stopped on pin access and the ECO route
-       ended with 621 or 668 markers), and the placement and clock_tree items of sign-off's
-       frozen check, which passed on the patch stage's database
+       (open for the ECO: in every attempt the incremental route stopped on pin access and the
+       ECO route ended with 621 or 668 markers), and the placement and clock_tree items of
+       sign-off's frozen check, which passed on the patch stage's database. Pass 1 routed with
+       0 violations and signed off at +17.3 ps.
    * - E-5
      - serious
      - Release 1.4 was built at 8 threads and the Makefile defaults to 4. The flow repeats
@@ -361,7 +364,10 @@ run record, runs/release-1.5.rst.
        runs/release-1.4/tools.txt, and the comparison prints any difference from them. New cells
        and nets take the prefix ``patch_``, and new registers keep their synthesized names.
      - ``make base``, and ``make base-bad``, which moves one cell by one site in a copy of the
-       base's DEF and passes only when the comparison rejects it. Both run in ``make signoff``.
+       base's DEF and passes only when the comparison rejects it. Both ran in the ECO's
+       ``make signoff`` at commit 399b816. For pass 1 the base gives the outline DEF of the
+       frozen item, and its rebuild reached only its global route (runs/release-1.5.rst, Frozen
+       outline).
    * - E-6
      - minor
      - Appending the new fields to the parameter structure renumbers every existing parameter
@@ -377,8 +383,9 @@ run record, runs/release-1.5.rst.
      - A new register joins the nearest leaf of its clock branch, the branch of its RTL
        neighbours, that holds fewer than 32 sinks. The tree's leaves hold up to 30, so a leaf
        ends with at most 32.
-     - sign-off's clock slew at TT (open: the ECO has no routed database yet, and 12 leaves of
-       the boost's data branch hold 32 sinks)
+     - sign-off's clock slew at TT, 57.8 ps on pass 1, whose tree is built anew with leaves of
+       up to 30 sinks. The ECO's patch, in which 12 leaves of the boost's data branch hold 32
+       sinks, reached no routed database.
    * - E-8
      - minor
      - "Enabled by the stall" does not fit the copies of the boost parameters, which load on
@@ -386,8 +393,8 @@ run record, runs/release-1.5.rst.
      - The selected gain is clocked and enabled like its stage-5 neighbours, and the copies of
        NEG_GAIN and SPLIT load with the copy of GAIN on parameter load. Both use their
        neighbours' existing clock gates, and no clock gate is added.
-     - the stall endpoint table of ``flow/timing.tcl`` on the ECO database, by class at SS
-       (open: the ECO has no routed database yet)
+     - the stall endpoint table of ``flow/timing.tcl`` by class at SS, met on pass 1
+       (runs/release-1.5.rst, Results)
    * - E-9
      - minor
      - NEG_GAIN reads 0x100 only until software writes it, so it cannot identify the release.

@@ -8,17 +8,13 @@ the fabric clock ``hclk`` at 4 ns. The ports, registers and stream protocol are 
 doc/interface.rst, and the arithmetic, floorplan and clocking in doc/spec.rst. These notes give
 what the SoC needs to place, connect, supply, clock and test the block.
 
-Every figure below names the run that made it. The present figures come from run release-1.4
-pass 1 (runs/release-1.4.rst), ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean clone
-of commit 43e1d3d with an empty build folder. Its sign-off ended ``SIGNOFF PASS dbe: 28 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults, record``, and the project's own checks on the
-final database passed, so the block is signed off. Its slack in each mode and corner is given
-with the hand-off read-back (see Hand-off views).
-
-Release 1.5 changes the logic inside the block but nothing that the SoC places, connects,
-supplies or clocks (see Release 1.5). Release 1.5 is not signed off, since its ECO
-does not yet reach a routed database (runs/release-1.5.rst). Every figure in these notes is that
-of release-1.4 pass 1, and its views are the ones to integrate.
+Every figure below names the run that made it. The present figures come from run release-1.5
+pass 1 (runs/release-1.5.rst), a new run of the flow at release 1.4's frozen outline. Its
+sign-off, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at commit 191b9b2, ended ``SIGNOFF PASS
+dbe: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, and the project's own
+checks on the final database passed, so the block is signed off. Its slack in each mode and corner
+is given with the hand-off read-back (see Hand-off views). Release 1.5 keeps the ports, pins,
+outline, power grid and macro places of release 1.4 (see Release 1.5).
 
 Outline and orientation
 -----------------------
@@ -45,7 +41,7 @@ SoC's power and thermal maps, and to the merge of the SRAM layouts (see Hand-off
 The netlist is synthesized flat, so an instance name carries the RTL hierarchy with '.' as the
 separator inside one name (an escaped identifier in Verilog), and these notes use that form.
 
-.. list-table:: SRAM macros (release-1.4 pass 1)
+.. list-table:: SRAM macros (release-1.5 pass 1, the places of release 1.4)
    :header-rows: 1
    :widths: 18 22 12 24 24
 
@@ -102,7 +98,8 @@ Each bus lies in bit order along its edge. The block was timed with every input 
 equivalent of a ``BUFx2_ASAP7_75t_L`` and every output driving 3 fF. These values are the
 integration assumption, and the SoC's real drivers and loads must be checked against them.
 
-The tables below hold the pins of the release-1.4 pass 1 database. The south-edge pins are spread
+The tables below hold the pins of the release-1.4 pass 1 database, which release-1.5 pass 1 keeps
+unchanged (sign-off's frozen item). The south-edge pins are spread
 up to the keep-out's west edge, which moved east when the keep-out was derived from the outline,
 so several of them lie 0.048 to 0.192 um further east than in release 1.3. The west, east and
 supply pins are where they were. The command below, run from the repository's root, writes the
@@ -499,65 +496,58 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The block's clock trees delay each clock from its port to the registers. The table gives that
-delay at each corner, measured on the release-1.4 pass 1 database with its sign-off parasitics in
+delay at each corner, measured on the release-1.5 pass 1 database with its sign-off parasitics in
 the ``func`` mode, under the constraints' 5% OCV derates and with each clock port driven by a
-``BUFx2_ASAP7_75t_L``. The delays count from the edge at that driver's input. At SS that edge
-reaches the ``clk`` pin 13.4 ps (early) to 16.5 ps (late) later and the ``hclk`` pin 21.4 to
-24.7 ps later. A register's arrival is taken midway between its early and late arrival, as
-sign-off takes it, and the mean equals sign-off's ``clock_arrival`` figure of the same run. The
-port skew is sign-off's figure for the registers at the ports, the largest distance of one of them
-from the mean, with a limit in the ``func`` mode of 44.45 ps on ``clk`` and 200 ps on ``hclk``.
-The ``shift`` mode uses the same trees and has the same figures, except a port skew of 16.3 ps on
-``clk`` at TT, because in that mode the registers at the scan ports and ``rst_n`` count as port
-registers too, with a limit of 500 ps. The load at the clock pins is 4.5 to 5.0 fF on ``clk`` and
-6.8 to 7.2 fF on ``hclk`` (SS, release-1.4 pass 1).
+``BUFx2_ASAP7_75t_L``. The delays count from the edge at that driver's input. A register's arrival
+is taken midway between its early and late arrival, as sign-off takes it, and the mean equals
+sign-off's ``clock_arrival`` figure of the same run. The port skew is sign-off's figure for the
+registers at the ports, the largest distance of one of them from the mean, with a limit in the
+``func`` mode of 44.45 ps on ``clk`` and 200 ps on ``hclk``. The ``shift`` mode uses the same trees
+and has the same figures, except a port skew of 27.3 ps on ``clk`` at SS, because in that mode the
+registers at the scan ports and ``rst_n`` count as port registers too, with a limit of 500 ps. The
+spread of the registers' arrivals, the delay from the driver to the clock pins and the load at the
+clock pins were measured on release-1.4 pass 1 only (344.3 to 418.2 ps on ``clk`` at SS, 4.5 to
+5.0 fF on ``clk`` and 6.8 to 7.2 fF on ``hclk``) and not again on release 1.5.
 
-.. list-table:: Clock insertion delay (release-1.4 pass 1)
+.. list-table:: Clock insertion delay (release-1.5 pass 1)
    :header-rows: 1
-   :widths: 10 9 12 22 14 33
+   :widths: 12 10 14 16 48
 
    * - Clock
      - Corner
      - Mean (ps)
-     - Registers, least to most (ps)
      - Port skew (ps)
      - Reference register, early and late (ps)
    * - ``clk``
      - SS
-     - 369.4
-     - 344.3 to 418.2
-     - 22.0
-     - 344.2 and 394.6
+     - 367.8
+     - 27.2
+     - 340.8 and 394.8
    * - ``clk``
      - TT
-     - 277.7
-     - 259.3 to 321.1
-     - 15.8
-     - 258.5 and 297.0
+     - 277.0
+     - 19.9
+     - 257.3 and 296.7
    * - ``clk``
      - FF
-     - 225.5
-     - 210.6 to 265.3
-     - 14.9
-     - 210.6 and 240.3
+     - 225.1
+     - 19.5
+     - 210.0 and 240.2
    * - ``hclk``
      - SS
-     - 125.1
-     - 121.3 to 132.4
-     - 7.3
-     - 116.2 and 134.1
+     - 143.0
+     - 8.3
+     - 133.0 and 153.1
    * - ``hclk``
      - TT
-     - 93.4
-     - 90.0 to 99.3
-     - 5.9
-     - 86.7 and 100.1
+     - 105.6
+     - 5.7
+     - 98.3 and 112.9
    * - ``hclk``
      - FF
-     - 75.1
-     - 71.5 to 80.4
-     - 5.3
-     - 69.7 and 80.5
+     - 84.8
+     - 4.1
+     - 78.9 and 90.7
 
 Port budgets
 ~~~~~~~~~~~~
@@ -570,7 +560,7 @@ the windows below, counted from the clock edge as the insertion delay counts it.
 reference register's late and early arrival from the table above, T is the clock period, and
 27 ps and 8 ps are the setup and hold uncertainty.
 
-.. list-table:: Windows at the pins (release-1.4 pass 1, ps after the clock edge)
+.. list-table:: Windows at the pins (release-1.5 pass 1, ps after the clock edge)
    :header-rows: 1
    :widths: 34 22 12 12 12
 
@@ -581,50 +571,50 @@ reference register's late and early arrival from the table above, T is the clock
      - FF
    * - ``s*_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``, ``scan_in[6:0]`` (in)
      - arrive by L + 400
-     - 794.6
-     - 697.0
-     - 640.3
+     - 794.8
+     - 696.7
+     - 640.2
    * - ``m*_axis_tready`` (in)
      - arrive by L + 445
-     - 839.6
-     - 742.0
-     - 685.3
+     - 839.8
+     - 741.7
+     - 685.2
    * - every ``clk`` input above
      - held until E
-     - 344.2
-     - 258.5
-     - 210.6
+     - 340.8
+     - 257.3
+     - 210.0
    * - ``m*_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``, ``s*_axis_tready``, ``scan_out[6:0]``
        (out)
      - valid by T + L - 356 - 27
-     - 900.6
-     - 803.0
-     - 746.3
+     - 900.8
+     - 802.7
+     - 746.2
    * - every ``clk`` output above
      - held until E + 8
-     - 352.2
-     - 266.5
-     - 218.6
+     - 348.8
+     - 265.3
+     - 218.0
    * - AHB-Lite inputs, ``hresetn``, ``scan_in[7]`` (in)
      - arrive by L + 2000
-     - 2134.1
-     - 2100.1
-     - 2080.5
+     - 2153.1
+     - 2112.9
+     - 2090.7
    * - every ``hclk`` input above
      - held until E
-     - 116.2
-     - 86.7
-     - 69.7
+     - 133.0
+     - 98.3
+     - 78.9
    * - ``hrdata``, ``hreadyout``, ``hresp``, ``irq_done``, ``scan_out[7]`` (out)
      - valid by T + L - 2000 - 27
-     - 2107.1
-     - 2073.1
-     - 2053.5
+     - 2126.1
+     - 2085.9
+     - 2063.7
    * - every ``hclk`` output above
      - held until E + 8
-     - 124.2
-     - 94.7
-     - 77.7
+     - 141.0
+     - 106.3
+     - 86.9
 
 The SoC keeps the whole of each budget on its own side when it clocks its interface registers at
 the block's reference arrival, that is, when it delivers each clock to the block's pin earlier
@@ -696,7 +686,7 @@ strap of the block at both its south and its north end, for instance by continui
 across the edges at their width and place. A grid that feeds fewer or other points needs the
 block's drop analysed again with those points (the power sources in signoff/dbe.toml).
 
-.. list-table:: Power and static IR drop at SS, workload run (release-1.4 pass 1)
+.. list-table:: Power and static IR drop at SS, workload run (release-1.5 pass 1)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -704,7 +694,7 @@ block's drop analysed again with those points (the power sources in signoff/dbe.
      - Value
      - Limit
    * - power, standard cells and SRAMs
-     - 38.2 mW
+     - 38.7 mW
      -
    * - of which SRAMs
      - 14.1 mW
@@ -713,7 +703,7 @@ block's drop analysed again with those points (the power sources in signoff/dbe.
      - 61 mA
      -
    * - static IR drop, ``VDD``
-     - 1.99% (12.6 mV)
+     - 2.02% (12.7 mV)
      - 2.5% (15.75 mV)
    * - static IR drop, ``VSS``
      - 1.97% (12.4 mV)
@@ -766,13 +756,13 @@ full-frame result, and any blending across the overlap is left to the SoC.
 Scan and test
 -------------
 
-Of the block's 9,499 flops in release-1.4 pass 1, 9,476 are scan flops, stitched during
+Of the block's 9,656 flops in release-1.5 pass 1, 9,633 are scan flops, stitched during
 placement into 8 chains. The other 23 belong to the reset and crossing synchronizers. The scan
-stage keeps 21 of them plain, the synchronizer stages with the reset synchronizer's release flop
-and stretch counter, and the two stages of the ``rst_n`` synchronizer clear asynchronously, which
-no scan flop of the kit can. No chain mixes the two clocks, so no lockup latch is needed.
+stage keeps 20 of them plain, the synchronizer stages with the reset synchronizer's stretch
+counter, and the two stages of the ``rst_n`` synchronizer and its release flop clear
+asynchronously, which no scan flop of the kit can. No chain mixes the two clocks, so no lockup latch is needed.
 
-.. list-table:: Scan chains (release-1.4 pass 1)
+.. list-table:: Scan chains (release-1.5 pass 1)
    :header-rows: 1
    :widths: 14 14 18 27 27
 
@@ -783,12 +773,12 @@ no scan flop of the kit can. No chain mixes the two clocks, so no lockup latch i
      - Output
    * - 0 to 6
      - ``clk``
-     - 1,338 each
+     - 1,347 each
      - ``scan_in[0]`` to ``scan_in[6]``
      - ``scan_out[0]`` to ``scan_out[6]``
    * - 7
      - ``hclk``
-     - 110
+     - 204
      - ``scan_in[7]``
      - ``scan_out[7]``
 
@@ -808,7 +798,7 @@ in that file of the same build, which is also the order in ``dbe.v``.
 In the ``shift`` mode the scan ports keep the budgets of their clock's functional ports (400 ps in
 and 356 ps out on ``clk``, 2.0 ns each way on ``hclk``), and ``rst_n`` has a 2.0 ns input budget
 on ``clk``. The block's constraints have no separate capture mode. The project's scan shift
-simulation passed through all eight chains (9,476 flops) on the release-1.4 pass 1 database.
+simulation passed through all eight chains (9,633 flops) on the release-1.5 pass 1 database.
 
 Hand-off views
 --------------
@@ -862,7 +852,7 @@ them back. The views are build results and none is committed.
        ``FF`` before the file is read
 
 The kit has one extraction rule set, so the three SPEF files hold the same parasitics, as
-sign-off's three extractions of release-1.4 pass 1 do.
+sign-off's three extractions of release-1.5 pass 1 do.
 
 The read-back takes the views as an integrator does. OpenROAD reads the abstract with the kit's
 technology, checks its outline, obstructions and supply pins, compares its signal pins with the
@@ -881,17 +871,18 @@ four faulty sets of views: one without ``dbe_SS.lib``, one with ``dbe_SS.spef`` 
 nets, one with the core clock 10 ps faster in ``dbe_func.sdc``, and one with ``dbe_shift.sdc`` as
 release 1.3 wrote it, without the clock-gate section described below.
 
-In the read-back of release-1.4 pass 1 the abstract passed its checks and the trial route reached
+In the read-back of release-1.5 pass 1 the abstract passed its checks and the trial route reached
 all 253 signal pins without a violation. Each Liberty model was read in its shell, and its longest
-clock-to-output delay at 3 fF is 799.7 ps at SS, 591.7 ps at TT and 477.4 ps at FF, which fall in
-the required order. In every mode and corner both slacks equal sign-off's within 0.01 ps (table
-below). Neither the views nor the final database leave a register clock pin unclocked, a register
-untimed or an endpoint unconstrained in either mode. ``make handoff-bad`` passed, because the
-read-back rejected each of the four faulty sets of views. The shift constraints as release 1.3
-wrote them left the 8,947 registers behind the clock gates untimed and 17,459 endpoints
-unconstrained at every corner, and moved the shift-mode hold slack by up to 3.80 ps.
+clock-to-output delay at 3 fF is 812.8 ps at SS, 594.8 ps at TT and 475.9 ps at FF, which fall in
+the required order. Each model was written in a session with only its own corner loaded. In every
+mode and corner both slacks equal sign-off's within 0.01 ps (table below). Neither the views nor
+the final database leave a register clock pin unclocked, a register untimed or an endpoint
+unconstrained in either mode. ``make handoff-bad`` passed, because the read-back rejected each of
+the four faulty sets of views. The shift constraints as release 1.3 wrote them left 8,997
+registers behind the clock gates untimed in shift at SS and moved its hold slack there by
+2.68 ps.
 
-.. list-table:: Read-back and sign-off slack (release-1.4 pass 1, ps)
+.. list-table:: Read-back and sign-off slack (release-1.5 pass 1, ps)
    :header-rows: 1
    :widths: 12 10 19 19 20 20
 
@@ -903,40 +894,40 @@ unconstrained at every corner, and moved the shift-mode hold slack by up to 3.80
      - Hold, sign-off
    * - ``func``
      - SS
-     - +17.15
-     - +17.15
-     - +32.39
-     - +32.39
+     - +17.31
+     - +17.31
+     - +18.64
+     - +18.64
    * - ``func``
      - TT
-     - +140.83
-     - +140.84
-     - +20.22
-     - +20.22
+     - +151.23
+     - +151.24
+     - +12.85
+     - +12.85
    * - ``func``
      - FF
-     - +205.31
-     - +205.30
-     - +10.83
-     - +10.83
+     - +204.81
+     - +204.81
+     - +6.28
+     - +6.28
    * - ``shift``
      - SS
-     - +287.74
-     - +287.74
-     - +32.39
-     - +32.39
+     - +188.49
+     - +188.49
+     - +18.64
+     - +18.64
    * - ``shift``
      - TT
-     - +448.83
-     - +448.84
-     - +20.22
-     - +20.22
+     - +388.30
+     - +388.30
+     - +12.85
+     - +12.85
    * - ``shift``
      - FF
-     - +540.06
-     - +540.06
-     - +10.83
-     - +10.83
+     - +500.51
+     - +500.51
+     - +6.30
+     - +6.30
 
 In the ``shift`` mode ``scan_en`` is 1, which holds the test enable (``SE``) of every clock gate at
 1, so each of the 30 gates passes every clock edge to its registers. With ``SE`` held at 1,
@@ -957,17 +948,21 @@ Release 1.5 adds a second detail gain for negative detail, NEG_GAIN with its ena
 asks. With SPLIT at its reset value of 0 the engine is bit-exact with release 1.4. The registers
 are specified in doc/interface.rst and the arithmetic in doc/spec.rst.
 
-The release is made as a functional ECO on the routed database of release 1.4. The patch's cells
-are placed in free sites with every cell of release 1.4 locked in its place. The nets whose pins
-changed are routed again, or every signal net on the kept guides where that route does not end
-clean, and the run record names the route that ran. The block's ports, pins, pin order, outline,
-power grid, SRAM macros, clock ports and timing budgets are those of release 1.4. The SoC
-therefore keeps its floorplan, pin assignment, power connection and SDC for the block.
+Release 1.5 also mends two faults in the crossings between ``clk`` and ``hclk``
+(doc/design_review.rst, R5-1 and R5-2). STATUS.CORE_RESET rises, and a commit is held, as soon as
+``rst_n`` falls, whether ``clk`` runs or not. A commit in the cycle before ``hresetn`` falls now
+reaches the core with the committed set or is dropped, never with the shadow set's reset values.
 
-The layout inside the outline has changed, so the SoC takes the views below from release 1.5 and
+The release is a new run of release 1.4's flow at release 1.4's frozen outline. The block's ports,
+pins, pin order, outline, power grid, SRAM macros and their places, clock ports and timing budgets
+are those of release 1.4, and sign-off's frozen item found no change in ports, pins, pin order or
+outline against release 1.4's DEF. The SoC therefore keeps its floorplan, pin assignment, power
+connection and SDC for the block.
+
+Everything inside the outline is laid out anew, so the SoC takes every view from release 1.5 and
 runs its top-level timing, LVS and DRC again with them. ``make handoff`` builds them from the
-ECO's final database (build/flow/results/asap7/dbe/eco/6_final.odb) and reads them back in every
-mode and corner, as for release 1.4.
+final database (build/flow/results/asap7/dbe/base/6_final.odb) and reads them back in every mode
+and corner, as for release 1.4.
 
 .. list-table:: Hand-off views of release 1.5
    :header-rows: 1
@@ -978,7 +973,7 @@ mode and corner, as for release 1.4.
      - Release 1.5
    * - netlist
      - ``dbe.v``, ``dbe_supply.v``
-     - new, with the patch's cells and the new registers on the scan chains
+     - new, with new scan chains
    * - GDS
      - ``dbe.gds``
      - new, and the SRAM layouts are merged into it as for release 1.4
@@ -990,17 +985,18 @@ mode and corner, as for release 1.4.
      - new
    * - constraints
      - ``dbe_func.sdc``, ``dbe_shift.sdc``
-     - written again from the ECO's final database, with the same clocks and port budgets and
-       the reference arrivals measured on that database
+     - written again from the final database, with the same clocks and port budgets and the
+       reference arrivals measured on that database
    * - abstract
      - ``dbe.lef``
-     - to be built from the ECO's final database and compared with release 1.4's by
-       ``make handoff-lef``, which has not run, since the ECO has no final database yet
+     - new, with release 1.4's outline and pins. ``make handoff-lef`` compares it with release
+       1.4's, and did not run for release-1.5 pass 1, since the base's rebuild stopped before
+       its final database
 
-The new registers join existing scan chains, each just ahead of a flop on the same clock leaf, so
-the chains are longer than in release 1.4 and their order differs. Test patterns must be generated
-again for the chain listing that the ECO writes, build/flow/reports/asap7/dbe/eco/scan_chains.txt
-of the same build, which is also the order in release 1.5's ``dbe.v``.
+The chains hold other flops in another order than in release 1.4, chain 7 on ``hclk`` among them
+with the request's copy of the shadow set. Test patterns must be generated again for the chain
+listing of release 1.5, build/flow/reports/asap7/dbe/base/scan_chains.txt, which is also the
+order in release 1.5's ``dbe.v``.
 
 Software reads REVISION (0x018) and uses NEG_GAIN and SPLIT only when REVISION reads 0x0105.
 Release 1.4 reads 0 at both offsets. Software that never writes 0x038 runs every strip at SPLIT 0
@@ -1015,7 +1011,7 @@ What rests on estimates
   such path inside the Liberty models, is therefore an estimate.
 - The SRAM power is the specification's 2.5 mW for each 256x256 macro and 1.0 mW for each smaller
   one, because the kit's macro Liberty carries only a placeholder energy, which the views for
-  power and IR leave out. The 38.2 mW and both IR drop figures of release-1.4 pass 1 rest on it.
+  power and IR leave out. The 38.7 mW and both IR drop figures of release-1.5 pass 1 rest on it.
 - The eight fakeram macros are empty cells in the GDS, because the kit ships no SRAM layout, so
-  no DRC or LVS of release-1.4 pass 1 covers their interiors.
+  no DRC or LVS of release-1.5 pass 1 covers their interiors.
 - The kit has no antenna rules, so sign-off did not check antennas.

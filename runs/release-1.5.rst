@@ -315,6 +315,17 @@ Scan chains: chains 0 to 6 on ``clk`` hold 1,347 flops each, and chain 7 on ``hc
 of the shadow set. ``scripts/scan_shift`` passed a pattern through every chain in exactly its
 length.
 
+Hand-off views
+--------------
+
+``make handoff`` built the views from pass 1's final database, each Liberty model in a session
+with its own corner alone, and read them back (runs/release-1.5/read_back.txt, copied from
+build/handoff/work). Setup and hold in both modes at SS, TT and FF equal sign-off's within
+0.01 ps, nothing is untimed that the final database times, and the models' clock to output falls
+from 812.8 ps at SS to 594.8 ps at TT and 475.9 ps at FF. ``make handoff-bad`` rejected each of its
+four bad view sets. ``make handoff-lef`` did not run, because the base's own LEF needs its final
+database.
+
 Run time
 --------
 
