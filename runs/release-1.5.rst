@@ -59,6 +59,11 @@ Passes
        (runs/release-1.5/signoff-summary.txt), and every own check passed and rejected its bad
        input. A first sign-off run of the same database at e49e3a2 failed crossings on
        reset/rst_n (see Crossings), and was stopped.
+   * - pass 1, plain
+     - bee1851
+     - ``signoff run signoff/dbe.toml`` on the same database with runs/signoff.csv renewed:
+       ``SIGNOFF PASS dbe: 30 passed; not applicable: antenna, rebuilt, levels, faults``, the
+       record item passing 18 of 18.
 
 Pass 1
 ------
@@ -491,7 +496,7 @@ register decode and read multiplexer (around x 100 to 140 um, y 20 to 60 um). 46
 621 were on M2. Padding the new cells by two sites in place of one changed the count little
 (621 to 668), so the density of the patch's areas is not the cause. The patch's cells all sit in
 their rows' orientation. The same full route on release 1.4's own ECO round ended clean, so the
-cause lies in the patch's placement or its pins, and it was not found in this session.
+cause lies in the patch's placement or its pins, and it was not found.
 
 
 The picture runs/release-1.5/patch.png shows attempt 4's patch database (scripts/eco_picture.py):

@@ -26,6 +26,10 @@ folder, with the RTL, constraints and flow of commit e49e3a2, and
 `SIGNOFF PASS dbe: 29 passed; not applicable: antenna, rebuilt, levels,
 faults, record`. The project's own checks passed on the same database, each
 bad input rejected, the crossing bench among them. signoff/pending is empty.
+On the same database, with runs/signoff.csv renewed, the plain run
+`signoff run signoff/dbe.toml` at commit bee1851 ended `SIGNOFF PASS dbe: 30
+passed; not applicable: antenna, rebuilt, levels, faults`, the record item
+passing (runs/release-1.5/signoff-summary.txt).
 
 Release 1.5 adds a second gain for negative detail, NEG_GAIN and SPLIT at
 0x038, and a read-only REVISION register at 0x018 that reads 0x0105
@@ -151,7 +155,7 @@ Open:
   held at 0 by the synchronized stage while the clear ends) is reasoning, not
   a proof, and no test targets the end of the clear.
 - The base (release 1.4 rebuilt by `make base`) reached only its global
-  route in this release's session, so its final netlist and DEF were not
+  route beside pass 1, so its final netlist and DEF were not
   compared with runs/release-1.4/digests.sha256. runs/release-1.4/outline.def,
   the start of the frozen item, was cut from the base's global-route
   database. Pass 1's own outline is the same from its global route to its
@@ -171,8 +175,8 @@ Open:
   stale bit looks unobservable at the ports. That is reasoning, not a proof.
 - Cell area less macros is 8,812 um2, 3.9% below release 1.3's, where release
   1.4 reached 5.3%. The clock slew at TT is 57.8 ps against its limit of 60 ps.
-- The synthesis of the release-1.5 RTL was not byte-repeatable in an earlier
-  session: two runs wrote two `assign` statements in swapped order. It was not
+- The synthesis of the release-1.5 RTL was not byte-repeatable before
+  fde6090: two runs wrote two `assign` statements in swapped order. It was not
   checked again.
 - Output port budgets count from the reference register's late clock arrival
   for setup and its early arrival for hold, as the constraints and sign-off
@@ -246,9 +250,10 @@ NumPy runs the reference model.
 | `python3 model/make_cases.py` | writes `tests/cases/` |
 | `python3 model/dbe_model.py --selftest` | checks the model's widths and the round trip |
 
-`.ci/run` (`make ci`) passed in 21 min 32 s from a clean clone with an empty
-build folder and an empty HOME at e49e3a2, the release-1.5 flow with the
-crossing bench, beside the ECO stage of release-1.5 pass 1 at 8 threads.
+`.ci/run` (`make ci`) passed in 20 min 28 s from a clean clone with an empty
+build folder and an empty HOME at bee1851, beside a sign-off run at 8
+threads, and in 21 min 32 s at e49e3a2, beside the ECO stage of release-1.5
+pass 1.
 Before that it passed in 13 min 6 s at 41abecc and in 9 min 55 s to 15 min
 2 s at earlier commits, against the 20 minutes that CI aims at. What makes the
 times differ this much was not measured.
