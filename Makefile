@@ -200,11 +200,8 @@ OUTLINE_DEF := runs/release-1.4/outline.def
 outline-def: base
 	scripts/outline_def $(BASE_RESULTS)/6_final.def $(OUTLINE_DEF)
 
-# The sign-off reads the full flow's final database. Release 1.5's functional ECO on the
-# rebuilt base (flow/eco_patch.tcl, flow/eco_route.tcl, scripts/eco_patch.py) is no longer
-# built: its stages run at commit 399b816.
-FINAL_RESULTS := $(RESULTS)
-FINAL_REPORTS := $(REPORTS)
+# Release 1.5's functional ECO on the rebuilt base (flow/eco_patch.tcl, flow/eco_route.tcl,
+# scripts/eco_patch.py) is not built here: its stages run with the Makefile of commit 399b816.
 
 # macro views for power and IR, without the kit's placeholder internal and leakage power
 VIEWS := $(CURDIR)/build/views
@@ -214,22 +211,22 @@ $(VIEWS)/%.lib: scripts/macro_power_view $(PLATFORM_DIR)/lib/NLDM/%.lib
 views: $(MACROS:%=$(VIEWS)/%.lib)
 
 # own checks on the final database, each also shown to fail on a bad input
-CHECK_DB ?= $(FINAL_RESULTS)/6_final.odb
+CHECK_DB ?= $(RESULTS)/6_final.odb
 checks: $(CHECK_DB)
 	status=0; \
 	$(OPENROAD) -db $(CHECK_DB) scripts/check_floorplan.tcl || status=1; \
 	scripts/check_slvt $(CHECK_DB) || status=1; \
 	scripts/four_state --db $(CHECK_DB) || status=1; \
-	scripts/scan_shift --db $(CHECK_DB) --chains $(FINAL_REPORTS)/scan_chains.txt || status=1; \
-	RESULTS_DIR=$(FINAL_RESULTS) REPORTS_DIR=$(FINAL_REPORTS) TIMING_DB=6_final.odb TIMING_SPEF=$(FINAL_RESULTS)/6_final.spef $(OPENROAD) flow/timing.tcl || status=1; \
+	scripts/scan_shift --db $(CHECK_DB) --chains $(REPORTS)/scan_chains.txt || status=1; \
+	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) TIMING_DB=6_final.odb TIMING_SPEF=$(RESULTS)/6_final.spef $(OPENROAD) flow/timing.tcl || status=1; \
 	exit $$status
 
 checks-bad: $(CHECK_DB)
 	status=0; \
 	! scripts/check_slvt $(CHECK_DB) --limit 1 || status=1; \
 	! scripts/four_state --db $(CHECK_DB) --without-reset 'u_out.count_0[0]$$_SDFF_PN0_' || status=1; \
-	! scripts/scan_shift --db $(CHECK_DB) --chains $(FINAL_REPORTS)/scan_chains.txt --cut 3 || status=1; \
-	! STALL_REQUIRED_PS=500 RESULTS_DIR=$(FINAL_RESULTS) REPORTS_DIR=$(FINAL_REPORTS) TIMING_DB=6_final.odb TIMING_SPEF=$(FINAL_RESULTS)/6_final.spef $(OPENROAD) flow/timing.tcl || status=1; \
+	! scripts/scan_shift --db $(CHECK_DB) --chains $(REPORTS)/scan_chains.txt --cut 3 || status=1; \
+	! STALL_REQUIRED_PS=500 RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) TIMING_DB=6_final.odb TIMING_SPEF=$(RESULTS)/6_final.spef $(OPENROAD) flow/timing.tcl || status=1; \
 	! scripts/macro_power_view $(VIEWS)/fakeram7_256x256.lib $(WORK_HOME)/bad/fakeram7_256x256.lib || status=1; \
 	exit $$status
 
@@ -273,7 +270,7 @@ check-bad: $(PLACED_DB)
 # with sign-off's SS parasitics, power and figures
 census: $(CHECK_DB)
 	CENSUS_DB=$(CHECK_DB) CENSUS_SPEF=build/signoff/dbe/parasitics/SS.spef CENSUS_SIGNOFF=build/signoff/dbe \
-		CENSUS_OUT=$(FINAL_REPORTS)/census.txt $(OPENROAD) scripts/census.tcl
+		CENSUS_OUT=$(REPORTS)/census.txt $(OPENROAD) scripts/census.tcl
 
 # scan stitching changes no connection but SI pins, scan port buffers and scan_out ties
 # It runs by hand, since make signoff does not include it.
@@ -286,13 +283,13 @@ check-stitch-bad: $(RESULTS)/3_2_scan_stitch.odb
 
 # every signal net of the final database routed to each of its terminals
 .PHONY: check-routes check-routes-bad
-check-routes: $(FINAL_RESULTS)/6_final.odb
-	ROUTE_CHECK=routes $(OPENROAD) -db $(FINAL_RESULTS)/6_final.odb scripts/check_routes.tcl
+check-routes: $(RESULTS)/6_final.odb
+	ROUTE_CHECK=routes $(OPENROAD) -db $(RESULTS)/6_final.odb scripts/check_routes.tcl
 
 # The check must fail on a copy of the final database with one net's wires destroyed.
-check-routes-bad: $(FINAL_RESULTS)/6_final.odb
+check-routes-bad: $(RESULTS)/6_final.odb
 	@mkdir -p $(WORK_HOME)/bad
-	UNROUTED_DB=$(WORK_HOME)/bad/unrouted_net.odb $(OPENROAD) -db $(FINAL_RESULTS)/6_final.odb scripts/unroute_net.tcl
+	UNROUTED_DB=$(WORK_HOME)/bad/unrouted_net.odb $(OPENROAD) -db $(RESULTS)/6_final.odb scripts/unroute_net.tcl
 	@if ROUTE_CHECK=routes $(OPENROAD) -db $(WORK_HOME)/bad/unrouted_net.odb scripts/check_routes.tcl; then \
 		echo "check_routes passed a net without wires"; exit 1; \
 	else \
@@ -343,7 +340,7 @@ HANDOFF_SIGNOFF_REPORT ?= $(CURDIR)/build/signoff/dbe/report.json
 STA := sta -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: handoff handoff-bad
-handoff handoff-bad $(HANDOFF)/% $(HANDOFF_WORK)/%: export RESULTS_DIR := $(FINAL_RESULTS)
+handoff handoff-bad $(HANDOFF)/% $(HANDOFF_WORK)/%: export RESULTS_DIR := $(RESULTS)
 handoff: $(HANDOFF_WORK)/read_back.txt
 
 # handoff_step STEP, LOG, then the step's environment
@@ -354,32 +351,32 @@ define handoff_step
 endef
 
 # GDS as the final stage streams it, with the fakeram macros as empty cells
-$(HANDOFF)/dbe.gds: $(FINAL_RESULTS)/6_final.odb
+$(HANDOFF)/dbe.gds: $(RESULTS)/6_final.odb
 	@mkdir -p $(@D)
-	cp $(FINAL_RESULTS)/6_final.gds $@
+	cp $(RESULTS)/6_final.gds $@
 
 # The kit has one set of extraction rules, so every sign-off corner gets the final extraction.
-$(HANDOFF_CORNERS:%=$(HANDOFF)/dbe_%.spef): $(FINAL_RESULTS)/6_final.odb
+$(HANDOFF_CORNERS:%=$(HANDOFF)/dbe_%.spef): $(RESULTS)/6_final.odb
 	@mkdir -p $(@D)
-	cp $(FINAL_RESULTS)/6_final.spef $@
+	cp $(RESULTS)/6_final.spef $@
 
 # abstract and netlists
-$(HANDOFF)/dbe.lef $(HANDOFF)/dbe.v $(HANDOFF)/dbe_supply.v &: $(FINAL_RESULTS)/6_final.odb flow/handoff.tcl
+$(HANDOFF)/dbe.lef $(HANDOFF)/dbe.v $(HANDOFF)/dbe_supply.v &: $(RESULTS)/6_final.odb flow/handoff.tcl
 	$(call handoff_step,layout,layout)
 
 # clock arrival at each corner, then the constraints of each mode
-$(HANDOFF_WORK)/arrival_%.txt: $(FINAL_RESULTS)/6_final.odb flow/handoff.tcl constraints/dbe_func.sdc
+$(HANDOFF_WORK)/arrival_%.txt: $(RESULTS)/6_final.odb flow/handoff.tcl constraints/dbe_func.sdc
 	$(call handoff_step,arrival,arrival_$*,HANDOFF_CORNER=$*)
 
 $(HANDOFF)/dbe_func.sdc $(HANDOFF)/dbe_shift.sdc &: $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/arrival_%.txt) $(SDC)
 	$(call handoff_step,constraints,constraints)
 
 # timing models, one session a corner
-$(HANDOFF)/dbe_%.lib: $(FINAL_RESULTS)/6_final.odb flow/handoff.tcl $(HANDOFF)/dbe_func.sdc
+$(HANDOFF)/dbe_%.lib: $(RESULTS)/6_final.odb flow/handoff.tcl $(HANDOFF)/dbe_func.sdc
 	$(call handoff_step,liberty,liberty_$*,HANDOFF_CORNER=$*)
 
 # what the final database leaves untimed in each mode, in a session of its own
-$(HANDOFF_WORK)/reference_%.txt: $(FINAL_RESULTS)/6_final.odb scripts/check_handoff.tcl $(SDC)
+$(HANDOFF_WORK)/reference_%.txt: $(RESULTS)/6_final.odb scripts/check_handoff.tcl $(SDC)
 	@mkdir -p $(@D)
 	HANDOFF_DIR=$(HANDOFF) HANDOFF_CHECK=reference HANDOFF_MODE=$* $(OPENROAD) scripts/check_handoff.tcl 2>&1 | tee $(HANDOFF_WORK)/reference_$*.log
 	@if grep -E "WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(HANDOFF_WORK)/reference_$*.log; then exit 1; fi
