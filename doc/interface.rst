@@ -221,12 +221,14 @@ the active WIDTH and HEIGHT.
 Strip protocol
 ~~~~~~~~~~~~~~
 
-Between strips an input is idle. An idle input accepts and discards every beat without TUSER,
-with ``tready`` 1 in every cycle in which it holds no TUSER beat. A beat with TUSER is held at the
-head of the input, and no beat behind it is discarded. The input drops ``tready`` once it holds
-such a beat. Whether it takes one more beat into its buffer first is free.
+An input is idle from at most seven ``clk`` cycles after a strip ends until the next strip
+starts. Before that it either holds ``tready`` at 0 or follows the idle rules. An idle input
+accepts and discards every beat without TUSER, with ``tready`` 1 in every cycle in which it holds
+no TUSER beat. A beat with TUSER is held at the head of the input, and no beat behind it is
+discarded. The input drops ``tready`` once it holds such a beat. Whether it takes one more beat
+into its buffer first is free.
 
-A strip starts within three ``clk`` cycles once all of the following hold:
+A strip starts within seven ``clk`` cycles once all of the following hold:
 
 - A parameter set is available, either a pending set or an active set that an earlier strip has
   used since the last core reset.
@@ -250,7 +252,7 @@ input 1 (one coarse row for every two band rows) while it feeds input 0. The rel
 transfers on the two outputs, and on the two inputs within those needs, is free.
 
 An input can have delivered all its beats of a strip before the strip ends, as input 0 does
-during the flush rows of a decompose. Until the strip ends, such an input either holds ``tready``
+during the flush rows of a decompose. Until it is idle, such an input either holds ``tready``
 at 0 or follows the idle rules. Which of the two is free, and the data outcome is the same.
 
 Registers
@@ -734,7 +736,8 @@ Where requests meet
    * - TUSER beat inside a strip
      - taken as data, the flag is ignored
    * - beat on input 1 during a decompose strip
-     - waits at the port, since ``s1_axis_tready`` is 0 until the strip ends
+     - waits at the port, since ``s1_axis_tready`` is 0 until input 1 is idle after the strip
+       ends
    * - reconstruct set available but only one input holds a TUSER beat
      - no strip starts, and the other input keeps discarding beats without TUSER
    * - stall in any cycle, one that meets a stack read-modify-write, a strip start or a strip end
