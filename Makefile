@@ -242,6 +242,7 @@ signoff: final views
 	$(MAKE) check-bad || status=1; \
 	$(MAKE) check-routes-bad || status=1; \
 	$(MAKE) crossing-test || status=1; \
+	$(MAKE) formal || status=1; \
 	exit $$status
 
 # floorplan and scan targets on the placed database
@@ -311,10 +312,36 @@ crossing-test:
 	@if [ "$$(grep -v '^- ' $(CROSSING)/run.log | tail -n 1)" != "BENCH PASS" ] || grep -q "BENCH FAIL" $(CROSSING)/run.log; then \
 		echo "crossing-test failed"; exit 1; fi
 
+# formal proofs in build/formal, whose path formal/*.sby name. stream_out proves that the
+# strip-end bits of the output entries may take any value in reset (mutant 6), and reset_sync
+# that the core reset's release flop clears with rst_n and holds through the 33rd edge after
+# it (the rst_n crossing in signoff/dbe.toml). Each has a bad copy that must fail.
+FORMAL := $(CURDIR)/build/formal
+.PHONY: formal
+formal:
+	rm -rf $(FORMAL)
+	mkdir -p $(FORMAL)
+	sed -e 's/^module dbe_stream_out (/module dbe_stream_out_free (\n  input  logic [5:0]  reset_strip_end,/' \
+		-e "s/entry_q\[k\]\.strip_end <= 1'b0;/entry_q[k].strip_end <= reset_strip_end[3 * i + k];/" \
+		rtl/dbe_stream_out.sv > $(FORMAL)/dbe_stream_out_free.sv
+	@[ "$$(diff rtl/dbe_stream_out.sv $(FORMAL)/dbe_stream_out_free.sv | grep -c '^>')" = 3 ] || \
+		{ echo "formal: the free copy of dbe_stream_out did not take both edits"; exit 1; }
+	sed -e 's/entry_q\[k\]\.strip_end <= entry_next\[k\]\.strip_end;/entry_q[k].strip_end <= (i == 0 \&\& k == 1) ? reset_strip_end[1] : entry_next[k].strip_end;/' \
+		$(FORMAL)/dbe_stream_out_free.sv > $(FORMAL)/dbe_stream_out_bad.sv
+	perl -0pe 's/always_ff \@\(posedge clk or negedge reset_in_n\) begin\n    if \(!reset_in_n\) begin\n      release_q <= 1.b0;\n    end else if/always_ff \@(posedge clk) begin\n    if/' \
+		rtl/dbe_reset_sync.sv > $(FORMAL)/dbe_reset_sync_bad.sv
+	cd formal && sby -f stream_out.sby -d $(FORMAL)/stream_out_proof proof > /dev/null
+	cd formal && sby -f stream_out.sby -d $(FORMAL)/stream_out_bad bad > /dev/null
+	cd formal && sby -f reset_sync.sby -d $(FORMAL)/reset_sync_proof proof > /dev/null
+	cd formal && sby -f reset_sync.sby -d $(FORMAL)/reset_sync_release release > /dev/null
+	cd formal && sby -f reset_sync.sby -d $(FORMAL)/reset_sync_bad bad > /dev/null
+	@for run in stream_out_proof stream_out_bad reset_sync_proof reset_sync_release reset_sync_bad; do \
+		echo "$$run: $$(tail -n 1 $(FORMAL)/$$run/logfile.txt | sed 's/.*DONE/DONE/')"; done | tee $(FORMAL)/summary.txt
+
 # continuous integration: the sources' sign-off checks beside the flow through placement,
 # then placed timing, early sign-off and the floorplan check side by side
 ci:
-	$(MAKE) -j5 ci-sources ci-layout crossing-test
+	$(MAKE) -j5 ci-sources ci-layout crossing-test formal
 
 ci-sources: views
 	signoff run signoff/dbe.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(WORK_HOME)/signoff_sources

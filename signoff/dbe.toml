@@ -125,12 +125,14 @@ reason = "rows are counted from the active WIDTH and HEIGHT, so the input stream
 # the core reset asserts while clk is stopped (R5-1). The flop needs no synchronizer of its
 # own: its D is held at 0 while the synchronized stage is 0, and that stage stays 0 for at
 # least one clk edge after rst_n rises, so the end of the clear cannot change the flop.
+# formal/reset_sync.sby proves on the RTL that the flop stays 0 through the 33rd clk edge
+# after rst_n rises, at any phase of rst_n against clk (make formal).
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 to = ["u_reset_sync.release_q*"]
 modes = ["func"]
-reason = "the release flop clears with rst_n at once and is released only by the synchronized stage, which holds its D at 0 for at least one clk edge after rst_n rises"
+reason = "the release flop clears with rst_n at once and is released only by the synchronized stage, which holds its D at 0 for at least one clk edge after rst_n rises, as formal/reset_sync.sby proves on the RTL"
 
 [[crossing]]
 scheme = "reset"
