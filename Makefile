@@ -30,7 +30,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: census all views synth floorplan scan_swap pdn global_place scan_stitch place timing congestion cts global_route route eco final checks checks-bad signoff check check-bad check-stitch check-stitch-bad ci ci-sources ci-layout ci-early clean FORCE
+.PHONY: census all views synth floorplan scan_swap pdn global_place scan_stitch place timing congestion cts global_route route eco final checks checks-bad signoff check check-bad check-stitch check-stitch-bad synth-repeat ci ci-sources ci-layout ci-early clean FORCE
 all: place timing check
 
 # Each stage reruns when the hash of its scripts, settings and input files changes, so a
@@ -63,6 +63,17 @@ $(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.key
 	$(ORFS) $(RESULTS)/1_2_yosys.v
 synth: $(RESULTS)/1_2_yosys.v
 $(RESULTS)/1_1_yosys_canonicalize.rtlil: $(RESULTS)/1_2_yosys.v ;
+
+# Synthesis must repeat byte for byte: two more runs in variants of their own, each netlist
+# compared with the build's.
+.PHONY: synth-repeat
+synth-repeat: synth
+	$(MAKE) -j2 synth-repeat-1 synth-repeat-2
+	cmp $(RESULTS)/1_2_yosys.v $(WORK_HOME)/results/asap7/dbe/repeat_1/1_2_yosys.v
+	cmp $(RESULTS)/1_2_yosys.v $(WORK_HOME)/results/asap7/dbe/repeat_2/1_2_yosys.v
+	@echo "synthesis repeated byte for byte in two more runs"
+synth-repeat-%:
+	$(MAKE) synth FLOW_VARIANT=repeat_$*
 
 # floorplan: outline, keep-out, macros, pins, rows and taps
 $(eval $(call stage_key,floorplan,$(COMMON) flow/floorplan.tcl $(SDC) $(RESULTS)/1_2_yosys.v))
