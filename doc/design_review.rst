@@ -263,7 +263,9 @@ every full run, and their figures are kept in runs/.
      - The release flop of ``dbe_reset_sync`` also clears with ``rst_n`` at once, so the copy
        asserts with the core reset whether ``clk`` runs or not (doc/spec.rst, Core reset).
      - ``+test=resets``, which stops ``clk`` high and low during a strip, asserts ``rst_n``, reads
-       STATUS while ``clk`` stays stopped and commits a set that must be held
+       STATUS while ``clk`` stays stopped and commits a set that must be held, and
+       ``make formal``, whose reset_sync proof shows on the RTL that both core resets assert with
+       ``rst_n`` and hold through the 33rd ``clk`` edge after it rises, at any phase
    * - R5-2
      - serious
      - A commit ends at ``hclk`` edge E1 and ``hresetn`` falls in the next cycle, so the shadow
@@ -275,7 +277,7 @@ every full run, and their figures are kept in runs/.
        reset, and the core captures the copy (doc/spec.rst, Parameter swap and Crossings).
      - ``make crossing-test``, in which the bench delays the request toggle and the fabric reset
        into the core by one ``clk`` period each and the held strip must run with the committed
-       set or wait for the next
+       set or wait for the next, every output beat equal to that whole set's reference strip
 
 Negative detail gain change (release 1.5)
 -----------------------------------------

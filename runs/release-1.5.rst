@@ -339,6 +339,47 @@ Pass 1 took about 3 h 20 min from an empty build folder to its final database, a
 the machine, and the detailed route (75 minutes) and the ECO's full detailed route (76 minutes)
 took most of it. Sign-off and the own checks took 46 minutes.
 
+Checks after sign-off
+---------------------
+
+These checks were added after pass 1 signed off and leave its RTL and layout unchanged. Their
+output is in runs/release-1.5/checks-after.txt.
+
+``make formal`` runs two SymbiYosys jobs on the RTL. The stream_out job compares
+``dbe_stream_out`` with a copy, written by the Makefile, whose six strip-end bits take any value
+in reset, and proves with ABC's PDR engine that every output of the unit is equal, ``tdata``
+while ``tvalid`` is 1. Sign-off's mutant 6 (survivor 7, the strip-end bit of output 0's first
+skid entry left uncleared by a core reset) is one case of that copy, so no test at the ports can
+tell it from the design. The reset_sync job lets ``clk`` and ``rst_n`` change freely between
+steps of a global clock. It proves that both outputs of ``dbe_reset_sync`` are 0 while ``rst_n``
+is 0 and through the 33rd rising ``clk`` edge after ``rst_n`` rises, and a cover reaches their
+release at the 34th edge. The release flop's clear therefore ends while its D is 0, at any phase
+of ``rst_n`` against ``clk``, which is the reason signoff/dbe.toml gives for the crossing into
+``u_reset_sync.release_q``. Each job has a bad copy that must fail, and both failed. A strip-end
+bit left free in operation changed ``end_transfer`` at step 5, and the release flop without its
+clear by ``rst_n``, the R5-1 fault, left the fabric copy high after ``rst_n`` fell.
+
+The crossing bench now commits two sets that differ in every field the core captures, a
+decompose of 64 x 8 and a reconstruct of 32 x 12, on an input that makes EPS, GAIN, CORING,
+NEG_GAIN and SPLIT change the outputs. Eleven reference strips without forcing give each set's
+outputs, and nine of them show that set A with any one field taken from the reset values or from
+set B gives other outputs. Each of the 21 race timings runs once with each set, and every output
+beat must equal the reference of the set that is due. Three hold trials deliver the cleared
+request toggle 1, 2 and 3 ``clk`` periods after ``hresetn`` at the core. The first two fall within
+the core's four-cycle hold and are masked, and the third reads as a swap request. The bench
+passes 45 of 45 trials, and 17 fail on the RTL before fde6090. Each new check was also seen to
+fail on a forced bad input, such as a request copy with one field wrong. A reconstruct strip does
+not use EPS, GAIN, CORING, NEG_GAIN or SPLIT, so a mix of those fields is seen only in the
+decompose trials. The expected outputs come from the RTL itself in quiet strips. A one-off
+comparison of the eleven reference strips with ``model/dbe_model.py`` matched bit for bit, but
+the bench does not repeat it.
+
+``make synth-repeat`` synthesized the RTL twice more in flow variants of their own, and both
+netlists equal the build's byte for byte.
+
+Sign-off still prints mutant 6 as a survivor and the ``rst_n`` crossing as not verified, since
+these proofs are the project's own and outside its checks.
+
 Functional ECO
 --------------
 

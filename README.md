@@ -80,7 +80,7 @@ where release 1.5 changed it.
 | reconstruct row, 1,024 pixels | at most 528 cycles | 512 cycles | release-1.5 pass 1, 191b9b2 (bench) |
 | decompose strip overhead | stated in doc/spec.rst | 3,117 cycles | release-1.5 pass 1, 191b9b2 (bench) |
 | bit-exact with random backpressure and starvation | required | all 16 bench runs on the RTL, 24 of 24 gate-level runs on the synthesized and final netlists | release-1.5 pass 1, 191b9b2 |
-| crossings under late arrival | R5-2 | the crossing bench (`make crossing-test`) passes 21 of 21 trials, and fails 8 of them on the RTL before fde6090 | release-1.5 pass 1, 191b9b2 |
+| crossings under late arrival | R5-2 | the crossing bench (`make crossing-test`) passes 45 of 45 trials, two sets at 21 race timings and three hold trials, and fails 17 of them on the RTL before fde6090 | crossing bench at 89e962b |
 | size | about 50,000 cells, ceiling 100,000 | 51,704 logic cells, 54,506 in the synthesized netlist with buffers and ties, 58,246 placed | release-1.5 pass 1, 191b9b2 |
 | SLVT share | at most 35% of cells | 6.9% (release 1.4: 5.0%) | release-1.5 pass 1, 191b9b2 (check_slvt) |
 | outline | frozen at RTL freeze | die 259.2 x 162.0 um (41,990.4 um2), core 254.88 x 157.68 um; ports, pins, pin order and outline equal release 1.4's (sign-off frozen item) | release-1.5 pass 1, 191b9b2 |
@@ -120,7 +120,19 @@ Closed:
   a test that failed before the mend: the resets run of the bench, which stops
   `clk` high and low during a strip and asserts `rst_n`, and the crossing
   bench, which delays the request toggle and the fabric reset into the core
-  by one `clk` period each.
+  by one `clk` period each. Every output beat of a crossing trial must equal
+  the reference strip of the whole set that is due, with two sets that differ
+  in every field, and the core's four-cycle hold of its fabric reset copy is
+  tested at its bound and one cycle either side.
+- Two formal proofs on the RTL (`make formal`, runs/release-1.5.rst, Checks
+  after sign-off). The strip-end bits of the output entries may take any
+  value in reset without a change at the unit's ports, so mutant 6 cannot be
+  found by any test. The core reset and its fabric copy assert with `rst_n`
+  and hold through the 33rd `clk` edge after it rises, so the release flop's
+  clear ends while its D is 0, which is the reason that signoff/dbe.toml
+  gives for the `rst_n` crossing into it. Each proof fails on its bad copy.
+- Synthesis repeats byte for byte (`make synth-repeat`, two more runs at
+  24b5e4f's RTL and settings).
 - The keep-out is derived from the die, and the floorplan check fails on any
   database whose blockages do not contain it, release 1.3's among them (R4-1).
 - The shift constraints and the hand-off SDC time the registers behind the
@@ -151,9 +163,8 @@ Open:
   `u_reset_sync.release_q`, which `rst_n` now clears at once (R5-1), is
   listed in signoff/dbe.toml with scheme other, so sign-off takes it on its
   reason and prints it as not verified. Its reset scheme takes any flop that
-  `rst_n` clears as a synchronizer's first stage. The reason (the flop's D is
-  held at 0 by the synchronized stage while the clear ends) is reasoning, not
-  a proof, and no test targets the end of the clear.
+  `rst_n` clears as a synchronizer's first stage. The reason is proved by
+  `make formal` on the RTL, not on the netlist, and is outside sign-off.
 - The base (release 1.4 rebuilt by `make base`) reached only its global
   route beside pass 1, so its final netlist and DEF were not
   compared with runs/release-1.4/digests.sha256. runs/release-1.4/outline.def,
@@ -161,23 +172,25 @@ Open:
   database. Pass 1's own outline is the same from its global route to its
   final DEF, and equals that file byte for byte. `make handoff-lef`, which
   needs the base's LEF, did not run.
-- The crossing bench checks a strip's WIDTH and HEIGHT through its beat
-  counts. Its flat input makes the outputs independent of EPS, GAIN and
-  CORING, so a capture that mixed those fields from two sets would pass. The
-  core's four-cycle hold of its fabric reset copy is exercised in every trial
-  but not at its bound. The resets run asserts `rst_n` at one delay after
-  `clk` stops high and one after it stops low, and first reads STATUS 10 or
-  16 `hclk` cycles later.
+- The crossing bench takes its expected outputs from the RTL in quiet
+  reference strips, not from the model. A reconstruct strip does not use EPS,
+  GAIN, CORING, NEG_GAIN or SPLIT, so a capture that mixes those fields is
+  seen only in the decompose trials. The hold trials use one phase, one
+  fabric reset length and whole periods of lateness, and read internal
+  signals of `u_cdc`. The resets run asserts `rst_n` at one delay after `clk`
+  stops high and one after it stops low, and first reads STATUS 10 or 16
+  `hclk` cycles later.
 - Mutant 6 (a strip-end bit of output 0's first skid entry not cleared by a
-  core reset, survivor 7 in pass 1's draw) survives every bench run, the case
-  of a core reset while that entry holds a strip end included. An entry is
-  only read while it holds a beat and is loaded whole with each beat, so the
-  stale bit looks unobservable at the ports. That is reasoning, not a proof.
+  core reset, survivor 7 in pass 1's draw) survives every bench run, and
+  sign-off lists it as a survivor. `make formal` proves it unobservable at
+  the ports of `dbe_stream_out`, so it stays a survivor by proof, not for
+  want of a test.
 - Cell area less macros is 8,812 um2, 3.9% below release 1.3's, where release
   1.4 reached 5.3%. The clock slew at TT is 57.8 ps against its limit of 60 ps.
 - The synthesis of the release-1.5 RTL was not byte-repeatable before
-  fde6090: two runs wrote two `assign` statements in swapped order. It was not
-  checked again.
+  fde6090, where two runs wrote two `assign` statements in swapped order.
+  `make synth-repeat` found no difference at 24b5e4f, which shows the
+  difference is not seen now, not that it cannot return.
 - Output port budgets count from the reference register's late clock arrival
   for setup and its early arrival for hold, as the constraints and sign-off
   read them. Counted from the other side of that register's window, output
@@ -215,6 +228,7 @@ Open:
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tests/cases/` | bench inputs and expected outputs, generated by `model/make_cases.py` |
 | `constraints/` | SDC for the `func` and `shift` modes |
+| `formal/` | SymbiYosys jobs and their harnesses, which prove properties of RTL units (`make formal`) |
 | `flow/` | ORFS settings, the project's synthesis script and its own Tcl stages from floorplan to GDS and the hand-off views |
 | `scripts/` | the project's own checks (floorplan, scan shift, four-state reset, SLVT share, routes and guides, hand-off read-back), the census of hold buffers, power and clock arrival, the macro power view generator and the pin table writer |
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items |
@@ -225,21 +239,24 @@ Open:
 
 The project needs the installed `signoff` command (version 1.6d), which is the
 project's sign-off, and OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`) with its
-ASAP7 platform, Yosys, Verilator, Icarus Verilog and KLayout. Python 3 with
-NumPy runs the reference model.
+ASAP7 platform, Yosys, Verilator, Icarus Verilog and KLayout. SymbiYosys with
+Yices 2 and Yosys's ABC runs the formal proofs. Python 3 with NumPy runs the
+reference model.
 
 ## Commands
 
 | command | what it does |
 | --- | --- |
 | `.ci/run` | the test command of continuous integration (`make ci`) |
-| `make ci` | sign-off of the sources (lock, design, bench, coverage, mutants) and the crossing bench beside the flow through placement, then placed timing, early sign-off and the floorplan checks side by side |
+| `make ci` | sign-off of the sources (lock, design, bench, coverage, mutants), the crossing bench and the formal proofs beside the flow through placement, then placed timing, early sign-off and the floorplan checks side by side |
 | `make place timing check` | synthesis, floorplan, scan, grid and placement, with placed timing and the floorplan check |
 | `make final` | the full flow on to clock tree, routing, ECO and the final database, GDS, netlist, SPEF and layout picture |
 | `make base` | rebuilds release 1.4 from commit e29195f at 8 threads in build/release-1.4 and compares its final netlist and DEF with runs/release-1.4/digests.sha256; `make base-bad` must see the comparison fail on a cell moved by one site |
 | `make outline-def` | after `make base`, cuts runs/release-1.4/outline.def, the start of sign-off's frozen item, from the base's final DEF |
-| `make signoff` | the full flow, then `signoff run signoff/dbe.toml` and the project's own checks on the final database, each also on a bad input, and the crossing bench; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
-| `make crossing-test` | the crossing bench tb/dbe_crossing_tb.sv in Verilator, which delays the request toggle and the fabric reset into the core by one `clk` period (R5-2) |
+| `make signoff` | the full flow, then `signoff run signoff/dbe.toml` and the project's own checks on the final database, each also on a bad input, the crossing bench and the formal proofs; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make crossing-test` | the crossing bench tb/dbe_crossing_tb.sv in Verilator, which delays the request toggle and the fabric reset into the core by one `clk` period (R5-2) and places the cleared toggle at the core's hold bound |
+| `make formal` | the SymbiYosys proofs of formal/ on the RTL in build/formal, each with a bad copy that must fail |
+| `make synth-repeat` | synthesis twice more in flow variants of their own, each netlist compared byte for byte with the build's |
 | `make handoff-lef` | compares the hand-off LEF with the one that release 1.4's own flow writes from the base |
 | `make handoff` | the integration views in build/handoff/ from the final database, read back in OpenROAD and OpenSTA in both modes at SS, TT and FF, compared with sign-off's report of the same database and with the registers and endpoints that the final database times |
 | `make check-stitch` | compares the placed databases before and after scan stitching pin by pin; `make check-stitch-bad` must see it fail on a moved D input |
