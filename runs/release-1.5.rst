@@ -367,12 +367,22 @@ set B gives other outputs. Each of the 21 race timings runs once with each set, 
 beat must equal the reference of the set that is due. Three hold trials deliver the cleared
 request toggle 1, 2 and 3 ``clk`` periods after ``hresetn`` at the core. The first two fall within
 the core's four-cycle hold and are masked, and the third reads as a swap request. The bench
-passes 45 of 45 trials, and 17 fail on the RTL before fde6090. Each new check was also seen to
+passed 45 of 45 trials at 89e962b, and 17 failed on the RTL before fde6090. Each new check was also seen to
 fail on a forced bad input, such as a request copy with one field wrong. A reconstruct strip does
 not use EPS, GAIN, CORING, NEG_GAIN or SPLIT, so a mix of those fields is seen only in the
 decompose trials. The expected outputs come from the RTL itself in quiet strips. A one-off
 comparison of the eleven reference strips with ``model/dbe_model.py`` matched bit for bit, but
 the bench does not repeat it.
+
+Eighty port hold trials followed. In these ``hresetn`` reaches the core from its port, low for
+one or three ``hclk`` edges, with a ``clk`` edge 3, 8, 250, 600 or 886 ps after the ``hclk`` edge
+before its rise, so that a ``clk`` edge falls 2 ps before, 3 ps after and well clear of the rise.
+Only the cleared request toggle is delayed inside the block, by 0, 0.3, 1.0, 1.5, 1.9, 2.0, 2.5
+and 3.0 ``clk`` periods. Up to two periods the change must be masked. Past them the outcome
+depends on the phase and is printed, not checked. Each trial also reads WIDTH in the first
+``hclk`` cycle after the fabric reset and STATUS after it. The bench passes 125 of 125 trials, of
+which 20 are observed past the bound. On the RTL before fde6090 17 trials fail, and on copies of
+``dbe_cdc`` whose hold lasts three or five cycles instead of four, 21 and 1 fail.
 
 ``make synth-repeat`` synthesized the RTL twice more in flow variants of their own, and both
 netlists equal the build's byte for byte.

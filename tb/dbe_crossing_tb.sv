@@ -17,6 +17,11 @@ module dbe_crossing_tb;
   // hclk insertion delay at the toggle.
   localparam int TOGGLE_LATE_PERIODS_MAX = 2;
 
+  // The port hold trials drive hresetn this long after an hclk edge, so that a clk edge can be
+  // placed just before or after its change.
+  localparam real FABRIC_RESET_DRIVE_NS = 0.005;
+  localparam int  FABRIC_RESET_DRIVE_PS = 5;
+
   localparam logic [11:0] REG_CONTROL = 12'h004;
   localparam logic [11:0] REG_STATUS = 12'h008;
   localparam logic [11:0] REG_IRQ_STATUS = 12'h00C;
@@ -109,9 +114,21 @@ module dbe_crossing_tb;
   dbe dut (.*);
 
   int    errors = 0;
+  int    trials = 0;
+  int    observed_trials = 0;
   string trial_name = "";
 
+  // Past the documented bound a check only reports what it sees, on a line that the pass
+  // line's test skips.
+  bit observing = 1'b0;
+  int observations = 0;
+
   function automatic void fail(string message);
+    if (observing) begin
+      observations++;
+      $display("- observed: %s [%s, %0.3f ns]", message, trial_name, $realtime);
+      return;
+    end
     errors++;
     $display("BENCH FAIL: %s [%s, %0.3f ns]", message, trial_name, $realtime);
   endfunction
@@ -223,6 +240,7 @@ module dbe_crossing_tb;
   // A stretch request lengthens one low phase of clk, which moves its edges against hclk.
   int clk_stretch_ps = 0;
   longint clk_cycle = 0;
+  longint clk_rise_ps = 0;
 
   initial begin
     clk = 1'b0;
@@ -234,6 +252,7 @@ module dbe_crossing_tb;
       end
       clk = 1'b1;
       clk_cycle++;
+      clk_rise_ps = now_ps();
       #(CLK_HIGH_NS);
       clk = 1'b0;
     end
@@ -251,7 +270,7 @@ module dbe_crossing_tb;
   end
 
   initial begin
-    #500us;
+    #1500us;
     fail("watchdog");
     $display("BENCH FAIL: watchdog");
     $finish;
@@ -261,8 +280,10 @@ module dbe_crossing_tb;
   // After the reference strips the request toggle and hresetn reach the core's synchronizers one
   // clk period late, within the bounds of the constraints, and every other path keeps zero delay.
   // The forces reach inside dut, which the sign-off bench may not do, so this bench runs outside
-  // sign-off. A hold trial defers the toggle's change and places it itself.
+  // sign-off. A hold trial defers the toggle's change and places it itself, and the port hold
+  // trials release hresetn's force so that it reaches the core from its port.
   bit       crossing_on = 1'b0;
+  bit       hresetn_forced = 1'b0;
   bit       request_deferred = 1'b0;
   logic     request_late = 1'b0;
   logic     hresetn_late = 1'b0;
@@ -283,8 +304,18 @@ module dbe_crossing_tb;
 
   task automatic apply_crossing_delays();
     crossing_on = 1'b1;
+    hresetn_forced = 1'b1;
     force dut.u_cdc.u_request_sync.data_in = request_late;
     force dut.u_cdc.u_fabric_reset_sync.data_in = hresetn_late;
+  endtask
+
+  // only while hresetn and its late copy agree
+  task automatic release_fabric_reset_delay();
+    if (hresetn !== 1'b1 || hresetn_late !== 1'b1) begin
+      fail("hresetn's force released while hresetn or its late copy is low");
+    end
+    hresetn_forced = 1'b0;
+    release dut.u_cdc.u_fabric_reset_sync.data_in;
   endtask
 
   // A forced value is taken up in Verilator only when the net's own driver changes, so each change
@@ -296,7 +327,7 @@ module dbe_crossing_tb;
   end
 
   always @(hresetn_late) begin
-    if (crossing_on) begin
+    if (hresetn_forced) begin
       force dut.u_cdc.u_fabric_reset_sync.data_in = hresetn_late;
     end
   end
@@ -307,6 +338,9 @@ module dbe_crossing_tb;
     #0.001;
     if (dut.u_cdc.hresetn !== hresetn) begin
       fail("the forced synchronizer input delays hresetn at the port of u_cdc too");
+    end
+    if (!hresetn_forced && dut.u_cdc.u_fabric_reset_sync.data_in !== hresetn) begin
+      fail("hresetn does not reach its synchronizer from the port once its force is released");
     end
   end
 
@@ -321,7 +355,7 @@ module dbe_crossing_tb;
   end
 
   always @(dut.u_cdc.u_fabric_reset_sync.data_in) begin
-    if (crossing_on) begin
+    if (hresetn_forced) begin
       if ($realtime - hresetn_change - CROSSING_DELAY_NS > 0.0015
           || $realtime - hresetn_change - CROSSING_DELAY_NS < -0.0015) begin
         fail($sformatf("hresetn reached its synchronizer %0.3f ns after it changed", $realtime - hresetn_change));
@@ -719,6 +753,7 @@ module dbe_crossing_tb;
     string       outcome;
     int          errors_before;
     errors_before = errors;
+    trials++;
     trial_name = $sformatf("%s, clk edge %0d ps before E1, hresetn falls at E1 + %0.1f ns", set_names[set_index],
                            clk_lead_ps, reset_ns);
     $display("%0.3f ns: trial, %s", $realtime, trial_name);
@@ -750,6 +785,52 @@ module dbe_crossing_tb;
     $display("%0.3f ns: %s: %s, %s", $realtime, trial_name, outcome, errors == errors_before ? "passed" : "FAILED");
   endtask
 
+  // The end of a hold trial, with set A dropped by the fabric reset and a TUSER beat now offered.
+  // Within the bound the hold must mask the toggle's change, so no set is available and the beat
+  // waits for a new commit. Past the bound a port trial only observes the outcome, which depends
+  // on the phase. The forced trial one period past the bound must see the change as a swap
+  // request, since doc/spec.rst gives the hold as four clk cycles and no longer.
+  task automatic finish_hold_trial(bit within_bound, bit past_bound_checked, string lateness, int errors_before);
+    bit    started;
+    string outcome;
+    int    misses_before;
+    @(posedge clk);
+    source_on = 1'b1;
+    repeat (40) @(posedge clk);
+    started = source_sent[0] > 2;
+    if (started && within_bound) begin
+      fail($sformatf("a strip started with no commit after the fabric reset, so the toggle's change %s read as a swap request",
+                     lateness));
+    end
+    if (!started && !within_bound && past_bound_checked) begin
+      fail($sformatf("no strip started, so the hold masked the toggle's change %s, more than its four cycles cover",
+                     lateness));
+    end
+    if (started) begin
+      outcome = "the change read as a swap request, and a strip started at once";
+    end else begin
+      outcome = "the change was masked, and the strip ran with the next commit";
+      write_set(SET_A);
+      bus_write(REG_CONTROL, 32'h1);
+    end
+    misses_before = errors + observations;
+    observing = started && !within_bound && !past_bound_checked;
+    wait_strip_end(started ? "the strip started" : "a strip ran");
+    check_strip_end();
+    observing = 1'b0;
+    if (started) begin
+      outcome = {outcome, errors + observations == misses_before ? " with the request's copy of set A" : " with another set"};
+    end
+    if (within_bound || past_bound_checked) begin
+      $display("%0.3f ns: %s: %s, %s", $realtime, trial_name, outcome, errors == errors_before ? "passed" : "FAILED");
+    end else begin
+      observed_trials++;
+      $display("- %s: %s, past the documented bound", trial_name, outcome);
+      $display("%0.3f ns: %s: observed past the bound, %s", $realtime, trial_name,
+               errors == errors_before ? "passed" : "FAILED");
+    end
+  endtask
+
   // A fabric reset one hclk cycle long drops the core's pending set, and clears the request
   // toggle at the edge where hresetn rises. The bench delivers that change to the core's first
   // stage a whole number of clk periods after the rise of hresetn, 100 ps ahead of the clk edge
@@ -759,12 +840,11 @@ module dbe_crossing_tb;
   task automatic run_hold_trial(int periods);
     longint low_edge_ps;
     realtime release_arrival;
-    bit      started;
-    bit      masked;
-    string   outcome;
+    bit      within_bound;
     int      errors_before;
     errors_before = errors;
-    masked = periods <= TOGGLE_LATE_PERIODS_MAX;
+    trials++;
+    within_bound = periods <= TOGGLE_LATE_PERIODS_MAX;
     trial_name = $sformatf("toggle reset %0d clk periods after hresetn at the core", periods);
     if (periods == 1) begin
       trial_name = "toggle reset 1 clk period after hresetn at the core";
@@ -780,6 +860,7 @@ module dbe_crossing_tb;
     bus_write(REG_CONTROL, 32'h1);
     hclk_wait(12);
     bus_expect(REG_STATUS, 32'h1, "SWAP_PENDING with the set committed and no strip");
+    // internal: the pending set and the toggle have no port
     if (dut.u_cdc.pending_valid !== 1'b1 || dut.u_cdc.request_toggle !== 1'b1) begin
       fail("the core holds no pending set before the fabric reset");
     end
@@ -797,6 +878,7 @@ module dbe_crossing_tb;
     if (now_ps() != low_edge_ps + 200) begin
       fail("the hclk edge that samples hresetn low is not where the bench placed it");
     end
+    // internal: the toggle has no port
     if (dut.u_cdc.request_toggle !== 1'b0) begin
       fail("the one-cycle fabric reset left the request toggle set");
     end
@@ -806,40 +888,121 @@ module dbe_crossing_tb;
     release_arrival = $realtime;
     request_due = release_arrival + periods * CLK_PERIOD_NS;
     #(periods * CLK_PERIOD_NS);
+    // internal: the delayed toggle is a copy of the toggle in u_cdc
     request_late = dut.u_cdc.request_toggle;
     request_deferred = 1'b0;
 
     // past the fabric side's own hold, so the acknowledge of a spurious swap is taken
     hclk_wait(8);
+    // internal: the edges are counted at the first stages of u_cdc's synchronizers
     if (request_sample_edge - fabric_release_edge != periods) begin
       fail($sformatf("the toggle's change reached the first stage %0d clk edges after the rise of hresetn, not %0d",
                      request_sample_edge - fabric_release_edge, periods));
     end
     bus_expect(REG_STATUS, 32'h0, "no swap pending, busy or core reset after the fabric reset");
+    finish_hold_trial(within_bound, 1'b1, $sformatf("%0d clk periods after hresetn", periods), errors_before);
+  endtask
 
-    // a held TUSER beat starts a strip only with a pending set
-    @(posedge clk);
-    source_on = 1'b1;
-    repeat (40) @(posedge clk);
-    started = source_sent[0] > 2;
-    if (started && masked) begin
-      fail($sformatf("a strip started with no commit after the fabric reset, so the toggle's change %0d clk periods after hresetn read as a swap request",
-                     periods));
+  // the first clk edge after R + time_ps, counted from the first after R
+  function automatic int first_edge_after(int phase_ps, int time_ps);
+    int edge_index;
+    edge_index = 0;
+    while (phase_ps + edge_index * CLK_PERIOD_PS <= time_ps) begin
+      edge_index++;
     end
-    if (!started && !masked) begin
-      fail($sformatf("no strip started, so the hold masked a toggle change %0d clk periods after hresetn, more than its four cycles cover",
-                     periods));
+    return edge_index;
+  endfunction
+
+  // Port hold trials. hresetn reaches the core from its port, driven 5 ps after an hclk edge and
+  // sampled low by low_edges hclk edges. Its rise follows hclk edge R, and the first clk edge
+  // after R comes phase_ps later. Only the request toggle is delayed inside dut, so that its
+  // reset reaches the core late_ps after the rise of hresetn. The bound is that of the core's
+  // hold, two clk periods after hresetn itself. After three low edges the toggle clears two hclk
+  // cycles before the rise, so these trials hold its change back past the rise, which that bound,
+  // counted from hresetn, still covers.
+  task automatic run_port_hold_trial(int phase_ps, int low_edges, int late_tenths);
+    int     late_ps;
+    longint rise_edge_ps;
+    longint rise_cycle;
+    longint toggle_cycle;
+    int     reset_edge;
+    int     toggle_edge;
+    bit     within_bound;
+    string  lateness;
+    int     errors_before;
+    errors_before = errors;
+    trials++;
+    late_ps = late_tenths * CLK_PERIOD_PS / 10;
+    within_bound = late_ps <= TOGGLE_LATE_PERIODS_MAX * CLK_PERIOD_PS;
+    lateness = $sformatf("%0d.%0d clk periods after hresetn", late_tenths / 10, late_tenths % 10);
+    trial_name = $sformatf("hresetn low for %0d hclk edges, clk edge %0d ps after R, toggle reset %s", low_edges,
+                           phase_ps, lateness);
+    if (low_edges == 1) begin
+      trial_name = $sformatf("hresetn low for 1 hclk edge, clk edge %0d ps after R, toggle reset %s", phase_ps, lateness);
     end
-    if (started) begin
-      outcome = "the change read as a swap request, and the strip ran with the request's copy";
-    end else begin
-      outcome = "the change was masked, and the strip ran with the next commit";
-      write_set(SET_A);
-      bus_write(REG_CONTROL, 32'h1);
+    $display("%0.3f ns: trial, %s", $realtime, trial_name);
+    reset_both();
+    source_set = SET_A;
+    due_set = SET_A;
+
+    // set A pending in the core, with no TUSER beat offered
+    hclk_wait(1);
+    write_set(SET_A);
+    bus_write(REG_CONTROL, 32'h1);
+    hclk_wait(12);
+    bus_expect(REG_STATUS, 32'h1, "SWAP_PENDING with the set committed and no strip");
+
+    // clk placed against R, then hresetn low for low_edges hclk edges
+    request_deferred = 1'b1;
+    hclk_wait(1);
+    rise_edge_ps = now_ps() - 200 + (1 + low_edges) * HCLK_PERIOD_PS;
+    place_clk_edge(rise_edge_ps + phase_ps);
+    @(posedge hclk);
+    #(FABRIC_RESET_DRIVE_NS);
+    hresetn = 1'b0;
+    repeat (low_edges) @(posedge hclk);
+    #(FABRIC_RESET_DRIVE_NS);
+    hresetn = 1'b1;
+    rise_cycle = clk_cycle;
+    if (now_ps() != rise_edge_ps + FABRIC_RESET_DRIVE_PS) begin
+      fail("hresetn does not rise where the bench placed it");
     end
-    wait_strip_end(started ? "the strip started" : "a strip ran");
-    check_strip_end();
-    $display("%0.3f ns: %s: %s, %s", $realtime, trial_name, outcome, errors == errors_before ? "passed" : "FAILED");
+
+    fork
+      // internal: the toggle has no port, so its reset is delayed at the synchronizer's input
+      begin
+        request_due = $realtime + late_ps / 1000.0;
+        #(late_ps / 1000.0);
+        request_late = dut.u_cdc.request_toggle;
+        request_deferred = 1'b0;
+        toggle_cycle = clk_cycle;
+      end
+
+      // an access in the first hclk cycle after the reset
+      begin
+        #(0.2 - FABRIC_RESET_DRIVE_NS);
+        bus_expect(REG_WIDTH, RESET_SET.width, "WIDTH read in the first hclk cycle after the fabric reset");
+        bus_expect(REG_STATUS, 32'h0, "STATUS read in the third hclk cycle after the fabric reset");
+      end
+    join
+
+    // clk edges as placed, counted at the clk port
+    if ((clk_rise_ps - rise_edge_ps - phase_ps) % CLK_PERIOD_PS != 0) begin
+      fail($sformatf("a clk edge at %0d ps is off the grid placed at R + %0d ps", clk_rise_ps, phase_ps));
+    end
+    reset_edge = first_edge_after(phase_ps, FABRIC_RESET_DRIVE_PS);
+    toggle_edge = first_edge_after(phase_ps, FABRIC_RESET_DRIVE_PS + late_ps);
+    if (toggle_cycle - rise_cycle != toggle_edge - reset_edge) begin
+      fail($sformatf("the toggle's reset is taken %0d clk edges after hresetn's rise, the bench placed %0d",
+                     toggle_cycle - rise_cycle, toggle_edge - reset_edge));
+    end
+    $display("%0.3f ns: %s: the clk edge that takes the toggle's reset is %0d after the one that takes hresetn's rise",
+             $realtime, trial_name, toggle_cycle - rise_cycle);
+
+    // past the fabric side's own hold, so the acknowledge of a spurious swap is taken
+    hclk_wait(8);
+    bus_expect(REG_STATUS, 32'h0, "no swap pending, busy or core reset after the fabric reset");
+    finish_hold_trial(within_bound, 1'b0, lateness, errors_before);
   endtask
 
   // main
@@ -850,6 +1013,13 @@ module dbe_crossing_tb;
   real reset_delays_ns [3] = '{2.0, 1.6, 1.0};
   int  trial_sets [2] = '{SET_A, SET_B};
   int  hold_periods [3] = '{TOGGLE_LATE_PERIODS_MAX - 1, TOGGLE_LATE_PERIODS_MAX, TOGGLE_LATE_PERIODS_MAX + 1};
+
+  // In the port hold trials a clk edge comes 2 ps before or 3 ps after hresetn rises, or 3 ps
+  // before hclk edge R, or well clear of both. The toggle's reset is late by whole and partial
+  // clk periods up to the bound, and by 2.5 and 3 periods past it.
+  int  hold_phases_ps [5] = '{3, 8, 250, 600, 886};
+  int  hold_low_edges [2] = '{1, 3};
+  int  hold_late_tenths [8] = '{0, 3, 10, 15, 19, 20, 25, 30};
 
   initial begin
     int strips;
@@ -895,12 +1065,25 @@ module dbe_crossing_tb;
     foreach (hold_periods[i]) begin
       run_hold_trial(hold_periods[i]);
     end
+
+    release_fabric_reset_delay();
+    foreach (hold_low_edges[j]) begin
+      foreach (hold_phases_ps[i]) begin
+        foreach (hold_late_tenths[k]) begin
+          run_port_hold_trial(hold_phases_ps[i], hold_low_edges[j], hold_late_tenths[k]);
+        end
+      end
+    end
+
     if (request_arrivals == 0) begin
       fail("the request toggle never reached its synchronizer");
     end
-    $display("dbe_crossing_tb: %0d reference strips, %0d trials, %0d request toggles, %0d clk cycles", SETS,
-             $size(clk_leads_ps) * $size(reset_delays_ns) * $size(trial_sets) + $size(hold_periods), request_changes,
-             clk_cycle);
+    if (trials != $size(clk_leads_ps) * $size(reset_delays_ns) * $size(trial_sets) + $size(hold_periods)
+                  + $size(hold_phases_ps) * $size(hold_low_edges) * $size(hold_late_tenths)) begin
+      fail($sformatf("%0d trials ran, fewer or more than planned", trials));
+    end
+    $display("dbe_crossing_tb: %0d reference strips, %0d trials (%0d observed past the documented bound), %0d request toggles, %0d clk cycles",
+             SETS, trials, observed_trials, request_changes, clk_cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

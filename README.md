@@ -80,7 +80,7 @@ where release 1.5 changed it.
 | reconstruct row, 1,024 pixels | at most 528 cycles | 512 cycles | release-1.5 pass 1, 191b9b2 (bench) |
 | decompose strip overhead | stated in doc/spec.rst | 3,117 cycles | release-1.5 pass 1, 191b9b2 (bench) |
 | bit-exact with random backpressure and starvation | required | all 16 bench runs on the RTL, 24 of 24 gate-level runs on the synthesized and final netlists | release-1.5 pass 1, 191b9b2 |
-| crossings under late arrival | R5-2 | the crossing bench (`make crossing-test`) passes 45 of 45 trials, two sets at 21 race timings and three hold trials, and fails 17 of them on the RTL before fde6090 | crossing bench at 89e962b |
+| crossings under late arrival | R5-2 | the crossing bench (`make crossing-test`) passes 125 of 125 trials, two sets at 21 race timings, three forced hold trials and 80 port hold trials, and fails 17 of them on the RTL before fde6090 | crossing bench at HOLDCOMMIT |
 | size | about 50,000 cells, ceiling 100,000 | 51,704 logic cells, 54,506 in the synthesized netlist with buffers and ties, 58,246 placed | release-1.5 pass 1, 191b9b2 |
 | SLVT share | at most 35% of cells | 6.9% (release 1.4: 5.0%) | release-1.5 pass 1, 191b9b2 (check_slvt) |
 | outline | frozen at RTL freeze | die 259.2 x 162.0 um (41,990.4 um2), core 254.88 x 157.68 um; ports, pins, pin order and outline equal release 1.4's (sign-off frozen item) | release-1.5 pass 1, 191b9b2 |
@@ -123,7 +123,9 @@ Closed:
   by one `clk` period each. Every output beat of a crossing trial must equal
   the reference strip of the whole set that is due, with two sets that differ
   in every field, and the core's four-cycle hold of its fabric reset copy is
-  tested at its bound and one cycle either side.
+  tested at its bound and one cycle either side, and with `hresetn` from
+  its port at five `clk` phases, two reset lengths and partial periods of
+  lateness.
 - Two formal proofs on the RTL (`make formal`, runs/release-1.5.rst, Checks
   after sign-off). The strip-end bits of the output entries may take any
   value in reset without a change at the unit's ports, so mutant 6 cannot be
@@ -175,9 +177,16 @@ Open:
 - The crossing bench takes its expected outputs from the RTL in quiet
   reference strips, not from the model. A reconstruct strip does not use EPS,
   GAIN, CORING, NEG_GAIN or SPLIT, so a capture that mixes those fields is
-  seen only in the decompose trials. The hold trials use one phase, one
-  fabric reset length and whole periods of lateness, and read internal
-  signals of `u_cdc`. The resets run asserts `rst_n` at one delay after `clk`
+  seen only in the decompose trials. Every hold trial delays the cleared
+  request toggle by forcing the input of its synchronizer, since the toggle
+  has no port, and the three forced hold trials also force `hresetn` inside
+  the block and read internal signals of `u_cdc`. The port hold trials drive
+  `hresetn` 5 ps after its `hclk` edge and use set A only. Past the bound
+  of two `clk` periods they print their outcome without checking it. The
+  three-edge reset trials delay the toggle's change past the rise of
+  `hresetn`, which the bound, counted from `hresetn`, allows. Verilator
+  resolves near-coincident edges the same way each time, so no trial models
+  metastability. The resets run asserts `rst_n` at one delay after `clk`
   stops high and one after it stops low, and first reads STATUS 10 or 16
   `hclk` cycles later.
 - Mutant 6 (a strip-end bit of output 0's first skid entry not cleared by a
