@@ -80,7 +80,7 @@ where release 1.5 changed it.
 | reconstruct row, 1,024 pixels | at most 528 cycles | 512 cycles | release-1.5 pass 1, 191b9b2 (bench) |
 | decompose strip overhead | stated in doc/spec.rst | 3,117 cycles | release-1.5 pass 1, 191b9b2 (bench) |
 | bit-exact with random backpressure and starvation | required | all 16 bench runs on the RTL, 24 of 24 gate-level runs on the synthesized and final netlists | release-1.5 pass 1, 191b9b2 |
-| crossings under late arrival | R5-2 | the crossing bench (`make crossing-test`) passes 125 of 125 trials, two sets at 21 race timings, three forced hold trials and 80 port hold trials, and fails 17 of them on the RTL before fde6090 | crossing bench at HOLDCOMMIT |
+| crossings under late arrival | R5-2 | the crossing bench (`make crossing-test`) passes 125 of 125 trials, two sets at 21 race timings, three forced hold trials and 80 port hold trials, and fails 17 of them on the RTL before fde6090 | crossing bench at 7069a28 |
 | size | about 50,000 cells, ceiling 100,000 | 51,704 logic cells, 54,506 in the synthesized netlist with buffers and ties, 58,246 placed | release-1.5 pass 1, 191b9b2 |
 | SLVT share | at most 35% of cells | 6.9% (release 1.4: 5.0%) | release-1.5 pass 1, 191b9b2 (check_slvt) |
 | outline | frozen at RTL freeze | die 259.2 x 162.0 um (41,990.4 um2), core 254.88 x 157.68 um; ports, pins, pin order and outline equal release 1.4's (sign-off frozen item) | release-1.5 pass 1, 191b9b2 |
