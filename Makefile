@@ -310,7 +310,9 @@ check-routes-bad: $(RESULTS)/6_final.odb
 
 # crossing bench (R5-2): the request toggle and the fabric reset reach the core one clk
 # period late, within their bounds. It forces nets inside dut, which the sign-off bench may
-# not, so it runs here and in CI.
+# not, so it runs here and in CI. Its reference strips, which give the trials their expected
+# outputs, are compared with the model, and that comparison must fail on a copy of their dump
+# with one output word changed.
 CROSSING := $(CURDIR)/build/crossing
 CROSSING_MODELS := sim/fakeram7_256x256.sv sim/fakeram_256x64.sv sim/fakeram7_256x32.sv
 .PHONY: crossing-test
@@ -319,9 +321,19 @@ crossing-test:
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
 		--Mdir $(CROSSING) --top-module dbe_crossing_tb -o dbe_crossing_tb $(CROSSING_MODELS) $(RTL) tb/dbe_crossing_tb.sv \
 		> $(CROSSING).build.log 2>&1 || { tail -n 20 $(CROSSING).build.log; exit 1; }
-	$(CROSSING)/dbe_crossing_tb 2>&1 | tee $(CROSSING)/run.log
+	$(CROSSING)/dbe_crossing_tb +reference_dump=$(CROSSING)/reference.txt 2>&1 | tee $(CROSSING)/run.log
 	@if [ "$$(grep -v '^- ' $(CROSSING)/run.log | tail -n 1)" != "BENCH PASS" ] || grep -q "BENCH FAIL" $(CROSSING)/run.log; then \
 		echo "crossing-test failed"; exit 1; fi
+	scripts/crossing_reference $(CROSSING)/reference.txt | tee $(CROSSING)/reference.log
+	perl -pe 'if (!$$changed && s/^out0 ([0-9a-f]{8})$$/sprintf("out0 %08x", hex($$1) ^ 1)/e) { $$changed = 1 }' \
+		$(CROSSING)/reference.txt > $(CROSSING)/reference_bad.txt
+	@if scripts/crossing_reference $(CROSSING)/reference_bad.txt > $(CROSSING)/reference_bad.log; then \
+		echo "crossing_reference passed a changed output word"; exit 1; \
+	elif ! grep "the model gives" $(CROSSING)/reference_bad.log; then \
+		tail -n 1 $(CROSSING)/reference_bad.log; echo "crossing_reference rejected the changed output word, but not for its difference"; exit 1; \
+	else \
+		echo "crossing_reference rejected the changed output word, as it must"; \
+	fi
 
 # formal proofs in build/formal, whose path formal/*.sby name. stream_out proves that the
 # strip-end bits of the output entries may take any value in reset (mutant 6), and reset_sync

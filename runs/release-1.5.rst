@@ -370,9 +370,10 @@ the core's four-cycle hold and are masked, and the third reads as a swap request
 passed 45 of 45 trials at 89e962b, and 17 failed on the RTL before fde6090. Each new check was also seen to
 fail on a forced bad input, such as a request copy with one field wrong. A reconstruct strip does
 not use EPS, GAIN, CORING, NEG_GAIN or SPLIT, so a mix of those fields is seen only in the
-decompose trials. The expected outputs come from the RTL itself in quiet strips. A one-off
-comparison of the eleven reference strips with ``model/dbe_model.py`` matched bit for bit, but
-the bench does not repeat it.
+decompose trials. The expected outputs come from the RTL itself in quiet strips, and
+``scripts/crossing_reference`` compares the eleven reference strips with ``model/dbe_model.py``
+on every run of ``make crossing-test``. All 3,392 output beats match, and a dump with one output
+word changed fails.
 
 Eighty port hold trials followed. In these ``hresetn`` reaches the core from its port, low for
 one or three ``hclk`` edges, with a ``clk`` edge 3, 8, 250, 600 or 886 ps after the ``hclk`` edge

@@ -461,6 +461,27 @@ module dbe_crossing_tb;
     end
   end
 
+  // input beats as the inputs take them, for the reference dump
+  int          in0_taken = 0;
+  int          in1_taken = 0;
+  logic [31:0] in0_beats [MAX_BEATS];
+  logic [31:0] in1_beats [MAX_BEATS];
+
+  always @(posedge clk) begin
+    if (s0_axis_tvalid && s0_axis_tready) begin
+      if (in0_taken < MAX_BEATS) begin
+        in0_beats[in0_taken] = s0_axis_tdata;
+      end
+      in0_taken++;
+    end
+    if (s1_axis_tvalid && s1_axis_tready) begin
+      if (in1_taken < MAX_BEATS) begin
+        in1_beats[in1_taken] = s1_axis_tdata;
+      end
+      in1_taken++;
+    end
+  end
+
   // outputs against a reference strip
   function automatic int first_difference(int set_index, output int stream);
     stream = 0;
@@ -659,6 +680,8 @@ module dbe_crossing_tb;
     hclk_wait(12);
     @(posedge clk);
     source_sent = '{0, 0};
+    in0_taken = 0;
+    in1_taken = 0;
     out0_got = 0;
     out1_got = 0;
     format_failed = 1'b0;
@@ -679,6 +702,58 @@ module dbe_crossing_tb;
       reference_out1[set_index][i] = out1_beats[i];
     end
     $display("%0.3f ns: %s: %0d and %0d output beats", $realtime, trial_name, out0_got, out1_got);
+    dump_reference(set_index, strip_number);
+  endtask
+
+  // reference dump
+  // Each reference strip is written with its set, the input beats that the inputs took and its
+  // output beats, one beat a line, for scripts/crossing_reference to compare with the model. The
+  // file is named by +reference_dump, and without it nothing is written.
+  int reference_dump = 0;
+
+  task automatic open_reference_dump();
+    string path;
+    if (!$value$plusargs("reference_dump=%s", path)) begin
+      return;
+    end
+    trial_name = "reference dump";
+    reference_dump = $fopen(path, "w");
+    if (reference_dump == 0) begin
+      fail($sformatf("the reference dump %s cannot be written", path));
+    end
+  endtask
+
+  task automatic dump_reference(int set_index, int strip_number);
+    if (reference_dump == 0) begin
+      return;
+    end
+    $fdisplay(reference_dump, "strip %0d %s", strip_number, set_names[set_index]);
+    $fdisplay(reference_dump, "set mode %0d width %0d height %0d eps %0d gain %0d coring %0d negative_gain %0d split %0d",
+              sets[set_index].mode, sets[set_index].width, sets[set_index].height, sets[set_index].eps,
+              sets[set_index].gain, sets[set_index].coring, sets[set_index].negative_gain, sets[set_index].split);
+    for (int i = 0; i < in0_taken && i < MAX_BEATS; i++) begin
+      $fdisplay(reference_dump, "in0 %h", in0_beats[i]);
+    end
+    for (int i = 0; i < in1_taken && i < MAX_BEATS; i++) begin
+      $fdisplay(reference_dump, "in1 %h", in1_beats[i]);
+    end
+    for (int i = 0; i < out0_got && i < MAX_BEATS; i++) begin
+      $fdisplay(reference_dump, "out0 %h", out0_beats[i]);
+    end
+    for (int i = 0; i < out1_got && i < MAX_BEATS; i++) begin
+      $fdisplay(reference_dump, "out1 %h", out1_beats[i]);
+    end
+    $fdisplay(reference_dump, "end in0 %0d in1 %0d out0 %0d out1 %0d", in0_taken, in1_taken, out0_got, out1_got);
+  endtask
+
+  // the closing line, which a bench stopped early never writes
+  task automatic close_reference_dump(int strips);
+    if (reference_dump == 0) begin
+      return;
+    end
+    $fdisplay(reference_dump, "strips %0d", strips);
+    $fclose(reference_dump);
+    reference_dump = 0;
   endtask
 
   // A mixed set whose outputs equal those of set A would let that mix pass unseen.
@@ -1043,6 +1118,7 @@ module dbe_crossing_tb;
 
     // reference strips, set B last so that the first trial's request copy is set B
     reset_both();
+    open_reference_dump();
     strips = 0;
     for (int i = SET_MIXED_FIRST; i < SETS; i++) begin
       strips++;
@@ -1052,6 +1128,7 @@ module dbe_crossing_tb;
     run_reference(SET_A, strips);
     strips++;
     run_reference(SET_B, strips);
+    close_reference_dump(strips);
     check_fields_seen();
 
     apply_crossing_delays();

@@ -174,8 +174,12 @@ Open:
   database. Pass 1's own outline is the same from its global route to its
   final DEF, and equals that file byte for byte. `make handoff-lef`, which
   needs the base's LEF, did not run.
-- The crossing bench takes its expected outputs from the RTL in quiet
-  reference strips, not from the model. A reconstruct strip does not use EPS,
+- The crossing bench takes its expected outputs from the RTL in eleven quiet
+  reference strips, which scripts/crossing_reference compares with the model
+  on each run, so the trials rest on the model only through those strips.
+  The bench's input shows no one-step change of GAIN (640 and 641 give equal
+  outputs), though larger GAIN changes and one-step changes of the other
+  fields are seen. A reconstruct strip does not use EPS,
   GAIN, CORING, NEG_GAIN or SPLIT, so a capture that mixes those fields is
   seen only in the decompose trials. Every hold trial delays the cleared
   request toggle by forcing the input of its synchronizer, since the toggle
@@ -239,7 +243,7 @@ Open:
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `formal/` | SymbiYosys jobs and their harnesses, which prove properties of RTL units (`make formal`) |
 | `flow/` | ORFS settings, the project's synthesis script and its own Tcl stages from floorplan to GDS and the hand-off views |
-| `scripts/` | the project's own checks (floorplan, scan shift, four-state reset, SLVT share, routes and guides, hand-off read-back), the census of hold buffers, power and clock arrival, the macro power view generator and the pin table writer |
+| `scripts/` | the project's own checks (floorplan, scan shift, four-state reset, SLVT share, routes and guides, hand-off read-back, the crossing bench's reference strips against the model), the census of hold buffers, power and clock arrival, the macro power view generator and the pin table writer |
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -263,7 +267,7 @@ reference model.
 | `make base` | rebuilds release 1.4 from commit e29195f at 8 threads in build/release-1.4 and compares its final netlist and DEF with runs/release-1.4/digests.sha256; `make base-bad` must see the comparison fail on a cell moved by one site |
 | `make outline-def` | after `make base`, cuts runs/release-1.4/outline.def, the start of sign-off's frozen item, from the base's final DEF |
 | `make signoff` | the full flow, then `signoff run signoff/dbe.toml` and the project's own checks on the final database, each also on a bad input, the crossing bench and the formal proofs; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
-| `make crossing-test` | the crossing bench tb/dbe_crossing_tb.sv in Verilator, which delays the request toggle and the fabric reset into the core by one `clk` period (R5-2) and places the cleared toggle at the core's hold bound |
+| `make crossing-test` | the crossing bench tb/dbe_crossing_tb.sv in Verilator, which delays the request toggle and the fabric reset into the core by one `clk` period (R5-2) and places the cleared toggle at the core's hold bound, then compares its reference strips with the model and fails a dump with one output word changed |
 | `make formal` | the SymbiYosys proofs of formal/ on the RTL in build/formal, each with a bad copy that must fail |
 | `make synth-repeat` | synthesis twice more in flow variants of their own, each netlist compared byte for byte with the build's |
 | `make handoff-lef` | compares the hand-off LEF with the one that release 1.4's own flow writes from the base |
