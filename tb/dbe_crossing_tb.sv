@@ -860,6 +860,19 @@ module dbe_crossing_tb;
     $display("%0.3f ns: %s: %s, %s", $realtime, trial_name, outcome, errors == errors_before ? "passed" : "FAILED");
   endtask
 
+  // the start of a hold trial, set A pending in the core with no TUSER beat offered
+  task automatic start_hold_trial();
+    $display("%0.3f ns: trial, %s", $realtime, trial_name);
+    reset_both();
+    source_set = SET_A;
+    due_set = SET_A;
+    hclk_wait(1);
+    write_set(SET_A);
+    bus_write(REG_CONTROL, 32'h1);
+    hclk_wait(12);
+    bus_expect(REG_STATUS, 32'h1, "SWAP_PENDING with the set committed and no strip");
+  endtask
+
   // The end of a hold trial, with set A dropped by the fabric reset and a TUSER beat now offered.
   // Within the bound the hold must mask the toggle's change, so no set is available and the beat
   // waits for a new commit. Past the bound a port trial only observes the outcome, which depends
@@ -924,17 +937,7 @@ module dbe_crossing_tb;
     if (periods == 1) begin
       trial_name = "toggle reset 1 clk period after hresetn at the core";
     end
-    $display("%0.3f ns: trial, %s", $realtime, trial_name);
-    reset_both();
-    source_set = SET_A;
-    due_set = SET_A;
-
-    // set A pending in the core, with no TUSER beat offered
-    hclk_wait(1);
-    write_set(SET_A);
-    bus_write(REG_CONTROL, 32'h1);
-    hclk_wait(12);
-    bus_expect(REG_STATUS, 32'h1, "SWAP_PENDING with the set committed and no strip");
+    start_hold_trial();
     // internal: the pending set and the toggle have no port
     if (dut.u_cdc.pending_valid !== 1'b1 || dut.u_cdc.request_toggle !== 1'b1) begin
       fail("the core holds no pending set before the fabric reset");
@@ -1015,17 +1018,7 @@ module dbe_crossing_tb;
     if (low_edges == 1) begin
       trial_name = $sformatf("hresetn low for 1 hclk edge, clk edge %0d ps after R, toggle reset %s", phase_ps, lateness);
     end
-    $display("%0.3f ns: trial, %s", $realtime, trial_name);
-    reset_both();
-    source_set = SET_A;
-    due_set = SET_A;
-
-    // set A pending in the core, with no TUSER beat offered
-    hclk_wait(1);
-    write_set(SET_A);
-    bus_write(REG_CONTROL, 32'h1);
-    hclk_wait(12);
-    bus_expect(REG_STATUS, 32'h1, "SWAP_PENDING with the set committed and no strip");
+    start_hold_trial();
 
     // clk placed against R, then hresetn low for low_edges hclk edges
     request_deferred = 1'b1;
