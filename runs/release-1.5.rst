@@ -391,6 +391,19 @@ netlists equal the build's byte for byte.
 Sign-off still prints mutant 6 as a survivor and the ``rst_n`` crossing as not verified, since
 these proofs are the project's own and outside its checks.
 
+Rebuild on a new machine
+------------------------
+
+``make signoff THREADS=8`` ran from an empty build folder on a new machine of the same kind, with
+the RTL, constraints and flow of e49e3a2 and signoff/dbe.toml of 7956ef8. The flow took 3 h 51 min
+to the final database, beside a CI run and the base's flow to its global route, and sign-off
+took 52 minutes. It ended ``SIGNOFF PASS dbe: 30 passed; not applicable: antenna, rebuilt,
+levels, faults``, with the record item passing, so every figure that runs/signoff.csv holds
+equals pass 1's. The project's own checks, the crossing bench and the formal proofs then ran at
+5e76846, all passed, and every bad input was rejected. The summary and the digests of the final
+netlist, DEF and GDS are at the end of runs/release-1.5/signoff-summary.txt. Pass 1 kept no
+digests of its final files, so this rebuild shows equal figures, not equal files.
+
 Functional ECO
 --------------
 

@@ -29,7 +29,11 @@ bad input rejected, the crossing bench among them. signoff/pending is empty.
 On the same database, with runs/signoff.csv renewed, the plain run
 `signoff run signoff/dbe.toml` at commit bee1851 ended `SIGNOFF PASS dbe: 30
 passed; not applicable: antenna, rebuilt, levels, faults`, the record item
-passing (runs/release-1.5/signoff-summary.txt).
+passing (runs/release-1.5/signoff-summary.txt). A rebuild of pass 1 from an
+empty build folder on a new machine, with signoff/dbe.toml of commit 7956ef8
+and the own checks at 5e76846, ended `SIGNOFF PASS dbe: 30 passed; not
+applicable: antenna, rebuilt, levels, faults` again, the record item passing
+with pass 1's figures (runs/release-1.5.rst, Rebuild on a new machine).
 
 Release 1.5 adds a second gain for negative detail, NEG_GAIN and SPLIT at
 0x038, and a read-only REVISION register at 0x018 that reads 0x0105
@@ -168,7 +172,7 @@ Open:
   `rst_n` clears as a synchronizer's first stage. The reason is proved by
   `make formal` on the RTL, not on the netlist, and is outside sign-off.
 - The base (release 1.4 rebuilt by `make base`) reached only its global
-  route beside pass 1, so its final netlist and DEF were not
+  route beside pass 1 and again beside its rebuild, so its final netlist and DEF were not
   compared with runs/release-1.4/digests.sha256. runs/release-1.4/outline.def,
   the start of the frozen item, was cut from the base's global-route
   database. Pass 1's own outline is the same from its global route to its
@@ -280,10 +284,12 @@ reference model.
 | `python3 model/make_cases.py` | writes `tests/cases/` |
 | `python3 model/dbe_model.py --selftest` | checks the model's widths and the round trip |
 
-`.ci/run` (`make ci`) passed in 20 min 28 s from a clean clone with an empty
-build folder and an empty HOME at bee1851, beside a sign-off run at 8
-threads, and in 21 min 32 s at e49e3a2, beside the ECO stage of release-1.5
-pass 1.
+`.ci/run` (`make ci`) passed in 30 min 1 s from a clean clone with an empty
+build folder and an empty HOME at 5e76846, beside the ECO stage's detailed
+route at 8 threads, and in 24 min 24 s at 7956ef8, beside the flow's
+synthesis and floorplan. It passed in 20 min 28 s at bee1851, beside a
+sign-off run at 8 threads, and in 21 min 32 s at e49e3a2, beside the ECO
+stage of release-1.5 pass 1.
 Before that it passed in 13 min 6 s at 41abecc and in 9 min 55 s to 15 min
 2 s at earlier commits, against the 20 minutes that CI aims at. What makes the
 times differ this much was not measured.
@@ -291,5 +297,6 @@ times differ this much was not measured.
 on an otherwise idle machine (124 minutes to the end of the own checks for
 release-1.4 pass 1). Release-1.5 pass 1 took 3 h 21 min to the final database
 and 46 minutes for sign-off and the own checks, with the base's rebuild, CI
-and bench runs beside it. `build/` holds every result and may be a link
+and bench runs beside it, and its rebuild 3 h 51 min and 66 minutes, with
+CI twice and the base's flow to its global route beside it. `build/` holds every result and may be a link
 to a cache folder.
