@@ -275,3 +275,12 @@ run did not reach.
      - 0
      - 0
      - 8,812
+   * - release-1.5 rebuild
+     - fde6090
+     - pass 1 rebuilt from an empty build folder on a new machine, flow of e49e3a2, SIGNOFF PASS at 7956ef8 with the record item passing (runs/release-1.5.rst, Rebuild on a new machine)
+     - +17.3
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 8,812

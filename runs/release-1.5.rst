@@ -396,7 +396,7 @@ Rebuild on a new machine
 
 ``make signoff THREADS=8`` ran from an empty build folder on a new machine of the same kind, with
 the RTL, constraints and flow of e49e3a2 and signoff/dbe.toml of 7956ef8. The flow took 3 h 51 min
-to the final database, beside a CI run and the base's flow to its global route, and sign-off
+to the final database, beside two CI runs and the base's flow to its global route, and sign-off
 took 52 minutes. It ended ``SIGNOFF PASS dbe: 30 passed; not applicable: antenna, rebuilt,
 levels, faults``, with the record item passing, so every figure that runs/signoff.csv holds
 equals pass 1's. The project's own checks, the crossing bench and the formal proofs then ran at

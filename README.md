@@ -84,7 +84,7 @@ where release 1.5 changed it.
 | reconstruct row, 1,024 pixels | at most 528 cycles | 512 cycles | release-1.5 pass 1, 191b9b2 (bench) |
 | decompose strip overhead | stated in doc/spec.rst | 3,117 cycles | release-1.5 pass 1, 191b9b2 (bench) |
 | bit-exact with random backpressure and starvation | required | all 16 bench runs on the RTL, 24 of 24 gate-level runs on the synthesized and final netlists | release-1.5 pass 1, 191b9b2 |
-| crossings under late arrival | R5-2 | the crossing bench (`make crossing-test`) passes 125 of 125 trials, two sets at 21 race timings, three forced hold trials and 80 port hold trials, and fails 17 of them on the RTL before fde6090 | crossing bench at 7069a28 |
+| crossings under late arrival | R5-2 | the crossing bench (`make crossing-test`) passes 125 of 125 trials, two sets at 21 race timings, three forced hold trials and 80 port hold trials, and fails 17 of them on the RTL before fde6090 (bench of 7069a28), and its reference strips equal the model | crossing bench at 5e76846, in the rebuild's `make signoff` |
 | size | about 50,000 cells, ceiling 100,000 | 51,704 logic cells, 54,506 in the synthesized netlist with buffers and ties, 58,246 placed | release-1.5 pass 1, 191b9b2 |
 | SLVT share | at most 35% of cells | 6.9% (release 1.4: 5.0%) | release-1.5 pass 1, 191b9b2 (check_slvt) |
 | outline | frozen at RTL freeze | die 259.2 x 162.0 um (41,990.4 um2), core 254.88 x 157.68 um; ports, pins, pin order and outline equal release 1.4's (sign-off frozen item) | release-1.5 pass 1, 191b9b2 |
@@ -172,8 +172,8 @@ Open:
   `rst_n` clears as a synchronizer's first stage. The reason is proved by
   `make formal` on the RTL, not on the netlist, and is outside sign-off.
 - The base (release 1.4 rebuilt by `make base`) reached only its global
-  route beside pass 1 and again beside its rebuild, so its final netlist and DEF were not
-  compared with runs/release-1.4/digests.sha256. runs/release-1.4/outline.def,
+  route beside pass 1 and again beside its rebuild, so its final netlist
+  and DEF were not compared with runs/release-1.4/digests.sha256. runs/release-1.4/outline.def,
   the start of the frozen item, was cut from the base's global-route
   database. Pass 1's own outline is the same from its global route to its
   final DEF, and equals that file byte for byte. `make handoff-lef`, which
@@ -213,6 +213,8 @@ Open:
   read them. Counted from the other side of that register's window, output
   setup at SS would have been about 54 ps smaller on final-3's database
   (+18.7 ps against +72.2 ps), still met; this was read back for final-3 only.
+- CI exceeded its 20-minute aim in each of its last four runs, every one
+  beside a flow or sign-off run at 8 threads (Commands).
 - The SRAM views are the kit's typical-only timing under a 10% derate, and the
   GDS holds the eight SRAMs as empty cells, since the kit ships no SRAM
   layout (doc/integration.rst).
@@ -284,19 +286,20 @@ reference model.
 | `python3 model/make_cases.py` | writes `tests/cases/` |
 | `python3 model/dbe_model.py --selftest` | checks the model's widths and the round trip |
 
-`.ci/run` (`make ci`) passed in 30 min 1 s from a clean clone with an empty
-build folder and an empty HOME at 5e76846, beside the ECO stage's detailed
+`.ci/run` (`make ci`) passed from a clean clone with an empty build folder
+and an empty HOME in 30 min 1 s at 5e76846, beside the ECO stage's detailed
 route at 8 threads, and in 24 min 24 s at 7956ef8, beside the flow's
 synthesis and floorplan. It passed in 20 min 28 s at bee1851, beside a
 sign-off run at 8 threads, and in 21 min 32 s at e49e3a2, beside the ECO
-stage of release-1.5 pass 1.
-Before that it passed in 13 min 6 s at 41abecc and in 9 min 55 s to 15 min
-2 s at earlier commits, against the 20 minutes that CI aims at. What makes the
-times differ this much was not measured.
+stage of release-1.5 pass 1. These four runs all exceed the 20 minutes that CI
+aims at. Each shared the machine with a flow or sign-off run at 8 threads, and
+CI's time on an idle machine was not measured at these commits. Before that
+it passed in 13 min 6 s at 41abecc and in 9 min 55 s to 15 min 2 s at earlier
+commits. What makes the times differ this much was not measured.
 `make signoff` from an empty build folder takes 95 to 125 minutes at 8 threads
 on an otherwise idle machine (124 minutes to the end of the own checks for
 release-1.4 pass 1). Release-1.5 pass 1 took 3 h 21 min to the final database
 and 46 minutes for sign-off and the own checks, with the base's rebuild, CI
-and bench runs beside it, and its rebuild 3 h 51 min and 66 minutes, with
-CI twice and the base's flow to its global route beside it. `build/` holds every result and may be a link
-to a cache folder.
+and bench runs beside it, and its rebuild 3 h 51 min and 65 minutes, with
+CI twice and the base's flow to its global route beside it. `build/` holds
+every result and may be a link to a cache folder.
