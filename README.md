@@ -213,8 +213,9 @@ Open:
   read them. Counted from the other side of that register's window, output
   setup at SS would have been about 54 ps smaller on final-3's database
   (+18.7 ps against +72.2 ps), still met; this was read back for final-3 only.
-- CI exceeded its 20-minute aim in each of its last four runs, every one
-  beside a flow or sign-off run at 8 threads (Commands).
+- CI exceeds its 20-minute aim. It took 23 min 8 s on an otherwise idle
+  machine at a7795d4, and 20 to 30 minutes beside flow or sign-off runs
+  (Commands). Which of its parallel jobs sets the time was not measured.
 - The SRAM views are the kit's typical-only timing under a 10% derate, and the
   GDS holds the eight SRAMs as empty cells, since the kit ships no SRAM
   layout (doc/integration.rst).
@@ -291,9 +292,9 @@ and an empty HOME in 30 min 1 s at 5e76846, beside the ECO stage's detailed
 route at 8 threads, and in 24 min 24 s at 7956ef8, beside the flow's
 synthesis and floorplan. It passed in 20 min 28 s at bee1851, beside a
 sign-off run at 8 threads, and in 21 min 32 s at e49e3a2, beside the ECO
-stage of release-1.5 pass 1. These four runs all exceed the 20 minutes that CI
-aims at. Each shared the machine with a flow or sign-off run at 8 threads, and
-CI's time on an idle machine was not measured at these commits. Before that
+stage of release-1.5 pass 1. On an otherwise idle machine it passed in 23 min
+8 s at a7795d4. These five runs all exceed the 20 minutes that CI aims at.
+Before that
 it passed in 13 min 6 s at 41abecc and in 9 min 55 s to 15 min 2 s at earlier
 commits. What makes the times differ this much was not measured.
 `make signoff` from an empty build folder takes 95 to 125 minutes at 8 threads
