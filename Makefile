@@ -30,7 +30,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: census all views synth floorplan scan_swap pdn global_place scan_stitch place timing congestion cts global_route route eco final checks checks-bad signoff check check-bad check-stitch check-stitch-bad synth-repeat ci ci-sources ci-layout ci-early clean FORCE
+.PHONY: census all views synth floorplan scan_swap pdn global_place scan_stitch place timing congestion cts global_route route eco final checks checks-bad signoff check check-bad check-stitch check-stitch-bad synth-repeat ci ci-sources ci-layout ci-benches ci-early clean FORCE
 all: place timing check
 
 # Each stage reruns when the hash of its scripts, settings and input files changes, so a
@@ -253,6 +253,8 @@ signoff: final views
 	$(MAKE) check-bad || status=1; \
 	$(MAKE) check-routes-bad || status=1; \
 	$(MAKE) crossing-test || status=1; \
+	$(MAKE) one-lane-test || status=1; \
+	$(MAKE) -j2 bench-faults || status=1; \
 	$(MAKE) formal || status=1; \
 	exit $$status
 
@@ -314,12 +316,12 @@ check-routes-bad: $(RESULTS)/6_final.odb
 # outputs, are compared with the model, and that comparison must fail on a copy of their dump
 # with one output word changed.
 CROSSING := $(CURDIR)/build/crossing
-CROSSING_MODELS := sim/fakeram7_256x256.sv sim/fakeram_256x64.sv sim/fakeram7_256x32.sv
+SIM_MODELS := sim/fakeram7_256x256.sv sim/fakeram_256x64.sv sim/fakeram7_256x32.sv sim/ICGx1_ASAP7_75t_L.sv
 .PHONY: crossing-test
 crossing-test:
 	rm -rf $(CROSSING)
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
-		--Mdir $(CROSSING) --top-module dbe_crossing_tb -o dbe_crossing_tb $(CROSSING_MODELS) $(RTL) tb/dbe_crossing_tb.sv \
+		--Mdir $(CROSSING) --top-module dbe_crossing_tb -o dbe_crossing_tb $(SIM_MODELS) $(RTL) tb/dbe_crossing_tb.sv \
 		> $(CROSSING).build.log 2>&1 || { tail -n 20 $(CROSSING).build.log; exit 1; }
 	$(CROSSING)/dbe_crossing_tb +reference_dump=$(CROSSING)/reference.txt 2>&1 | tee $(CROSSING)/run.log
 	@if [ "$$(grep -v '^- ' $(CROSSING)/run.log | tail -n 1)" != "BENCH PASS" ] || grep -q "BENCH FAIL" $(CROSSING)/run.log; then \
@@ -334,6 +336,61 @@ crossing-test:
 	else \
 		echo "crossing_reference rejected the changed output word, as it must"; \
 	fi
+
+# bench_build FOLDER, RTL: the bench of design.json in Verilator, as FOLDER/obj/dbe_tb
+# The bench's initial block becomes one C++ coroutine of about 50 MB, which the compiler needs
+# over half an hour for when optimizing, so the design's code is built unoptimized.
+define bench_build
+	mkdir -p $(1)
+	verilator --binary --timing -j $(THREADS) --output-groups $(THREADS) --output-split-cfuncs 1000 \
+		-MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" \
+		-Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps --Mdir $(1)/obj --top-module dbe_tb -o dbe_tb \
+		$(SIM_MODELS) $(2) tb/dbe_tb.sv > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
+endef
+
+# The sign-off bench runs the top at its default of two lanes and may not override a
+# parameter, so LANES = 1 is run here and in CI. The bench is built on a copy of the top
+# whose LANES defaults to 1 and runs every bench run of design.json with +lanes=1.
+ONE_LANE := $(CURDIR)/build/one_lane
+ONE_LANE_RTL = $(filter-out rtl/dbe.sv,$(RTL)) $(ONE_LANE)/dbe.sv
+.PHONY: one-lane-test
+one-lane-test:
+	rm -rf $(ONE_LANE)
+	mkdir -p $(ONE_LANE)
+	sed 's/^  parameter int LANES = 2$$/  parameter int LANES = 1/' rtl/dbe.sv > $(ONE_LANE)/dbe.sv
+	@[ "$$(diff rtl/dbe.sv $(ONE_LANE)/dbe.sv | grep -c '^>')" = 1 ] || \
+		{ echo "one-lane-test: the copy of dbe did not take LANES = 1"; exit 1; }
+	$(call bench_build,$(ONE_LANE),$(ONE_LANE_RTL))
+	scripts/bench_runs $(ONE_LANE)/obj/dbe_tb $(ONE_LANE)/runs +lanes=1
+
+# Each bench must catch a one-line fault of its own: take_pre of dbe_ctrl raised by any valid
+# slot, which the sign-off bench's row_budget test sees as slow flush rows, and the one-lane
+# token register of dbe_boost left out of the core reset, which the one-lane bench's resets
+# run sees after a core reset in a running strip.
+BENCH_FAULTS := $(CURDIR)/build/bench_faults
+.PHONY: bench-faults bench-fault-take bench-fault-token
+bench-faults: bench-fault-take bench-fault-token
+
+bench-fault-take:
+	rm -rf $(BENCH_FAULTS)/take
+	mkdir -p $(BENCH_FAULTS)/take
+	sed 's/assign take_pre = token_0_q.valid && flags_0_q.take/assign take_pre = token_0_q.valid || flags_0_q.take/' \
+		rtl/dbe_ctrl.sv > $(BENCH_FAULTS)/take/dbe_ctrl.sv
+	@[ "$$(diff rtl/dbe_ctrl.sv $(BENCH_FAULTS)/take/dbe_ctrl.sv | grep -c '^>')" = 1 ] || \
+		{ echo "bench-fault-take: the copy of dbe_ctrl did not take the fault"; exit 1; }
+	$(call bench_build,$(BENCH_FAULTS)/take,$(patsubst rtl/dbe_ctrl.sv,$(BENCH_FAULTS)/take/dbe_ctrl.sv,$(RTL)))
+	scripts/bench_runs --expect-fail $(BENCH_FAULTS)/take/obj/dbe_tb $(BENCH_FAULTS)/take/runs
+
+bench-fault-token:
+	rm -rf $(BENCH_FAULTS)/token
+	mkdir -p $(BENCH_FAULTS)/token
+	sed 's/^  parameter int LANES = 2$$/  parameter int LANES = 1/' rtl/dbe.sv > $(BENCH_FAULTS)/token/dbe.sv
+	perl -0pe "s/(if \(!rst_n\) begin\n        )token_q <= '0;/\$$1;/" rtl/dbe_boost.sv > $(BENCH_FAULTS)/token/dbe_boost.sv
+	@[ "$$(diff rtl/dbe.sv $(BENCH_FAULTS)/token/dbe.sv | grep -c '^>')" = 1 ] && \
+		[ "$$(diff rtl/dbe_boost.sv $(BENCH_FAULTS)/token/dbe_boost.sv | grep -c '^>')" = 1 ] || \
+		{ echo "bench-fault-token: the copies of dbe and dbe_boost did not take the fault"; exit 1; }
+	$(call bench_build,$(BENCH_FAULTS)/token,$(patsubst rtl/dbe.sv,$(BENCH_FAULTS)/token/dbe.sv,$(patsubst rtl/dbe_boost.sv,$(BENCH_FAULTS)/token/dbe_boost.sv,$(RTL))))
+	scripts/bench_runs --expect-fail $(BENCH_FAULTS)/token/obj/dbe_tb $(BENCH_FAULTS)/token/runs +lanes=1
 
 # formal proofs in build/formal, whose path formal/*.sby name. stream_out proves that the
 # strip-end bits of the output entries may take any value in reset (mutant 6), and reset_sync
@@ -362,9 +419,14 @@ formal:
 		echo "$$run: $$(tail -n 1 $(FORMAL)/$$run/logfile.txt | sed 's/.*DONE/DONE/')"; done | tee $(FORMAL)/summary.txt
 
 # continuous integration: the sources' sign-off checks beside the flow through placement,
-# then placed timing, early sign-off and the floorplan check side by side
+# then placed timing, early sign-off and the floorplan check side by side, and the crossing
+# and one-lane benches one after the other
 ci:
-	$(MAKE) -j5 ci-sources ci-layout crossing-test formal
+	$(MAKE) -j4 ci-sources ci-layout ci-benches formal
+
+ci-benches:
+	$(MAKE) crossing-test
+	$(MAKE) one-lane-test
 
 ci-sources: views
 	signoff run signoff/dbe.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(WORK_HOME)/signoff_sources

@@ -43,7 +43,7 @@
       "+test=stress,split_stress +seed=2",
       "+test=swap,split_swap",
       "+test=split_signs,split_coring,split_commit",
-      "+test=last_strip",
+      "+test=last_strip,row_budget",
       "+test=resets",
       "+test=ahb",
       "+test=corners",

@@ -798,3 +798,12 @@ always ready, and prints these lines.
 Sign-off records each as the figure ``bench_NAME``, and holds the two row figures to the row
 budget of doc/spec.rst. A run prints ``BENCH PASS`` as its last line when every check of the run
 passed, and never otherwise.
+
+The row budget test (``+test=row_budget``) runs each strip of the workload case alone, with
+sources always valid and sinks always ready and no strip after it. Its flush rows therefore find
+both inputs empty. The largest number of ``clk`` cycles between consecutive TLAST beats on
+output 0 of each strip, flush rows included, must meet the row budget. The test prints this
+number for each strip and no ``FIGURE`` line.
+
+The testbench cannot see ``LANES``. It takes the design's value from the plusarg ``+lanes=N``
+(default 2) and holds rows to the budget of that width, 528 cycles at 2 and 1,040 at 1.

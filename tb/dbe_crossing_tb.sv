@@ -1163,22 +1163,3 @@ module dbe_crossing_tb;
   end
 
 endmodule
-
-// behaviour of the ASAP7 clock gate that dbe_clock_gate instantiates: the enable latch is open
-// while CLK is low
-module ICGx1_ASAP7_75t_L (
-  output logic GCLK,
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE
-);
-  logic enable_q;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_q = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_q;
-endmodule

@@ -4,12 +4,13 @@ module dbe_tb;
 
   localparam int MAX_BEATS = 65536;
   localparam int MAX_STRIPS = 32;
-  localparam int MAX_RUNS = 64;
-  localparam int MAX_ITEMS = 64;
+  localparam int MAX_RUNS = 128;
+  localparam int MAX_ITEMS = 160;
   localparam int MAX_TESTS = 8;
   localparam int MAX_OPS = 128;
   localparam int ERROR_LIMIT = 10;
   localparam int ROW_BUDGET = 528;
+  localparam int ROW_BUDGET_ONE_LANE = 1040;
   localparam logic [31:0] FILL = 32'hA5A5_A5A5;
   localparam logic [31:0] ID_VALUE = 32'h4442_4531;
   localparam logic [31:0] REVISION_VALUE = 32'h0000_0105;
@@ -132,6 +133,7 @@ module dbe_tb;
   string  waiting = "";
   int     errors = 0;
   int     seed = 1;
+  int     lanes = 2;
   real    period_ns = 0.889;
   real    watchdog_ns = 200000.0;
   real    watchdog_deadline_ns = 200000.0;
@@ -1568,6 +1570,11 @@ module dbe_tb;
     return test_name == "stress" || test_name == "split_stress";
   endfunction
 
+  // The bench cannot see LANES, so +lanes names the design's value.
+  function automatic int row_budget();
+    return lanes == 1 ? ROW_BUDGET_ONE_LANE : ROW_BUDGET;
+  endfunction
+
   // Strips in stream order, each set committed once the previous one is active. A case with
   // split.hex writes only the words that changed since the set before.
   task automatic run_case_flow();
@@ -1672,11 +1679,32 @@ module dbe_tb;
     if (decompose_row == 0 || reconstruct_row == 0) begin
       fail("the workload measured no row");
     end
-    if (decompose_row > ROW_BUDGET) begin
-      fail($sformatf("decompose row takes %0d cycles, over the budget of %0d", decompose_row, ROW_BUDGET));
+    if (decompose_row > row_budget()) begin
+      fail($sformatf("decompose row takes %0d cycles, over the budget of %0d", decompose_row, row_budget()));
     end
-    if (reconstruct_row > ROW_BUDGET) begin
-      fail($sformatf("reconstruct row takes %0d cycles, over the budget of %0d", reconstruct_row, ROW_BUDGET));
+    if (reconstruct_row > row_budget()) begin
+      fail($sformatf("reconstruct row takes %0d cycles, over the budget of %0d", reconstruct_row, row_budget()));
+    end
+  endtask
+
+  // Each strip of the case runs alone at full rate, so its flush rows find both inputs empty
+  // and no strip behind it. Every row step, flush rows included, must still meet the budget.
+  task automatic run_row_budget();
+    int r;
+    ahb_write_word(REG_IRQ_ENABLE, 32'h1);
+    for (int k = 0; k < strip_total; k++) begin
+      enter_stage($sformatf("strip %0d alone at full rate", k));
+      program_set(k);
+      r = post_strip(k);
+      wait_done(r);
+      wait_status(32'h7, 32'h0, 20, "idle after the strip");
+      $display("strip %0d alone: longest row %0d cycles on output 0, budget %0d", k, run_row_cycles[r], row_budget());
+      if (run_row_cycles[r] == 0) begin
+        fail($sformatf("strip %0d alone: no row measured", k));
+      end else if (run_row_cycles[r] > row_budget()) begin
+        fail($sformatf("strip %0d alone: a row takes %0d cycles, over the budget of %0d", k, run_row_cycles[r],
+                       row_budget()));
+      end
     end
   endtask
 
@@ -2395,6 +2423,7 @@ module dbe_tb;
     longint release_cycle;
     real fall_time;
     int gaps [2] = '{1, 12};
+    int row_step;
 
     ahb_write_word(REG_IRQ_ENABLE, 32'h1);
 
@@ -2719,6 +2748,39 @@ module dbe_tb;
       end
     end
 
+    // rst_n falls while a strip runs at full rate, one clk cycle later each time over a whole row
+    // step from a take of input 0, so that every pipeline stage holds a valid slot at some fall.
+    // Nothing of the ended strip may leave after the release, and the next strip must be exact.
+    // A row step takes one cycle a column pair, two at LANES = 1, and at least 24.
+    row_step = strip_width[0] / 2 * (lanes == 1 ? 2 : 1);
+    row_step = row_step < 24 ? 24 : row_step;
+    for (int phase = 0; phase < row_step; phase++) begin
+      enter_stage($sformatf("core reset in a running strip, %0d clk cycles after a take", phase));
+      program_set(0);
+      taken = source_transfers[0] + strip_width[0] / 2 * 3;
+      r = post_strip(0);
+      waiting = "input 0 to take the first beats of the strip";
+      while (source_transfers[0] < taken) begin
+        @(posedge clk);
+      end
+      repeat (phase) @(posedge clk);
+      core_reset_assert();
+      wait_core_reset_shown();
+      hclk_idle(2);
+      core_reset_release();
+      wait_status(32'h7, 32'h0, 40, "idle after the core reset");
+      wait_sources_empty("leftover beats after the core reset");
+      hclk_idle(20);
+      op_clear();
+      op_check(REG_IRQ_STATUS, 32'h0);
+      op_check(REG_STRIP_COUNT, 32'(strips_counted & 16'hFFFF));
+      ahb_run();
+      program_set(0);
+      r = post_strip(0);
+      wait_done(r);
+      wait_status(32'h7, 32'h0, 20, "idle after the strip");
+    end
+
     // held outputs keep the strip in flight over the fabric reset, and the pending set has SPLIT 1
     enter_stage("fabric reset in the middle of a strip");
     hold_outputs(1'b1);
@@ -2940,6 +3002,8 @@ module dbe_tb;
       case_name = "dec_small";
     end else if (test_name == "last_strip") begin
       case_name = "stress";
+    end else if (test_name == "row_budget") begin
+      case_name = "workload";
     end else begin
       case_name = test_name;
     end
@@ -2995,6 +3059,8 @@ module dbe_tb;
       run_workload();
     end else if (test_name == "last_strip") begin
       run_last_strip();
+    end else if (test_name == "row_budget") begin
+      run_row_budget();
     end else if (test_name == "swap") begin
       run_swap();
     end else if (test_name == "split_swap") begin
@@ -3059,6 +3125,10 @@ module dbe_tb;
       test_list = "dec_small";
     end
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lanes=%d", lanes));
+    if (lanes != 1 && lanes != 2) begin
+      fail($sformatf("+lanes=%0d, where LANES is 1 or 2", lanes));
+    end
     for (int j = 0; j < 4; j++) begin
       random_state[j] = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101) ^ (32'(j + 1) << 20) ^ 32'(j * 7919 + 1);
       burst_left[j] = 0;
@@ -3106,7 +3176,7 @@ module dbe_tb;
           cycles += (strip_height[k] + 8) * (strip_width[k] / 2 + 48);
         end
         if (test_name == "resets") begin
-          cycles += (16 + 8) * (1024 / 2 + 48);
+          cycles += (16 + 8) * (1024 / 2 + 48) + 48 * (strip_height[0] + 8) * (strip_width[0] / 2 + 48);
         end
         watchdog_ns = 40000.0 + period_ns * cycles * (random_test() ? 40.0 : 8.0);
         watchdog_deadline_ns = $realtime + watchdog_ns;
