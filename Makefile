@@ -339,13 +339,20 @@ crossing-test:
 
 # bench_build FOLDER, RTL: the bench of design.json in Verilator, as FOLDER/obj/dbe_tb
 # The bench's initial block becomes one C++ coroutine of about 50 MB, which the compiler needs
-# over half an hour for when optimizing, so the design's code is built unoptimized.
+# over half an hour for when optimizing, so the model is built unoptimized.
 define bench_build
 	mkdir -p $(1)
 	verilator --binary --timing -j $(THREADS) --output-groups $(THREADS) --output-split-cfuncs 1000 \
 		-MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" \
 		-Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps --Mdir $(1)/obj --top-module dbe_tb -o dbe_tb \
 		$(SIM_MODELS) $(2) tb/dbe_tb.sv > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
+endef
+
+# one_lane_top FOLDER: a copy of the top as FOLDER/dbe.sv whose LANES defaults to 1
+define one_lane_top
+	sed 's/^  parameter int LANES = 2$$/  parameter int LANES = 1/' rtl/dbe.sv > $(1)/dbe.sv
+	@[ "$$(diff rtl/dbe.sv $(1)/dbe.sv | grep -c '^>')" = 1 ] || \
+		{ echo "$@: the copy of dbe did not take LANES = 1"; exit 1; }
 endef
 
 # The sign-off bench runs the top at its default of two lanes and may not override a
@@ -357,9 +364,7 @@ ONE_LANE_RTL = $(filter-out rtl/dbe.sv,$(RTL)) $(ONE_LANE)/dbe.sv
 one-lane-test:
 	rm -rf $(ONE_LANE)
 	mkdir -p $(ONE_LANE)
-	sed 's/^  parameter int LANES = 2$$/  parameter int LANES = 1/' rtl/dbe.sv > $(ONE_LANE)/dbe.sv
-	@[ "$$(diff rtl/dbe.sv $(ONE_LANE)/dbe.sv | grep -c '^>')" = 1 ] || \
-		{ echo "one-lane-test: the copy of dbe did not take LANES = 1"; exit 1; }
+	$(call one_lane_top,$(ONE_LANE))
 	$(call bench_build,$(ONE_LANE),$(ONE_LANE_RTL))
 	scripts/bench_runs $(ONE_LANE)/obj/dbe_tb $(ONE_LANE)/runs +lanes=1
 
@@ -384,11 +389,10 @@ bench-fault-take:
 bench-fault-token:
 	rm -rf $(BENCH_FAULTS)/token
 	mkdir -p $(BENCH_FAULTS)/token
-	sed 's/^  parameter int LANES = 2$$/  parameter int LANES = 1/' rtl/dbe.sv > $(BENCH_FAULTS)/token/dbe.sv
+	$(call one_lane_top,$(BENCH_FAULTS)/token)
 	perl -0pe "s/(if \(!rst_n\) begin\n        )token_q <= '0;/\$$1;/" rtl/dbe_boost.sv > $(BENCH_FAULTS)/token/dbe_boost.sv
-	@[ "$$(diff rtl/dbe.sv $(BENCH_FAULTS)/token/dbe.sv | grep -c '^>')" = 1 ] && \
-		[ "$$(diff rtl/dbe_boost.sv $(BENCH_FAULTS)/token/dbe_boost.sv | grep -c '^>')" = 1 ] || \
-		{ echo "bench-fault-token: the copies of dbe and dbe_boost did not take the fault"; exit 1; }
+	@[ "$$(diff rtl/dbe_boost.sv $(BENCH_FAULTS)/token/dbe_boost.sv | grep -c '^>')" = 1 ] || \
+		{ echo "bench-fault-token: the copy of dbe_boost did not take the fault"; exit 1; }
 	$(call bench_build,$(BENCH_FAULTS)/token,$(patsubst rtl/dbe.sv,$(BENCH_FAULTS)/token/dbe.sv,$(patsubst rtl/dbe_boost.sv,$(BENCH_FAULTS)/token/dbe_boost.sv,$(RTL))))
 	scripts/bench_runs --expect-fail $(BENCH_FAULTS)/token/obj/dbe_tb $(BENCH_FAULTS)/token/runs +lanes=1
 
