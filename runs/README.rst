@@ -284,3 +284,12 @@ run did not reach.
      - 0
      - 0
      - 8,812
+   * - bench-faults
+     - 639c88a
+     - RTL bench only: the one-lane bench passes 12 of 12 runs, and each of two one-line faults fails one run (runs/bench-faults.rst)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -120,7 +120,8 @@ Closed:
   run at e4123b2. With `take_pre` of dbe_ctrl raised by any valid slot, the
   decompose strip alone takes 1,024 cycles a flush row. With the one-lane
   token register of dbe_boost left out of the core reset, output 0 sends a
-  beat of the ended strip after a core reset at LANES = 1.
+  beat of the ended strip after a core reset at LANES = 1. The runs at
+  3e8f08f repeat these figures (runs/bench-faults.rst).
 - The review cases of doc/design_review.rst, each fixed in the RTL and covered
   by a bench run, the short fabric reset (R3-1, R3-2) among them: a done or
   acknowledge in flight from before a fabric reset changes no register.
