@@ -321,7 +321,9 @@ reference model.
 | `python3 model/dbe_model.py --selftest` | checks the model's widths and the round trip |
 
 `.ci/run` (`make ci`) passed from a clean clone with an empty build folder
-and an empty HOME in 14 min 8 s at c56b1a5 on an otherwise idle machine,
+and an empty HOME in 13 min 14 s at 3e8f08f, beside `make one-lane-test`
+and `make bench-faults` for about five minutes of it, in 14 min 8 s at
+c56b1a5 on an otherwise idle machine,
 in 13 min 14 s at e4123b2, beside `make bench-faults` at 2 threads and a
 sign-off gatesim run at 8, and in 30 min 1 s at 5e76846, beside the ECO stage's detailed
 route at 8 threads, and in 24 min 24 s at 7956ef8, beside the flow's
